@@ -1,0 +1,132 @@
+Reacher-MUD design review
+=========================
+
+The plan of Reacher-MUD was reviewed before any design work by readers who had only the requirements
+and the plan. They worked concrete cases through it and reported each fault together with the case
+that shows it. Rows R1 to R9 come from that review. Rows C1 to C5 come from a second review of the
+revised plan. Each row gives the fix now in the Reacher-MUD specification and the testbench run or
+flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A new weight set of 1,152 words could only be written on the port B cycles that the butterfly
+       left free, about 1,140 a block. With burst changes one block apart, pairs 95 to 127 of the
+       new burst's first block were weighted with the old W, and nothing flagged it.
+     - high
+     - Weight words are staged four at a time and written in one stolen cycle, 192 cycles a load.
+       B has a current and a next set. A weighting that reaches an unwritten pair waits and counts
+       the wait. The set shrank to 768 words (see R2).
+     - ``test=consecutive`` against the model, and the cycle model's count for a block with a
+       load
+   * - R2
+     - All four partitions changing burst on one marker, the ordinary MF-TDMA frame, gave one to
+       three blocks of stale output on three partitions, and the two halves of the estimate memory
+       could not hold four sets.
+     - high
+     - The second weighting became (x_u - b_uo S_o) / b_uu, so the partition keeps only W and B.
+       The engine takes about four cycles a bin pair, converts early sets before the boundary and
+       streams late ones. Bursts last at least two blocks and sets come two block periods ahead.
+     - ``test=four_on_one`` with gaps on ``ce_valid``, against the model. The engine's timing is
+       not yet in the cycle model.
+   * - R3
+     - A north partition's 172 signals had to cross the south partition in a 419 um TopMetal1
+       corridor, where 1.64 um width and spacing allow about 128 wires.
+     - high
+     - The partition has 155 pins (32-bit weight bus, 8-bit register port). A 600 um band without
+       TopMetal1 stripes runs its full height, and the top routes TopMetal1 on 3.28 um tracks
+       (182 wires), with overflow in the column channel and jogs in the row channel.
+     - Top global route without overflow, and the floorplan check in CI (band, pin sides, layers)
+   * - R4
+     - A core reset alone in mid-traffic restarted the sample counter mid-block and the estimate
+       framing mid-set, so every later boundary missed its marker and every set was split across
+       two bursts.
+     - high
+     - Every sub-band 0 marker clears the counter's low eight bits. After a core reset the
+       scheduler and engine stay disarmed until software reloads the plan and arms them, and
+       ``ce_last`` frames each set.
+     - ``test=resets``, with a core reset alone in mid-traffic, re-arm, and an access in the first cycle
+       after the reset ends
+   * - R5
+     - A boundary written after the counter had passed it, or two entries on one boundary, held up
+       the whole plan until the 24-bit counter wrapped, 1.31 s later.
+     - medium
+     - The compare is a signed 24-bit difference, a passed boundary is flagged and skipped, and
+       entries are prefetched so that several with one boundary fire on the same marker.
+     - ``test=stale``, with passed boundaries, shared boundaries, and boundaries across the counter's
+       wrap and 2^23 ahead
+   * - R6
+     - ``so_ready`` held low for about 390 cycles let the refill of a block buffer overtake its
+       readout, and samples of block N+2 went out as symbols with ``so_valid`` high.
+     - medium
+     - The readout and refill pointers are compared. On overtake the rest of the block is dropped
+       and closed with ``so_last``, and a sticky overrun bit is set. The stall allowance is stated.
+     - ``test=overrun``, with ``so_ready`` low for 600 cycles from the first pair of a block with a
+       weight load, checking the cut, ``so_last``, the status bit and the counters
+   * - R7
+     - The register reset synchronizer ran on the divided clock that its own reset stopped, so a
+       register reset never ended, and a core reset froze ``clk_reg``.
+     - medium
+     - Both resets are synchronized on ``clk``, and the divider is reset only by the synchronized
+       register reset. A core reset leaves ``clk_reg`` and ``s_axi_phase`` running, and core
+       windows answer SLVERR during it.
+     - ``test=resets``, each reset alone in mid-traffic with an access in the first cycle after it,
+       and the four-state reset simulation of every control output
+   * - R8
+     - The plan's 52% utilization was a figure that no run reports, and the sign-off's own
+       utilization counts the SRAMs, which reads 72% for the same outline.
+     - medium
+     - Utilization is cell area at the start of placement over the core area less the SRAM area,
+       measured by the project's own script, and the outline was recomputed to 1,790 by 711 um.
+     - Floorplan check in CI
+   * - R9
+     - Arithmetic slips: 152 stolen cycles, not 140. The partition pin table added to 172, not
+       173. The two-multiplier rate left no lead for the readout.
+     - low
+     - Corrected, with the readout's 40-cycle lead in the two-multiplier rate.
+     - The cycle model's counts for ``CMUL_COUNT`` 2, 3 and 4, and ``FIGURE block_cycles`` in
+       ``test=workload``
+   * - C1
+     - An estimate set that came early sent its B while the partition's next B set still held the
+       B of a burst that had not begun, and overwrote it.
+     - high
+     - The partition holds ``wgt_ready`` low for B words while its next B set is full and that
+       set's burst has not begun its processing.
+     - ``test=early_set``, with two-block bursts on sub-band 0 with every set offered at once
+   * - C2
+     - The set of an entry that was skipped as stale or rejected as a plan error stayed in line, so
+       it went to the next entry, and every later burst got the weights of the burst before.
+     - high
+     - The scheduler reports every fetched entry and its outcome to the engine, which takes the set
+       of a skipped or rejected entry through ``ce_last`` and discards it.
+     - ``test=rejected``, with two rejected entries, one of whose sets also ends early
+   * - C3
+     - An asynchronous reset of one domain could catch a crossing from the other domain half done
+       and corrupt the state of the domain that kept running.
+     - high
+     - Both resets are synchronized on ``clk`` for assertion and release. The synchronizer's output
+       blocks every crossing at once, the domain's registers are cleared two cycles later, and at
+       release the block lifts two cycles after the reset.
+     - ``test=resets``, each reset alone in mid-traffic
+   * - C4
+     - The ``so_ready`` stall allowance left out the 192 cycles of a weight load, so a stall within
+       it could still let the refill overtake the readout of a block that had loaded weights.
+     - medium
+     - The allowance is restated from the cycle model, as a total stall during one block's readout,
+       counted from the block with a weight load.
+     - The cycle model's stall allowance. ``test=overrun`` covers a stall beyond it, and no run yet
+       holds a stall of exactly the allowance.
+   * - C5
+     - A block dropped for running past its period left no trace at the output, so the decoder could
+       not tell that a block was missing.
+     - medium
+     - The partition sends one closing pair (data zero, ``so_last`` high) in its place, counts it
+       and sets a sticky bit.
+     - No run yet drops a block. ``test=overrun`` covers the closing pair of a cut readout.

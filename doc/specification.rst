@@ -1,0 +1,562 @@
+Reacher-MUD specification
+=========================
+
+Reacher-MUD is the frequency-domain multi-user detector of the MF-TDMA hub burst demodulator. It
+takes four sub-bands of 12.8 Msample/s from the channelizer, separates the two bursts that overlap in
+frequency in each sub-band, and gives soft symbols of both users to the burst decoder. It is built in
+IHP SG13G2 with a core clock of 115.2 MHz, as a top level (``reacher_mud``) that holds four copies of
+one hardened partition (``mud_part``). The ports and registers are specified in Reacher-MUD
+interface, and every width and rounding step of the partition and the weight engine in Datapath
+arithmetic.
+
+Data flow
+---------
+
+Return carriers arrive at two samples per symbol, so a block of 256 samples holds 128 symbols, and
+each bin k of the symbol spectrum appears twice, at bins k and k+128. We call the two observations
+y(k) = (Y[k], Y[k+128]) a bin pair. With the channel H(k) of both users and the noise variance s2
+of the sub-band, the 2x2 MMSE weight is
+
+   W(k) = (H(k)^H H(k) + s2 I)^-1 H(k)^H
+
+and the weight engine also forms B(k) = W(k) H(k). B is Hermitian, so b00 and b11 are real and b10
+is the conjugate of b01.
+
+The first weighting forms x(k) = W(k) y(k), which gives a first estimate of both users' spectra. Each
+user's estimate is brought back to symbols by a 128-point inverse FFT, clamped to the amplitude A on
+I and Q (the soft-symbol mapping), and remodulated by a 128-point FFT into S_u. The second weighting
+applies W again to the bin pair with the other user's remodulated part removed, and removes the bias.
+Because W H = B, this equals
+
+   x'_u(k) = (x_u(k) - b_uo(k) S_o(k)) / b_uu(k)
+
+where o is the other user. A partition therefore keeps x instead of y after the first weighting, and
+it stores B as b01 and the two gains g0 = 1/b00 and g1 = 1/b11 instead of H. A second 128-point
+inverse FFT of x'_u gives the soft symbols.
+
+The weight engine in the top turns each estimate set into W and B once per burst. A plan of burst
+boundaries tells the scheduler when each partition changes burst, and the partition loads the new
+weights around that boundary without ever mixing two sets within a block.
+
+Partition processing
+--------------------
+
+A partition receives one sample every nine cycles (Reacher-MUD interface, Sample streams), so a
+block period is 2,304 cycles. Two block buffers work in turn. The samples of block N fill one
+buffer during period N, block N is processed during period N+1, and its symbols are read out during
+period N+2, ahead of block N+2, which refills the same buffer.
+
+Processing runs in six phases, on a radix-4 butterfly that reads four words and writes four words in
+every cycle, one from each bank, through a rotation crossbar on each side. Its complex multipliers
+form the twiddle products in the transforms and the per-bin products in both weightings. Their
+number is the parameter ``CMUL_COUNT`` of ``mud_part`` (2 to 4, default 3). The RTL runs a block as
+nineteen passes: four FFT stages, the first weighting, four stages of the first IFFT, four of the
+remodulation FFT, the second weighting in two passes, and four stages of the second IFFT.
+
+The cycle counts below come from the reference model's cycle model (Datapath arithmetic, Block
+timing), for three multipliers. A radix-4 stage takes 64 butterflies plus 12 cycles to fill and
+drain the pipeline, the radix-2 stage of a 128-point transform takes the same, and a weighting takes
+512 / ``CMUL_COUNT`` cycles plus 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Phase
+     - Work
+     - Cycles
+   * - FFT
+     - 256-point radix-4 FFT, in place in the block buffer
+     - 304
+   * - First weighting
+     - x(k) written over y(k) in the block buffer
+     - 191
+   * - First IFFT
+     - 128-point inverse FFT of both users, from the block buffer into the user arrays
+     - 304
+   * - Remodulation
+     - soft-symbol mapping on the first stage's reads, then a 128-point FFT of both users
+     - 304
+   * - Second weighting
+     - x'_u(k) written over x_u(k) in the block buffer
+     - 191
+   * - Second IFFT
+     - 128-point inverse FFT of both users in the block buffer
+     - 304
+   * - Stolen by samples
+     - one for each sample that arrives during a butterfly phase (168 with a weight load)
+     - 152
+   * - Total
+     -
+     - 1,750
+   * - Weight load
+     - 192 groups of four words, one stolen cycle each, and the samples that the longer
+       butterfly phases take in
+     - 208
+   * - Total with a weight load
+     -
+     - 1,958
+
+A block with a weight load therefore leaves 346 cycles of its 2,304-cycle period. With four
+multipliers the weightings shrink, and a block takes 1,664 cycles, or 1,874 with a load. With two,
+each butterfly takes one and a half cycles, a block takes 2,388 cycles even without a load, and the
+supported sub-band rate falls to 11.2 Msample/s (10.25 cycles a sample), which lets a block with a
+load finish 40 cycles before its refill. The cycle model counts one stolen cycle for each sample,
+while the RTL writes four samples in one stolen cycle and reads two pairs in one. The testbench's
+figure ``block_cycles`` measures the RTL.
+
+The second IFFT leaves the symbols in the block buffer in natural order, the two users interleaved.
+The refill of that buffer by the block after next destroys one pair every 18 cycles, and the readout
+uses the cycles stolen for the refill's samples and every cycle outside the butterfly phases, so
+once under way it pulls ahead of the refill. The refill can only overtake the readout at its start,
+when ``so_ready`` has held the readout back since the end of processing, which sets the stall
+allowance in Reacher-MUD interface, Soft-symbol output. The pairs pass through a four-pair output
+queue to the collector. The partition compares its readout pointer with the refill pointer, and a
+block that would be overtaken is cut and closed. A block whose processing is still running when its
+buffer's refill starts is dropped and replaced by one closing pair, so that every block leaves a
+trace at the output. A block in a slot without a burst is processed with the weights that the
+partition has.
+
+Partition memory
+----------------
+
+Each partition has four banks, each an ``RM_IHPSG13_2P_512x32_c2_bm_bist`` behind the wrapper
+``mud_sram_2p`` (instances ``u_bank0`` to ``u_bank3``). A word is one complex value, 16-bit I in the
+low half and 16-bit Q in the high half. The 2,048 words are divided into regions of 64 rows, with
+the same rows in every bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 18 28
+
+   * - Region
+     - Words
+     - Words per bank
+     - Rows
+   * - Block buffer 0
+     - 256
+     - 64
+     - 0 to 63
+   * - Block buffer 1
+     - 256
+     - 64
+     - 64 to 127
+   * - User arrays, users 0 and 1
+     - 256
+     - 64
+     - 128 to 191
+   * - Spare
+     - 256
+     - 64
+     - 192 to 255
+   * - W, four words a bin pair
+     - 512
+     - 128
+     - 256 to 383
+   * - B, two sets of two words a bin pair
+     - 512
+     - 128
+     - 384 to 511
+
+In the block buffers and the user arrays, index j (0 to 255) is held in bank (j[1:0] + j[3:2] +
+j[5:4] + j[7:6]) mod 4, the sum of its base-4 digits, at row base + j[7:2]. Indices that differ in
+one base-4 digit lie in four different banks, which serves every radix-4 butterfly. The 128-point
+transforms hold element i of user u at index 4(i >> 1) + 2u + (i & 1). Their radix-4 operands then
+also differ in one digit, and each radix-2 butterfly of one user shares a row with the same
+butterfly of the other user, so that the two together use all four banks. The FFT leaves bin j at
+the base-4 digit-reversed index of j, so bins k and k+128 of a bin pair lie in one row, in banks two
+apart.
+
+W word e of bin pair k is held in bank e at row 256 + k. In B set s the b01 word of bin pair k is
+held in bank (t + 1) mod 4 and the gains word in bank (t + 3) mod 4, at row 384 + 64s + (k >> 1),
+with t = k[0] + k[2:1] + k[4:3] + k[6:5]. Two neighbouring pairs therefore fill one row of all four
+banks.
+
+The butterfly reads on port A and writes on port B. In the weighting passes port B also reads the
+bin pair while port A reads the weights. Samples, symbol readout and weight groups use port A on
+cycles stolen from the butterfly, in that order of priority. Four consecutive samples lie in four
+banks and are written together, the readout takes two pairs (four words) at once, and a weight
+group is four words for four banks. The BIST inputs are tied to 0, ``A_DLY`` and ``B_DLY`` to 1,
+and the bit masks to all ones. A port never reads and writes in the same cycle.
+
+Weights in the partition
+------------------------
+
+Weight words are staged until a group for four banks is held (the four W words of a bin pair, or the
+B words of two neighbouring pairs), which is then written in one stolen cycle. A full load of 768
+words therefore takes 192 stolen cycles.
+
+The partition keeps one W set and two B sets, and it pairs sets with bursts by counting them. B has
+a current and a next set, so the next B can be written at any time during the old burst, once the
+set before it is no longer needed. W has one set, so the next W is written behind the reads of the
+last block of the old burst. A W word of bin pair k may be written once that block's first weighting
+has read pair k, and it must be in place before the first block of the new burst reads it, about
+2,100 cycles later. The exact rules at the port are given in Reacher-MUD interface, Weight bus.
+
+A weighting that reaches a bin pair whose new words are not written waits, and the wait is counted.
+It never mixes old and new weights.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_clkrst``
+     - ``mud_clkrst``
+     - divides the core clock by two with a clock gate, synchronizes both resets, blocks the
+       crossings between the domains
+   * - ``u_regs``
+     - ``mud_regs``
+     - AXI4-Lite slave on the register clock, register file, windows onto the core
+   * - ``u_sched``
+     - ``mud_sched``
+     - plan memory (``u_plan_ram``, ``mud_sram_plan``), 24-bit sample counter, burst start to the
+       owning partition
+   * - ``u_weights``
+     - ``mud_weights``
+     - estimate memory (``u_est_ram``, ``mud_sram_est``, two halves), W and B for each bin pair,
+       weight bus to the partitions
+   * - ``u_dist``
+     - ``mud_dist``
+     - registers the four sample streams and carries sub-band i to partition i
+   * - ``u_collect``
+     - ``mud_collect``
+     - merges the four symbol streams onto the soft-symbol output
+   * - ``u_part0`` to ``u_part3``
+     - ``mud_part``
+     - the four partitions, all with the default ``CMUL_COUNT``
+
+Every top input is registered in the unit that uses it before any logic, with one exception:
+``so_ready`` enables the collector's output register directly, because a registered copy would
+report a transfer one cycle late, after the same pair had been offered twice. Every top output comes
+from a register.
+
+Scheduler
+---------
+
+The plan memory is an ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind ``mud_sram_plan``, and it holds a
+ring of plan entries, each with a 24-bit boundary, a partition number and an end flag (Reacher-MUD
+interface, Plan entries). The low eight bits of the sample counter are the sample index in the
+block, and the upper sixteen bits count blocks, so a boundary always names a block start.
+
+When armed, the scheduler fetches entries in index order into a queue of four. The head entry's
+boundary is compared with the start of the next block, so a match is found up to a whole block
+period before the marker that it fires on, and the 24-bit subtraction stays off the single-cycle
+path to the partition. An entry that matches marks its partition, and the next sub-band 0 marker
+fires every marked partition. Because entries are resolved
+one a cycle and the match lasts a whole block, any number of entries with one boundary fire on the
+same marker. An entry whose boundary has passed is skipped, and an entry with a plan error is
+rejected when fetched.
+
+The scheduler takes sub-band 0's markers from the distributor's pin registers. The marker moves
+the marks into a first ``burst_start`` register in ``mud_sched``. A second register for each
+partition sits at the strip's north edge under that partition's pins (for a north partition, under
+the TopMetal1 band of the south partition below it), and the wire to the partition gets a cycle of
+its own. The distributor carries the samples through the same three register stages (pin register,
+middle register, and a register under the partition), so the partition sees ``burst_start`` with the
+first sample of the boundary block. The head entry is compared only in cycles without a valid
+sample, because the counter moves in cycles with one.
+
+The fetch has priority over AXI access to the plan memory, which waits for a free cycle. The
+single-port memory is written whole (32 bits), so a fetch sees either the old or the new entry.
+
+Scheduler to engine
+-------------------
+
+The scheduler tells the engine about every entry, in fetch order, so that the engine can pair each
+estimate set with its entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 60
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``ent_fetch_valid``
+     - to engine
+     - 1
+     - one event for each entry fetched, in fetch order
+   * - ``ent_fetch_part``
+     - to engine
+     - 2
+     - the entry's partition
+   * - ``ent_fetch_reject``
+     - to engine
+     - 1
+     - the entry is a plan error, and its set is to be discarded
+   * - ``ent_fetch_ready``
+     - to scheduler
+     - 1
+     - the engine can take the event, and the scheduler stops fetching while it is low
+   * - ``ent_done_valid``
+     - to engine
+     - 1
+     - the oldest unresolved entry that was not rejected is resolved (one a cycle at most)
+   * - ``ent_done_fired``
+     - to engine
+     - 1
+     - 1 if its burst starts at the next marker, 0 if it was skipped as stale
+   * - ``burst_fire``
+     - to engine
+     - 4
+     - one-cycle pulse for each partition, in the cycle its first ``burst_start`` register is set
+   * - ``armed``
+     - to engine
+     - 1
+     - scheduler and engine are armed, and the engine takes sets only while it is high
+
+The engine holds at most eight unresolved entries and lowers ``ent_fetch_ready`` beyond that. A
+DISARM or a core reset clears the queues on both sides.
+
+Weight engine
+-------------
+
+The estimate memory is an ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``mud_sram_est``. Its two
+halves of 256 entries each hold one set, and sets fill the halves in turn. ``ce_ready`` holds the
+source off while both halves are busy. For each bin pair the engine reads H from the half and
+computes w00, w01, w10, w11, b01, g0 and g1. A new bin pair starts every six cycles, and each step of
+a pair runs in a fixed cycle of that slot on its own multipliers, with three reciprocal lanes for
+1/det, 1/b00 and 1/b11, so the pipeline needs no arbitration. A set takes 768 cycles. The
+formats and rounding of every step are given in Datapath arithmetic, Weight engine, and the
+reference model is the final word on them.
+
+A loaded half waits for its entry to fire and is then converted. The engine sends B to the
+partition and writes W back in place over H, which has the same size (128 bits a bin pair). Once the
+burst has started it streams W from the half. A set whose burst has already started when it is
+loaded is computed and sent in one pass. A set's B goes out only after its entry has fired, because
+an entry that is skipped as stale would otherwise leave a B set in the partition that no burst uses.
+Once all of a set's words have been sent, its half is free. The memory's single port serves loads
+first, then write-backs, then reads, and the source is held off every second cycle while a job
+reads the memory.
+
+The set of a skipped or rejected entry is taken through its ``ce_last`` and dropped, and its half is
+freed if it was loaded. When two entries for one partition fire on one boundary, the first supplies
+the weights and the second's set is dropped. A set with a framing error is dropped where it ends,
+and if its entry fires the engine sends a set of zero words in its place, so that every burst start
+gets exactly one set. A set cut by DISARM is treated the same way. These cases are counted as described in Reacher-MUD interface, Registers.
+
+The ordinary MF-TDMA frame changes all four partitions on one marker. Two sets are converted before
+the boundary, and the other two are loaded and converted once the first two halves have been sent.
+The plan estimated at four cycles a bin pair that this ends about 2,560 cycles after the boundary,
+against about 2,800 by which the last partition needs its last pair. The engine as built takes six
+cycles a pair, and the reference model does not yet time the engine, so this margin is still an
+estimate. The product's rules, two blocks a burst and sets two block periods ahead, follow from it.
+
+The engine's noise values follow the ``NOISE`` registers (Reacher-MUD interface, Registers).
+
+Collector
+---------
+
+Each partition sends its pairs into a four-entry buffer in the collector, with the handshake of
+Reacher-MUD interface, Partition ports. Both ends of the link are registered, so the collector
+learns of a transfer a cycle late, and it raises ``sym_ready`` only while the buffer has room for
+every pair that may still arrive. The collector takes the partitions in
+turn, round robin among those with a pair waiting, one pair each, and loads the output register with
+the pair, its sub-band on ``so_band`` and the partition's ``sym_last`` on ``so_last``. A partition's
+pairs stay in their order, and pairs of different partitions interleave.
+
+Registers
+---------
+
+The AXI4-Lite slave in ``mud_regs`` runs on ``clk_reg`` and holds ``ID`` and ``NOISE0`` to
+``NOISE3``. Every other address is a window onto the core domain, which a bridge serves one access
+at a time. The bridge's core side, on ``clk``, makes the ARM and DISARM pulses, holds the sticky
+bits of ``STATUS``, reads the counts of the scheduler and the engine, reaches the plan memory
+through the scheduler, and reaches the partitions through their register ports (a 4-bit address,
+8-bit data and a write strobe for each). It also holds the engine's copies of the noise variances.
+Both domains run from the same clock, so the request and the answer are timed as synchronous paths
+and need no synchronizer. The AXI inputs are registered on ``clk`` in the middle of each
+``clk_reg`` period, which gives the slave at each ``clk_reg`` edge the values that the host has
+held since the edge before.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - port ``clk``
+     - 8.68 ns in func, 40 ns in shift and capture
+     - 0.05 ns, 0.26 ns
+   * - ``clk_reg``
+     - ``clk`` through the clock gate in ``mud_clkrst``
+     - 17.36 ns in func
+     - 0.05 ns, 0.26 ns
+
+The register clock is ``clk`` passed by a clock gate (``mud_clock_gate``) on every second cycle. A
+divider flop in ``mud_clkrst`` gives the gate's enable, and the same enable leaves the design as
+``s_axi_phase``, high in the ``clk`` cycle that ends with a rising edge of ``clk_reg``. The rising
+edges of ``clk_reg`` are aligned with those of ``clk``, and the paths between the two clocks are
+synchronous and timed as such. The AXI4-Lite host outside runs on ``clk`` with ``s_axi_phase`` as
+its clock enable. The divider is reset only by the synchronized register reset.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain. Both are sampled by a
+two-flop synchronizer on ``clk``, which always runs, and both assertion and release are synchronous
+to ``clk``. No flop's reset pin sees a raw reset pin in functional mode. We do it this way because an
+asynchronous assertion of one domain's reset can catch a crossing from the other domain half done and
+corrupt the other domain's state.
+
+For either reset the sequence is the same. The synchronizer's output (reset seen) at once blocks
+every crossing into the domain that keeps running. In a register reset the core ignores requests
+from the register domain, and in a core reset the register domain answers every core window with
+SLVERR and ignores answers from the core. One ``clk_reg`` period (two ``clk`` cycles) later the resetting domain's registers are cleared.
+At release, the domain's reset is released first, and the crossing block one ``clk_reg`` period
+after that. ``mud_clkrst`` owns this sequence, and its outputs are ``rst_core_n`` (core logic and
+partitions), ``rst_reg_n`` (register domain), ``core_block`` and ``reg_block`` (the crossing
+blocks).
+
+A core reset alone resets the partitions, the scheduler, the engine, the distributor and the
+collector. ``clk_reg`` and ``s_axi_phase`` keep running, register-domain registers still answer
+OKAY, and core windows answer SLVERR. After it the scheduler and the engine are disarmed, with
+``ce_ready`` low and no burst start, until software reloads the plan and sets ARM. The estimate
+source must then restart on a set boundary.
+
+A register reset alone resets ``mud_regs`` and the divider, and the AXI port takes nothing while it
+lasts. The core keeps running with its own copies of the settings (arm state and noise variances).
+The register domain leaves reset on a ``clk_reg`` edge after the divider restarts.
+
+Partitions receive the synchronized core reset on their own ``rst_n``. No port accepts a transfer
+while the logic behind it is in reset. The bounds in cycles are given in Reacher-MUD interface,
+Resets at the ports.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` 8.68 ns, ``clk_reg`` 17.36 ns
+   * - shift
+     - 1
+     - 1
+     - ``clk`` 40 ns, every register on it
+   * - capture
+     - 1
+     - 0
+     - ``clk`` 40 ns, every register on it
+
+The design uses full scan. Every register is a scan flip-flop of the ``sg13g2_sdfrbp_1`` family,
+and every clock gate is an ``sg13g2_slgcp_1`` behind ``mud_clock_gate``, with its test enable on
+``scan_en``. In test mode the divider's clock gate is forced open, so ``clk_reg`` equals ``clk``, and
+the reset synchronizers are bypassed so that both resets come straight from their pins. The tester
+holds both reset pins high while it shifts.
+
+Each partition has four chains, which the layout stitches by placement. Top chain n (0 to 15) starts
+at ``scan_in[n]``, runs through a share of the top's own registers and through chain n mod 4 of
+partition n div 4, and ends at ``scan_out[n]``. No chain is longer than about 1,100 flip-flops, and
+none ends on the first stage of a synchronizer. The RTL ties ``scan_out`` to zero, and scan insertion
+replaces the ties. Shift runs at 25 MHz.
+
+The SRAMs are not scan tested, and their BIST ports are tied off.
+
+Partition floorplan
+-------------------
+
+Utilization is standard-cell area at the start of placement, without fill, taps or decap cells,
+over the core area less the SRAMs' area. The project's own floorplan check measures it, and the
+target is 52%.
+
+The partition's SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``) is 685.49 by 219.77 um. Two lie along the
+north edge in R0 and two along the south edge in MX, flush with the west and east edges, so all four
+pin rows (Metal2, on the SRAM's south edge in R0) face a central band. The rest follows:
+
+* The plan estimates 17,000 cells at 20.5 um2 each, or 0.3485 mm2, so 52% needs 0.670 mm2 beside
+  the four SRAMs' 0.603 mm2.
+* The width is the two SRAMs of a row plus the gap that holds the pin field between them. The pin
+  field must lie inside the 600 um TopMetal1-free band (see Top floorplan), so that the top's wires
+  drop straight onto the pins. A gap of 419 um, less a 10 um keep-out at each SRAM, leaves 399 um
+  for the 155 pins and makes the partition 1,790 um wide.
+* The height is then (0.670 + 0.603) mm2 / 1,790 um = 711 um, which leaves a central band of
+  711 - 2 x 219.77 = 271 um between the pin rows.
+* Rounded to the placement grid (0.48 um across, 3.78 um rows), the outline is 1,790.40 by
+  710.64 um, or 188 rows. Die and core are one rectangle, so the SRAMs lie flush with its edges.
+
+The pins sit on Metal4 at a pitch of 2.40 um (five tracks), centred in the pin field. West to east
+they run in the order of the neighbouring units in the top's strip: samples and ``burst_start``,
+the weight bus, clock, reset and test, the symbol link, and the register port, each bus LSB first.
+
+The butterfly, crossbars and multipliers sit in the middle of the central band. Each bank's read data
+is registered along its own pin row, and the crossbar gets the next cycle to itself, because the
+SRAM's clock-to-output is 6.6 ns at the slow corner. That leaves about 1.07 ns for the wire to the
+register at the slow corner with OCV and uncertainty. The gap between the south SRAMs holds the pin
+field on the south edge and the input and output registers. The first synthesis replaces the cell
+estimate, and the outline is then derived again by the same rule.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 stripes, which also cross the SRAMs' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 stripes. A band 600 um wide, centred
+on the pin field and running the partition's full height, carries no TopMetal1 stripe, and the cells
+under it draw from Metal5 stripes fed by the TopMetal1 stripes on either side. The partition's supply
+pins are on TopMetal1.
+
+The partition's timing budget gives the top 60% of the period on every boundary path (5.21 ns of
+8.68 ns), because the top carries the long wires. Every partition input and output is registered
+next to its pin.
+
+Top floorplan
+-------------
+
+The top is a 2:1 rectangle. Partitions 0 and 1 form the south row and partitions 2 and 3 the north
+row, all in R0 and flush with the core's west, east and north edges. The sizes follow:
+
+* The core is inset from the die edge by about 20 um on every side for the power ring, rounded to
+  the placement grid, so x runs from 20.16 to 3,640.80 um and y from 18.90 to 1,810.62 um.
+* Two partitions side by side take 2 x 1,790.40 = 3,580.80 um of the core's 3,620.64 um, which
+  leaves a column channel of 39.84 um. The die is then 3,660 um wide, and a 2:1 outline makes it
+  1,830 um high.
+* The row channel is 37.80 um (ten rows), so the south row starts at y = 1,810.62 - 2 x 710.64 -
+  37.80 = 351.54 um. Both channels stay within the 40 um limit and hold no cells.
+* The strip below the south row is 332.64 um (88 rows) of core. Less the two top SRAMs it has
+  1.00 mm2, against about 0.29 mm2 of cells for 14,000 (0.33 mm2 for 16,000), so it has room for
+  port buffers and the repeaters of the long wires.
+
+West to east, the strip holds the sub-band registers and the distributor, the estimate SRAM
+(784.48 by 191.34 um) and the weight engine near the middle, the collector, and then the registers,
+the scheduler and the plan SRAM (416.64 by 118.78 um) in the east. Both SRAMs sit in R0 against the
+south partitions' edge, with their pins facing south into the strip, so east-west traffic passes
+south of them on Metal1 to Metal4. The estimate SRAM is centred on the die (x 1,438 to 2,223 um),
+between the two south pin fields (x 731 to 1,100 um and 2,561 to 2,930 um), and the plan SRAM ends
+flush with the core's east edge (x 3,224 to 3,641 um).
+
+The 368 top pins lie on the south edge on Metal4, each interface under the units that serve it:
+sub-bands in the west, channel estimates under the estimate SRAM, clock and core reset east of it,
+soft symbols up to the end of the east pin field, then AXI4-Lite and test in the east.
+
+Traffic for a north partition climbs to TopMetal1 in the strip, crosses the south partition inside
+its 600 um band, and drops onto the north partition's pins in the row channel, with jogs on Metal5
+and Metal3. A TopMetal1 wire is 1.64 um wide with 1.64 um spacing, so the top routes
+TopMetal1 on its own tracks at 3.28 um. The band then holds 182 wires (600 / 3.28) for the north
+partition's 155 pins, which leaves 27 spare. The column channel takes any overflow on Metal2 and
+Metal4. TopMetal2 carries power only. It runs east to west over the whole die, feeds the partitions'
+TopMetal1 supply pins, and reaches the strip's rails through Metal4 stripes, and a ring at the die's
+west and east ends joins it all. Outside the ring and the SRAMs, the top puts no supply on
+TopMetal1, so its tracks stay free for the wires that cross the south partitions.
+
+Static IR drop is limited to 3% on each rail in all. Because the drops of the two levels add, the
+limit is shared as 2.0% inside a partition and 1.0% in the top.
+
+The frozen design leaves room for the ECO of the late kit update, as set out in Reacher-MUD
+integration notes, Late kit update.
