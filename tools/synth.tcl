@@ -1,0 +1,36 @@
+# Synthesis of one hardened level with gatesyn (variables from tools/tools.mk)
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(SYNTH_THREADS)
+
+# Libraries
+# The slow corner comes first, because the first Liberty file sets the units.
+read_liberty {*}$::env(SYNTH_LIBS)
+set_dont_use $::env(SYNTH_DONT_USE)
+read_lef {*}$::env(SYNTH_LEFS)
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# Registers
+# Every register of the text stays under its own name, so that the sign-off check of the RTL
+# against the netlist and the scan chains see the same flip-flops.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+link_design $top
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Build
+synthesize -stages $out/stages
+write_netlist -flat $out/$top.v
+write_register_record -flat $out/$top.registers.tsv
+
+# Reports
+report_cell_usage -flat
+report_design_area
+report_checks -path_count 5
+report_wns
+report_tns

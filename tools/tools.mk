@@ -1,0 +1,21 @@
+# Tool commands and their options
+
+# Synthesis
+SYNTH_EXE := gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+# The synthesis log's line with the worst slack at its layout estimate
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# Layout (takes OpenROAD's command line and Tcl)
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and the port registers
+# must stay near the mean clock arrival that the port budgets count from.
+PNR_EXE := /usr/local/bin/laypnr
+PNR_CTS_OPTIONS := -max_skew 0.2
+
+# Simulation
+SIM_EXE := poppy
+
+# Equivalence
+EQUIV_EXE := eqcheck
+EQUIV_CMD = tools/equiv.sh
