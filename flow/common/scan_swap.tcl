@@ -1,0 +1,46 @@
+# Scan flip-flops in place of the plain ones
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Each register becomes the scan flip-flop of the same function and drive, with its scan enable
+# on scan_en. The instance is made anew under its own name, because the scan twin has two more
+# pins. The scan inputs stay open until the chains are stitched after global placement.
+set swapped 0
+foreach inst [$block getInsts] {
+    set plain [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $plain]} {
+        continue
+    }
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $plain]] $name]
+    foreach {pin net} $connections {
+        [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SCE] connect $scan_enable
+    incr swapped
+}
+
+set left 0
+foreach inst [$block getInsts] {
+    if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
+        incr left
+    }
+}
+if {$left > 0} {
+    error "$left registers kept their plain flip-flop"
+}
+puts "Scan swap: $swapped flip-flops"
