@@ -21,7 +21,7 @@ cases:
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module reacher_mud $(RTL)
+	$(MAKE) --no-print-directory -C tests/unit/top lint-reacher_mud
 
 # Testbench, coverage and mutants through sign-off
 bench:
@@ -43,6 +43,14 @@ ci-part-function:
 
 ci-top-function:
 	signoff run signoff/reacher_mud.toml --only lock,design,bench,mutants --out build/signoff/reacher_mud.ci
+
+# Constraints and taps before routing
+.PHONY: mud_part-early reacher_mud-early
+mud_part-early: mud_part-views
+	signoff run signoff/mud_part.toml --early build/mud_part/placed.def --out build/signoff/mud_part.early
+
+reacher_mud-early: build/reacher_mud/synth.v
+	signoff run signoff/reacher_mud.toml --early build/reacher_mud/synth.v --out build/signoff/reacher_mud.early
 
 clean:
 	rm -rf build/*

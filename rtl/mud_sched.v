@@ -290,7 +290,9 @@ module mud_sched (
             end else begin
                 resolved <= resolved + {7'd0, done_valid} + {7'd0, rejected};
             end
-            if (stop | marker) begin
+            // Entries that have fired keep their start through a DISARM, because the
+            // engine still delivers their weights and each partition counts sets.
+            if (marker) begin
                 pending <= 4'b0000;
             end else if (head_fire) begin
                 pending[queue_part[0]] <= 1'b1;
@@ -305,7 +307,7 @@ module mud_sched (
             burst_first <= 4'b0000;
             burst_near  <= 4'b0000;
         end else begin
-            burst_first <= pending & {4{marker & ~stop}};
+            burst_first <= pending & {4{marker}};
             burst_near  <= burst_first;
         end
     end

@@ -1,0 +1,257 @@
+// Weight engine: estimate sets in, W and B per bin pair out on the weight bus.
+// Sets from ce_* are stored in the two halves of the estimate memory and paired with their plan
+// entries (Interface A). A loaded half is converted once its entry fires (B to the partition, W
+// written back over H) and streamed once its burst starts, or computed and sent in one pass when
+// the burst has already started. After a disarm the fired entries still get their sets, as zero
+// words where a set is not whole.
+module mud_weights (
+  input wire clk,
+  input wire rst_n,
+
+  input wire [63:0] ce_data,
+  input wire ce_last,
+  input wire ce_valid,
+  output wire ce_ready,
+
+  input wire [15:0] noise0,
+  input wire [15:0] noise1,
+  input wire [15:0] noise2,
+  input wire [15:0] noise3,
+
+  input wire ent_fetch_valid,
+  input wire [1:0] ent_fetch_part,
+  input wire ent_fetch_reject,
+  output wire ent_fetch_ready,
+  input wire ent_done_valid,
+  input wire ent_done_fired,
+  input wire [3:0] burst_fire,
+  input wire armed,
+
+  output wire [31:0] wgt_data,
+  output wire [9:0] wgt_addr,
+  output wire [3:0] wgt_valid,
+  input wire [3:0] wgt_ready,
+
+  output wire [7:0] sets_accepted,
+  output wire [7:0] sets_discarded,
+  output wire ce_framing_error
+);
+
+  // Arm and disarm edges
+  reg armed_before;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_before <= 1'b0;
+    end else begin
+      armed_before <= armed;
+    end
+  end
+
+  wire arm = armed & ~armed_before;
+  wire disarm = armed_before & ~armed;
+
+  // Plan entries
+  wire claim;
+  wire [7:0] finish;
+  wire next_known;
+  wire [2:0] next_slot;
+  wire next_orphan;
+  wire [15:0] slot_part;
+  wire [7:0] slot_resolved;
+  wire [7:0] slot_fired;
+  wire [7:0] slot_started;
+
+  mud_weights_entries u_entries (
+    .clk(clk),
+    .rst_n(rst_n),
+    .disarm(disarm),
+    .ent_fetch_valid(ent_fetch_valid),
+    .ent_fetch_part(ent_fetch_part),
+    .ent_fetch_reject(ent_fetch_reject),
+    .ent_fetch_ready(ent_fetch_ready),
+    .ent_done_valid(ent_done_valid),
+    .ent_done_fired(ent_done_fired),
+    .burst_fire(burst_fire),
+    .claim(claim),
+    .finish(finish),
+    .next_known(next_known),
+    .next_slot(next_slot),
+    .next_orphan(next_orphan),
+    .slot_part(slot_part),
+    .slot_resolved(slot_resolved),
+    .slot_fired(slot_fired),
+    .slot_started(slot_started)
+  );
+
+  // Sets and halves
+  wire load_write;
+  wire [8:0] load_address;
+  wire [63:0] load_data;
+  wire port_wanted;
+  wire job_start;
+  wire [1:0] job_mode;
+  wire job_half;
+  wire [1:0] job_part;
+  wire job_zero;
+  wire job_done;
+
+  mud_weights_sets u_sets (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(armed),
+    .arm(arm),
+    .disarm(disarm),
+    .ce_data(ce_data),
+    .ce_last(ce_last),
+    .ce_valid(ce_valid),
+    .ce_ready(ce_ready),
+    .claim(claim),
+    .finish(finish),
+    .next_known(next_known),
+    .next_slot(next_slot),
+    .next_orphan(next_orphan),
+    .slot_part(slot_part),
+    .slot_resolved(slot_resolved),
+    .slot_fired(slot_fired),
+    .slot_started(slot_started),
+    .load_write(load_write),
+    .load_address(load_address),
+    .load_data(load_data),
+    .port_wanted(port_wanted),
+    .job_start(job_start),
+    .job_mode(job_mode),
+    .job_half(job_half),
+    .job_part(job_part),
+    .job_zero(job_zero),
+    .job_done(job_done),
+    .sets_accepted(sets_accepted),
+    .sets_discarded(sets_discarded),
+    .ce_framing_error(ce_framing_error)
+  );
+
+  // Jobs
+  wire access_request;
+  wire access_write;
+  wire [8:0] access_address;
+  wire [63:0] access_data;
+  wire [63:0] ram_read_data;
+  wire pair_advance;
+  wire pair_start;
+  wire [15:0] pair_noise;
+  wire [63:0] pair_entry;
+  wire take_even;
+  wire take_odd;
+  wire w_strobe;
+  wire [1:0] w_index;
+  wire wb_strobe;
+  wire wb_odd;
+  wire b_strobe;
+  wire b_index;
+  wire [31:0] w00;
+  wire [31:0] w01;
+  wire [31:0] w10;
+  wire [31:0] w11;
+  wire [31:0] b01;
+  wire [31:0] gains;
+
+  mud_weights_stream u_stream (
+    .clk(clk),
+    .rst_n(rst_n),
+    .job_start(job_start),
+    .job_mode(job_mode),
+    .job_half(job_half),
+    .job_part(job_part),
+    .job_zero(job_zero),
+    .job_done(job_done),
+    .noise0(noise0),
+    .noise1(noise1),
+    .noise2(noise2),
+    .noise3(noise3),
+    .access_request(access_request),
+    .access_write(access_write),
+    .access_address(access_address),
+    .access_data(access_data),
+    .access_grant(~load_write),
+    .read_data(ram_read_data),
+    .port_wanted(port_wanted),
+    .pair_advance(pair_advance),
+    .pair_start(pair_start),
+    .pair_noise(pair_noise),
+    .pair_entry(pair_entry),
+    .take_even(take_even),
+    .take_odd(take_odd),
+    .w_strobe(w_strobe),
+    .w_index(w_index),
+    .wb_strobe(wb_strobe),
+    .wb_odd(wb_odd),
+    .b_strobe(b_strobe),
+    .b_index(b_index),
+    .w00(w00),
+    .w01(w01),
+    .w10(w10),
+    .w11(w11),
+    .b01(b01),
+    .gains(gains),
+    .wgt_data(wgt_data),
+    .wgt_addr(wgt_addr),
+    .wgt_valid(wgt_valid),
+    .wgt_ready(wgt_ready)
+  );
+
+  mud_weights_pair u_pair (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(pair_advance),
+    .start(pair_start),
+    .noise(pair_noise),
+    .entry(pair_entry),
+    .take_even(take_even),
+    .take_odd(take_odd),
+    .w_strobe(w_strobe),
+    .w_index(w_index),
+    .wb_strobe(wb_strobe),
+    .wb_odd(wb_odd),
+    .b_strobe(b_strobe),
+    .b_index(b_index),
+    .w00(w00),
+    .w01(w01),
+    .w10(w10),
+    .w11(w11),
+    .b01(b01),
+    .gains(gains)
+  );
+
+  // Memory port, registered next to the macro: loads, then write-backs, then reads
+  reg ram_read;
+  reg ram_write;
+  reg [8:0] ram_address;
+  reg [63:0] ram_write_data;
+
+  wire job_access = access_request & ~load_write;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_read <= 1'b0;
+      ram_write <= 1'b0;
+    end else begin
+      ram_read <= job_access & ~access_write;
+      ram_write <= load_write | (job_access & access_write);
+    end
+  end
+
+  always @(posedge clk) begin
+    ram_address <= load_write ? load_address : access_address;
+    ram_write_data <= load_write ? load_data : access_data;
+  end
+
+  mud_sram_est u_est_ram (
+    .clk(clk),
+    .read_enable(ram_read),
+    .write_enable(ram_write),
+    .address(ram_address),
+    .write_data(ram_write_data),
+    .read_data(ram_read_data)
+  );
+
+endmodule
