@@ -4,8 +4,8 @@ Reacher-MUD design review
 The plan of Reacher-MUD was reviewed before any design work by readers who had only the requirements
 and the plan. They worked concrete cases through it and reported each fault together with the case
 that shows it. Rows R1 to R9 come from that review. Rows C1 to C5 come from a second review of the
-revised plan. Each row gives the fix now in the Reacher-MUD specification and the testbench run or
-flow step that covers it.
+revised plan. Row L1 is a fault of the plan that the partition's layout flow showed. Each row gives
+the fix now in the Reacher-MUD specification and the testbench run or flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,9 @@ flow step that covers it.
        could not hold four sets.
      - high
      - The second weighting became (x_u - b_uo S_o) / b_uu, so the partition keeps only W and B.
-       The engine takes about four cycles a bin pair, converts early sets before the boundary and
-       streams late ones. Bursts last at least two blocks and sets come two block periods ahead.
+       The engine converts early sets before the boundary and streams late ones, at six cycles a
+       bin pair as built (four in the plan). Bursts last at least two blocks and sets come two
+       block periods ahead.
      - ``test=four_on_one`` with gaps on ``ce_valid``, against the model. The engine's timing is
        not yet in the cycle model.
    * - R3
@@ -84,7 +85,8 @@ flow step that covers it.
        utilization counts the SRAMs, which reads 72% for the same outline.
      - medium
      - Utilization is cell area at the start of placement over the core area less the SRAM area,
-       measured by the project's own script, and the outline was recomputed to 1,790 by 711 um.
+       measured by the project's own script. The outline is derived by that rule from the first
+       synthesis, now 1,942.56 by 797.58 um at 52.3%.
      - Floorplan check in CI
    * - R9
      - Arithmetic slips: 152 stolen cycles, not 140. The partition pin table added to 172, not
@@ -130,3 +132,11 @@ flow step that covers it.
      - The partition sends one closing pair (data zero, ``so_last`` high) in its place, counts it
        and sets a sticky bit.
      - No run yet drops a block. ``test=overrun`` covers the closing pair of a cut readout.
+   * - L1
+     - The plan put the partition's grid on Metal5 and TopMetal1 only. The Metal1 rails and the
+       Metal5 stripes both run horizontally, so the rows between two SRAMs inside the 600 um band
+       without TopMetal1 had no path to TopMetal1, and the grid builder refused the grid.
+     - high
+     - Narrow Metal4 straps in the band, between the SRAMs, carry those rails up to the Metal5
+       stripes. Inside the pin field each strap runs midway between two pins.
+     - The grid and IR-drop checks of the partition's sign-off run

@@ -1,8 +1,8 @@
 Reacher-MUD integration notes
 =============================
 
-Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 3,660 by 1,830 um, which holds four
-copies of the hardened partition ``mud_part``. It sits between the channelizer and the burst
+Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 3,965.28 by 1,982.64 um, which holds
+four copies of the hardened partition ``mud_part``. It sits between the channelizer and the burst
 decoder, which abut its south edge, and every signal pin is on that edge. The macro uses every
 routing layer up to TopMetal2, so no chip-level wire may cross it. Its supply comes in on its
 TopMetal2 stripes. The ports are specified in Reacher-MUD interface, and the floorplan in
@@ -58,10 +58,10 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain. Both are active low and
-may be asserted asynchronously, and the macro synchronizes both edges on ``clk``, so ``clk`` must run
-while either is asserted. Hold a reset low for at least eight ``clk`` cycles. The two resets may be
-asserted and released in any order, and each may be used alone at any time. Reacher-MUD interface,
-Resets at the ports, gives the cycles from the pins to the ports.
+may be asserted asynchronously. The macro synchronizes both edges on ``clk``, so ``clk`` must run
+while either is asserted, and each reset must last at least the pulse that Reacher-MUD interface,
+Resets at the ports, asks for. That section also gives the cycles from the pins to the ports. The
+two resets may be asserted and released in any order, and each may be used alone at any time.
 
 After power-up, assert both resets with ``clk`` running and release them. Then software writes the
 ``NOISE`` registers and the partitions' ``AMPL`` registers as needed, loads the plan, and writes ARM.
@@ -119,9 +119,9 @@ Reaching the partitions
 No partition pin reaches the macro's edge. Software reaches each partition's registers through the
 AXI4-Lite window at 0x800 + 0x40 times the partition number (Reacher-MUD interface, Partition
 registers), and partition p carries sub-band p. Each scan chain passes through one partition chain
-(Reacher-MUD specification, Test), so a failing chain points to one partition. For flat timing of the chip the hand-off gives
-the partition's abstract beside the top's, and the top's SPEF and netlist refer to the partition
-instances ``u_part0`` to ``u_part3``.
+(Reacher-MUD specification, Test), so a failing chain points to one partition. For flat timing of
+the chip the hand-off gives the partition's abstract beside the top's, and the top's SPEF and
+netlist refer to the partition instances ``u_part0`` to ``u_part3``.
 
 Hand-off views
 --------------

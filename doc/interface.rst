@@ -253,14 +253,18 @@ no further write until the host has taken the response. A read works the same wa
 
 The response comes at least one ``clk_reg`` cycle after the address is taken. A register in the
 register domain answers in the next ``clk_reg`` cycle, and a core-domain register or window answers
-within 16 ``clk_reg`` cycles. The response codes are OKAY (``2'b00``) and SLVERR (``2'b10``). An
-access to the core domain ends with SLVERR, and a read of it returns zero, while the core is in
-reset. Every other access ends with OKAY, including accesses to unmapped addresses, which read as
-zero and ignore writes.
+within 16 ``clk_reg`` cycles. The response codes are OKAY (``2'b00``) and SLVERR (``2'b10``).
+
+An access to the core domain ends with SLVERR, and a read of it returns zero, while either crossing
+block is raised (see Resets at the ports). For a core reset the block covers the time that the core
+is in reset plus two ``clk`` cycles on each side. The block of a register reset counts too, which
+matters at its start and end and for a pulse too short to reset the register domain. Every other
+access ends with OKAY, including accesses to unmapped addresses, which read as zero and ignore
+writes.
 
 A write changes a register only when all four bits of ``s_axi_wstrb`` are set. Otherwise it is
-ignored and answered OKAY (or SLVERR for a core-domain address in core reset). A read returns zero
-in every bit that the register map does not define.
+ignored and answered OKAY, unless it is a core-domain access during a crossing block, which ends
+with SLVERR as above. A read returns zero in every bit that the register map does not define.
 
 Accesses to the core domain are carried out one at a time, in the order in which they were taken.
 When a read and a write are taken in the same ``clk_reg`` cycle, the read is carried out first and
@@ -332,11 +336,12 @@ Every other address is unmapped.
 
 Writing 1 to ARM arms the scheduler and the weight engine. The scheduler restarts its fetch at entry
 0, and ``PLAN_PTR`` and ``SETS`` restart from zero. ARM while already armed has no effect. Writing 1
-to DISARM disarms both. Entries that have already fired still start their bursts at the next marker,
-and the engine still sends their weights in full (zero words in place of a set that is not whole).
-Nothing else fires after the write. Both sides drop their queues of other entries, and the engine
-drops their sets, together with a set that is partly received. ``ce_ready`` stays low until the
-next ARM, and the source must then restart on a set boundary. A write with both bits set disarms.
+to DISARM disarms both and does not clear ``PLAN_PTR`` or ``SETS``. Entries that have already
+fired still start their bursts at the next marker, and the engine still sends their weights in full
+(zero words in place of a set that is not whole). Nothing else fires after the write. Both sides
+drop their queues of other entries, and the engine drops their sets, together with a set that is
+partly received. ``ce_ready`` stays low until the next ARM, and the source must then restart on a
+set boundary. A write with both bits set disarms.
 
 The ``STATUS`` bits 1 to 3 are sticky and are cleared by writing 1. An event in the same cycle as the
 clearing write leaves the bit set. plan_error is set when a fetched entry is rejected, stale_skip when
@@ -448,7 +453,7 @@ counter wraps after 65,536 blocks (1.31 s).
 After an ARM the scheduler fetches entries in index order into a queue of up to four, and wraps to
 entry 0 after an entry with end set, or after entry 255. It also stops fetching while the engine
 holds eight entries that are not yet resolved. The head of the queue is resolved as follows, at most
-one entry a cycle, in cycles without a valid sample:
+one entry a cycle (Reacher-MUD specification, Scheduler, gives the cycles in which it waits):
 
 * If the boundary equals the start of the next block, {counter[23:8] + 1, 8'h00}, the entry fires.
   Its partition gets ``burst_start`` with the first sample of that block.
@@ -467,6 +472,13 @@ one burst start.
 
 Software writes an entry before the fetch index in ``PLAN_PTR`` reaches it. A write to an entry that
 has already been fetched takes effect on the next pass of the ring.
+
+The ring never stops by itself. After the end entry the fetch wraps to entry 0, and entries whose
+boundaries have passed are then skipped as stale, each discarding a set like any other stale entry.
+A short ring can fetch an entry again before its boundary, and the entry then fires again. To end a
+plan, software either writes DISARM or leaves an entry with a boundary far in the future at the
+head of the queue. The scenarios of the reference model end every plan with an entry at block
+0x4000 for this reason.
 
 Where requests meet
 -------------------
@@ -511,12 +523,16 @@ Resets at the ports
 
 ``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain. Each pin is sampled by
 a two-flop synchronizer on ``clk``. The crossings into the other domain are blocked from the third
-rising edge after the pin falls, and the domain's registers are cleared two cycles later. At release
-the registers leave reset at the third rising edge after the pin rises, and the crossings open two
-cycles after that. Each figure may be one cycle later when the pin changes close to an edge. The AXI
-port takes an access again, and core windows answer OKAY again, no later than twelve ``clk``
-cycles after the pin rises. An access that the host offers in the first cycle after the pin rises
-is held by the host, as AXI requires, and it is taken once the domain has left reset.
+rising edge after the pin falls, and the domain's registers are cleared at the fifth. At release
+the registers leave reset at the third rising edge after the pin rises, and the crossings open at
+the fifth. Each figure may be one cycle later when the pin changes close to an edge. The partitions
+enter and leave reset one cycle after the rest of the core.
+
+A reset pin must stay low for at least four ``clk`` cycles with ``clk`` running. A shorter pulse may
+raise the crossing block without resetting the domain. ``clk_reg`` stops while the register domain
+is in reset. The AXI port takes an access again, and core windows answer OKAY again, no later than
+twelve ``clk`` cycles after the pin rises. An access that the host offers in the first cycle after
+the pin rises is held by the host, as AXI requires, and it is taken once the domain has left reset.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +584,7 @@ registered next to its pin.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - Core clock, synchronized core reset
+     - Core clock, and the synchronized core reset one cycle later
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -635,11 +651,11 @@ is high in the same cycle as ``smp_valid`` and ``smp_block`` of the first sample
 first block.
 
 The symbol link carries the pairs of one sub-band in the order and framing of the top's soft-symbol
-output. A pair moves in each cycle in which ``sym_valid`` and ``sym_ready`` are both high at the
-partition's pins. Both ends are registered, so each side learns of a transfer one cycle late. The
-partition therefore shows a pair for one cycle at a time, never in two cycles in a row, and shows
-the same pair again two cycles later when ``sym_ready`` was low. The collector raises ``sym_ready``
-only while it has room for a pair shown in that cycle.
+output. It is a plain handshake at the partition's pins: a pair moves in each cycle in which
+``sym_valid`` and ``sym_ready`` are both high. The partition shows a pair at most every other cycle,
+with ``sym_valid`` high for one cycle, and shows the same pair again two cycles later when
+``sym_ready`` was low. The collector may raise ``sym_ready`` in any cycle, whatever ``sym_valid``
+does, and takes every pair that moves.
 
 ``reg_write`` is high for one cycle, with ``reg_addr`` and ``reg_wdata`` valid in the same cycle.
 ``reg_rdata`` shows the register named by ``reg_addr`` no more than four cycles after ``reg_addr``

@@ -38,6 +38,38 @@ The weight engine in the top turns each estimate set into W and B once per burst
 boundaries tells the scheduler when each partition changes burst, and the partition loads the new
 weights around that boundary without ever mixing two sets within a block.
 
+The second weighting has a known weakness in channels that fade deeply from bin to bin. The gain
+g_u = 1/b_uu is large where b_uu is small and saturates at 16, so it amplifies the noise of weak
+bins. The reference model shows this in two scenes (Datapath arithmetic, Signal levels):
+
+.. list-table:: Bit error rate of the model
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Scene
+     - SNR per user
+     - After first weighting
+     - After second weighting
+   * - Default scene, channels that change mildly from bin to bin
+     - 9 dB
+     - 0.0530
+     - 0.0485
+   * -
+     - 12 dB
+     - 0.0357
+     - 0.0298
+   * -
+     - 15 dB
+     - 0.0246
+     - 0.0183
+   * - Independent Rayleigh gain in every bin, rectangular pulses
+     - 12 dB
+     - 0.035
+     - 0.065
+
+The gains stay 1/b_uu, as the plan fixes them. The per-bin MMSE gain after cancellation would be
+b_uu / (b_uu - \|b01\|^2), and it needs a change in the weight engine only.
+
 Partition processing
 --------------------
 
@@ -231,10 +263,11 @@ Top level
      - ``mud_part``
      - the four partitions, all with the default ``CMUL_COUNT``
 
-Every top input is registered in the unit that uses it before any logic, with one exception:
-``so_ready`` enables the collector's output register directly, because a registered copy would
-report a transfer one cycle late, after the same pair had been offered twice. Every top output comes
-from a register.
+Every functional top input is registered in the unit that uses it before any logic, with one
+exception: ``so_ready`` enables the collector's output register directly, because a registered copy
+would report a transfer one cycle late, after the same pair had been offered twice. The reset pins
+go to their synchronizers, and the test controls act directly. Every top output comes from a
+register.
 
 Scheduler
 ---------
@@ -259,8 +292,12 @@ partition sits at the strip's north edge under that partition's pins (for a nort
 the TopMetal1 band of the south partition below it), and the wire to the partition gets a cycle of
 its own. The distributor carries the samples through the same three register stages (pin register,
 middle register, and a register under the partition), so the partition sees ``burst_start`` with the
-first sample of the boundary block. The head entry is compared only in cycles without a valid
-sample, because the counter moves in cycles with one.
+first sample of the boundary block.
+
+The head entry is resolved one a cycle, with a few waits. It waits in a cycle with a valid sample
+and in the cycle after it, because the counter takes the sample then. It also waits for one cycle
+after an entry lands at the head of an empty queue and after the start of the next block changes,
+because the comparison is registered and runs a cycle ahead for the first two entries.
 
 The fetch has priority over AXI access to the plan memory, which waits for a free cycle. The
 single-port memory is written whole (32 bits), so a fetch sees either the old or the new entry.
@@ -340,7 +377,8 @@ The set of a skipped or rejected entry is taken through its ``ce_last`` and drop
 freed if it was loaded. When two entries for one partition fire on one boundary, the first supplies
 the weights and the second's set is dropped. A set with a framing error is dropped where it ends,
 and if its entry fires the engine sends a set of zero words in its place, so that every burst start
-gets exactly one set. A set cut by DISARM is treated the same way. These cases are counted as described in Reacher-MUD interface, Registers.
+gets exactly one set. A set cut by DISARM is treated the same way. These cases are counted as
+described in Reacher-MUD interface, Registers.
 
 The ordinary MF-TDMA frame changes all four partitions on one marker. Two sets are converted before
 the boundary, and the other two are loaded and converted once the first two halves have been sent.
@@ -354,13 +392,14 @@ The engine's noise values follow the ``NOISE`` registers (Reacher-MUD interface,
 Collector
 ---------
 
-Each partition sends its pairs into a four-entry buffer in the collector, with the handshake of
-Reacher-MUD interface, Partition ports. Both ends of the link are registered, so the collector
-learns of a transfer a cycle late, and it raises ``sym_ready`` only while the buffer has room for
-every pair that may still arrive. The collector takes the partitions in
-turn, round robin among those with a pair waiting, one pair each, and loads the output register with
-the pair, its sub-band on ``so_band`` and the partition's ``sym_last`` on ``so_last``. A partition's
-pairs stay in their order, and pairs of different partitions interleave.
+A pair moves from a partition when ``sym_valid`` and ``sym_ready`` are both high at the pins
+(Reacher-MUD interface, Partition ports). The collector takes it into a pin register and from there
+into a four-entry buffer for that partition. Because ``sym_ready`` is a register too, the collector
+raises it only while the buffer has room for the pair in its pin register, the pair that the present
+``sym_ready`` may bring, and one more. The collector takes the partitions in turn, round robin among
+those with a pair waiting, one pair each, and loads the output register with the pair, its sub-band
+on ``so_band`` and the partition's ``sym_last`` on ``so_last``. A partition's pairs stay in their
+order, and pairs of different partitions interleave.
 
 Registers
 ---------
@@ -370,7 +409,10 @@ The AXI4-Lite slave in ``mud_regs`` runs on ``clk_reg`` and holds ``ID`` and ``N
 at a time. The bridge's core side, on ``clk``, makes the ARM and DISARM pulses, holds the sticky
 bits of ``STATUS``, reads the counts of the scheduler and the engine, reaches the plan memory
 through the scheduler, and reaches the partitions through their register ports (a 4-bit address,
-8-bit data and a write strobe for each). It also holds the engine's copies of the noise variances.
+8-bit data and a write strobe for each). A partition read loads the answer from ``reg_rdata`` six
+cycles after the bridge sets ``reg_addr``. The partition gets four of them (Reacher-MUD interface,
+Partition ports), and the wire into the bridge's input register and the answer register take one
+each. The bridge also holds the engine's copies of the noise variances.
 Both domains run from the same clock, so the request and the answer are timed as synchronous paths
 and need no synchronizer. The AXI inputs are registered on ``clk`` in the middle of each
 ``clk_reg`` period, which gives the slave at each ``clk_reg`` edge the values that the host has
@@ -413,13 +455,15 @@ asynchronous assertion of one domain's reset can catch a crossing from the other
 corrupt the other domain's state.
 
 For either reset the sequence is the same. The synchronizer's output (reset seen) at once blocks
-every crossing into the domain that keeps running. In a register reset the core ignores requests
-from the register domain, and in a core reset the register domain answers every core window with
-SLVERR and ignores answers from the core. One ``clk_reg`` period (two ``clk`` cycles) later the resetting domain's registers are cleared.
-At release, the domain's reset is released first, and the crossing block one ``clk_reg`` period
-after that. ``mud_clkrst`` owns this sequence, and its outputs are ``rst_core_n`` (core logic and
-partitions), ``rst_reg_n`` (register domain), ``core_block`` and ``reg_block`` (the crossing
-blocks).
+every crossing into the domain that keeps running. One ``clk_reg`` period (two ``clk`` cycles) later
+the resetting domain's registers are cleared. At release, the domain's reset is released first, and
+the crossing block one ``clk_reg`` period after that. While either block is raised, the core side
+of the bridge ignores requests from the register domain, and the register side gives up any core
+window access with SLVERR and ignores answers from the core. The bridge heeds both blocks because a
+reset pulse too short for the synchronizer can raise a block without resetting its domain.
+``mud_clkrst`` owns this sequence, and its outputs are ``rst_core_n`` (core logic), ``rst_part_n``
+(one for each partition), ``rst_reg_n`` (register domain), ``core_block`` and ``reg_block`` (the
+crossing blocks).
 
 A core reset alone resets the partitions, the scheduler, the engine, the distributor and the
 collector. ``clk_reg`` and ``s_axi_phase`` keep running, register-domain registers still answer
@@ -427,13 +471,16 @@ OKAY, and core windows answer SLVERR. After it the scheduler and the engine are 
 ``ce_ready`` low and no burst start, until software reloads the plan and sets ARM. The estimate
 source must then restart on a set boundary.
 
-A register reset alone resets ``mud_regs`` and the divider, and the AXI port takes nothing while it
-lasts. The core keeps running with its own copies of the settings (arm state and noise variances).
-The register domain leaves reset on a ``clk_reg`` edge after the divider restarts.
+A register reset alone resets ``mud_regs`` and the divider, so ``clk_reg`` stops, and the AXI port
+takes nothing while it lasts. The core keeps running with its own copies of the settings (arm state
+and noise variances). The register domain leaves reset on a ``clk_reg`` edge after the divider
+restarts.
 
-Partitions receive the synchronized core reset on their own ``rst_n``. No port accepts a transfer
-while the logic behind it is in reset. The bounds in cycles are given in Reacher-MUD interface,
-Resets at the ports.
+Each partition's ``rst_n`` comes from a register of its own in ``mud_clkrst`` (``rst_part_n``),
+which follows the synchronized core reset one cycle later and is placed next to the partition, so
+that the partition's reset tree starts close to its flip-flops. The extra cycle stays inside the
+crossing block at both ends. No port accepts a transfer while the logic behind it is in reset. The
+bounds in cycles are given in Reacher-MUD interface, Resets at the ports.
 
 Test
 ----
@@ -473,6 +520,34 @@ replaces the ties. Shift runs at 25 MHz.
 
 The SRAMs are not scan tested, and their BIST ports are tied off.
 
+Sizes
+-----
+
+The plan estimated both big units before any RTL existed. The first synthesis of each replaced the
+estimate, and the floorplans below are derived from the synthesized figures. These are measured
+sizes, not targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Unit
+     - Plan estimate
+     - First synthesis
+   * - ``mud_part`` (``CMUL_COUNT`` = 3)
+     - 17,000 cells
+     - 32,492 cells
+   * - Weight engine (``mud_weights``)
+     - 9,000 cells at four cycles a bin pair
+     - about 30,000 cells at six cycles a bin pair
+
+A partition with ``CMUL_COUNT`` = 2 would come nearer the plan's 17,000 cells, but in the cycle
+model it takes 2,388 cycles for a block even without a weight load, more than the 2,304-cycle
+period (see Partition processing), so the default stays at three. The engine's estimate did not
+hold because a bin pair needs 56 products of up to 18 by 18 bits (Datapath arithmetic, Weight
+engine). At four cycles a pair that would take fourteen multipliers, and the engine as built uses
+ten over six cycles.
+
 Partition floorplan
 -------------------
 
@@ -482,35 +557,41 @@ target is 52%.
 
 The partition's SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``) is 685.49 by 219.77 um. Two lie along the
 north edge in R0 and two along the south edge in MX, flush with the west and east edges, so all four
-pin rows (Metal2, on the SRAM's south edge in R0) face a central band. The rest follows:
+pin rows (Metal2, on the SRAM's south edge in R0) face a central band. The outline follows from the
+first synthesis:
 
-* The plan estimates 17,000 cells at 20.5 um2 each, or 0.3485 mm2, so 52% needs 0.670 mm2 beside
-  the four SRAMs' 0.603 mm2.
-* The width is the two SRAMs of a row plus the gap that holds the pin field between them. The pin
-  field must lie inside the 600 um TopMetal1-free band (see Top floorplan), so that the top's wires
-  drop straight onto the pins. A gap of 419 um, less a 10 um keep-out at each SRAM, leaves 399 um
-  for the 155 pins and makes the partition 1,790 um wide.
-* The height is then (0.670 + 0.603) mm2 / 1,790 um = 711 um, which leaves a central band of
-  711 - 2 x 219.77 = 271 um between the pin rows.
-* Rounded to the placement grid (0.48 um across, 3.78 um rows), the outline is 1,790.40 by
-  710.64 um, or 188 rows. Die and core are one rectangle, so the SRAMs lie flush with its edges.
+* The first synthesis came to 32,492 cells, about 30% more cell area than the plan's 0.3485 mm2
+  (17,000 cells at 20.5 um2). After the swap to scan flip-flops and the buffers of the floorplan
+  step, placement starts with 36,022 cells and 0.493 mm2.
+* The outline is 1,942.56 by 797.58 um (211 rows of 3.78 um). The core stops 0.96 um short of the
+  die at the west and east and one row short at the south and north, so that no rail or stripe of
+  the grid reaches the edge and becomes a supply pin there. The SRAMs stay flush with the die.
+* The core is 1.533 mm2, of which the SRAMs cover 0.591 mm2, so the cells take 52.3% of the rest.
+* The gap between the two SRAMs of a row is 571.58 um, which stays inside the 600 um
+  TopMetal1-free band (see Top floorplan), so that the top's wires drop straight onto the pins.
+  The central band between the pin rows is 797.58 - 2 x 219.77 = 358.04 um high.
 
-The pins sit on Metal4 at a pitch of 2.40 um (five tracks), centred in the pin field. West to east
-they run in the order of the neighbouring units in the top's strip: samples and ``burst_start``,
-the weight bus, clock, reset and test, the symbol link, and the register port, each bus LSB first.
+The 155 signal pins sit on Metal4 on the south edge, between the two south SRAMs. Their pitch is
+3.36 um (seven tracks), the widest whole number of tracks that fits between the SRAMs' 10 um
+keep-outs, and the row is centred there (x 712.80 to 1,230.24 um). West to east the pins run in
+the order of the neighbouring units in the top's strip: samples and ``burst_start``, the weight
+bus, clock, reset and test, the symbol link, and the register port, each bus LSB first.
 
 The butterfly, crossbars and multipliers sit in the middle of the central band. Each bank's read data
 is registered along its own pin row, and the crossbar gets the next cycle to itself, because the
 SRAM's clock-to-output is 6.6 ns at the slow corner. That leaves about 1.07 ns for the wire to the
 register at the slow corner with OCV and uncertainty. The gap between the south SRAMs holds the pin
-field on the south edge and the input and output registers. The first synthesis replaces the cell
-estimate, and the outline is then derived again by the same rule.
+field and the input and output registers.
 
-Signals route on Metal1 to Metal5. The grid uses Metal5 stripes, which also cross the SRAMs' Metal4
-supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 stripes. A band 600 um wide, centred
-on the pin field and running the partition's full height, carries no TopMetal1 stripe, and the cells
-under it draw from Metal5 stripes fed by the TopMetal1 stripes on either side. The partition's supply
-pins are on TopMetal1.
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes, which also cross the
+SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 stripes. A band 600 um
+wide, centred on the pin field and running the partition's full height, carries no TopMetal1
+stripe. The rails and the Metal5 stripes both run horizontally, so the rows between two SRAMs inside
+the band have no vertical layer on which to reach the grid. Narrow Metal4 straps (1.0 um wide, one
+every 18.9 um, VSS and VDD in turn) run the full height of the gap between the SRAMs and carry those
+rails up to the Metal5 stripes, which the TopMetal1 stripes on either side of the band feed. Inside
+the pin field each strap is placed midway between two pins, since the pins are on Metal4 too. The
+partition's supply pins are on TopMetal1.
 
 The partition's timing budget gives the top 60% of the period on every boundary path (5.21 ns of
 8.68 ns), because the top carries the long wires. Every partition input and output is registered
@@ -519,27 +600,30 @@ next to its pin.
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle. Partitions 0 and 1 form the south row and partitions 2 and 3 the north
-row, all in R0 and flush with the core's west, east and north edges. The sizes follow:
+The top is a 2:1 rectangle of 3,965.28 by 1,982.64 um. Partitions 0 and 1 form the south row and
+partitions 2 and 3 the north row, all in R0 and flush with the core's west, east and north edges.
+The sizes follow from the partition's outline:
 
 * The core is inset from the die edge by about 20 um on every side for the power ring, rounded to
-  the placement grid, so x runs from 20.16 to 3,640.80 um and y from 18.90 to 1,810.62 um.
-* Two partitions side by side take 2 x 1,790.40 = 3,580.80 um of the core's 3,620.64 um, which
-  leaves a column channel of 39.84 um. The die is then 3,660 um wide, and a 2:1 outline makes it
-  1,830 um high.
-* The row channel is 37.80 um (ten rows), so the south row starts at y = 1,810.62 - 2 x 710.64 -
-  37.80 = 351.54 um. Both channels stay within the 40 um limit and hold no cells.
-* The strip below the south row is 332.64 um (88 rows) of core. Less the two top SRAMs it has
-  1.00 mm2, against about 0.29 mm2 of cells for 14,000 (0.33 mm2 for 16,000), so it has room for
-  port buffers and the repeaters of the long wires.
+  the placement grid, so x runs from 20.16 to 3,945.12 um and y from 18.90 to 1,961.82 um.
+* Two partitions side by side take 2 x 1,942.56 = 3,885.12 um of the core's 3,924.96 um, which
+  leaves a column channel of 39.84 um. The die is then 3,965.28 um wide, and a 2:1 outline makes it
+  1,982.64 um high.
+* The row channel is 37.80 um (ten rows), so the south row starts at y = 1,961.82 - 2 x 797.58 -
+  37.80 = 328.86 um. Both channels stay within the 40 um limit and hold no cells.
+* The strip below the south row is 309.96 um (82 rows) of core. Less the two top SRAMs it has
+  1.02 mm2. The plan put the top's own logic at about 16,000 cells, 9,000 of them for the engine.
+  With the engine at 30,000 it comes to about 37,000 cells, or about 0.51 mm2 at the 13.7 um2 a
+  cell of the partition's placement, which leaves room for port buffers and the repeaters of the
+  long wires.
 
 West to east, the strip holds the sub-band registers and the distributor, the estimate SRAM
 (784.48 by 191.34 um) and the weight engine near the middle, the collector, and then the registers,
 the scheduler and the plan SRAM (416.64 by 118.78 um) in the east. Both SRAMs sit in R0 against the
 south partitions' edge, with their pins facing south into the strip, so east-west traffic passes
-south of them on Metal1 to Metal4. The estimate SRAM is centred on the die (x 1,438 to 2,223 um),
-between the two south pin fields (x 731 to 1,100 um and 2,561 to 2,930 um), and the plan SRAM ends
-flush with the core's east edge (x 3,224 to 3,641 um).
+south of them on Metal1 to Metal4. The estimate SRAM is centred on the die (x 1,590 to 2,375 um),
+between the two south pin fields (x 733 to 1,250 um and 2,715 to 3,233 um), and the plan SRAM ends
+flush with the core's east edge (x 3,528 to 3,945 um).
 
 The 368 top pins lie on the south edge on Metal4, each interface under the units that serve it:
 sub-bands in the west, channel estimates under the estimate SRAM, clock and core reset east of it,
