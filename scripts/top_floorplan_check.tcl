@@ -25,15 +25,15 @@ proc overlap {a1 a2 b1 b2} {
 }
 
 # Outline
-# A 2:1 die of about 3,660 by 1,830 um.
+# A 2:1 die of about the planned width.
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 if {abs($die_width - 2 * $die_height) > 0.01 * $die_width} {
     fault "the die is $die_width by $die_height um, not 2:1"
 }
-if {abs($die_width - 3660) > 0.02 * 3660} {
-    fault "the die is $die_width um wide, not about 3,660 um"
+if {abs($die_width - $::env(CHECK_DIE_WIDTH)) > 0.02 * $::env(CHECK_DIE_WIDTH)} {
+    fault "the die is $die_width um wide, not about $::env(CHECK_DIE_WIDTH) um"
 }
 lappend notes "die $die_width x $die_height um"
 
@@ -111,10 +111,10 @@ if {$in_channels} {
 }
 
 # Strip
-# About 340 um between the die's south edge and the south row.
+# About the planned height between the die's south edge and the south row.
 set strip [um [expr {[$box(u_part0) yMin] - [$die yMin]}]]
-if {abs($strip - 340.0) > 0.05 * 340.0} {
-    fault "the strip is $strip um high, not about 340 um"
+if {abs($strip - $::env(CHECK_STRIP_HEIGHT)) > 0.05 * $::env(CHECK_STRIP_HEIGHT)} {
+    fault "the strip is $strip um high, not about $::env(CHECK_STRIP_HEIGHT) um"
 }
 lappend notes "strip $strip um"
 
@@ -299,8 +299,13 @@ if {$::env(CHECK_MAX_LAYER) ne "TopMetal1"} {
 
 # Burst start registers
 # The register that drives each partition's burst_start lies under that partition's pin field,
-# within 60 um of the strip's north edge.
+# within 60 um of the strip's north edge, and any buffer or inverter on the wire lies in the
+# column's band, so that the wire runs straight up to the partition.
 foreach name {u_part0 u_part1 u_part2 u_part3} {
+    set column [expr {$name in {u_part0 u_part2} ? "u_part0" : "u_part1"}]
+    lassign [dict get $fields $column] west east
+    set band_west [expr {($west + $east) / 2 - 300 * $dbu}]
+    set band_east [expr {($west + $east) / 2 + 300 * $dbu}]
     set net [[[dict get $partitions $name] findITerm burst_start] getNet]
     set driver ""
     while {$net ne "NULL"} {
@@ -311,8 +316,12 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
             }
         }
         if {$driver eq "" || [$driver findITerm CLK] ne "NULL" ||
-                ![regexp {^sg13g2_buf_\d+$} [[$driver getMaster] getName]]} {
+                ![regexp {^sg13g2_(buf|inv)_\d+$} [[$driver getMaster] getName]]} {
             break
+        }
+        set cell [$driver getBBox]
+        if {[$cell xMax] < $band_west || [$cell xMin] > $band_east} {
+            fault "[$driver getName] on $name/burst_start lies outside the column's band"
         }
         set net [[$driver findITerm A] getNet]
     }
@@ -321,8 +330,6 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
         continue
     }
     set cell [$driver getBBox]
-    set column [expr {$name in {u_part0 u_part2} ? "u_part0" : "u_part1"}]
-    lassign [dict get $fields $column] west east
     if {[$cell xMax] < $west || [$cell xMin] > $east || [$cell yMax] < [$box(u_part0) yMin] - 60 * $dbu} {
         fault "[$driver getName], which drives $name/burst_start, is not under the pin field"
     }

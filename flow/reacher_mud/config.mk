@@ -12,7 +12,7 @@ SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 # Hardened partition
 # The partition flow writes the abstract and one timing view per corner, each from its own session.
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/mud_part/views
-export SYNTH_BLACKBOXES = mud_part
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/mud_part/final.gds
 
 # Constraints
 # The flow times the functional mode with scan_en left free, so that the shift paths get hold repair.
@@ -23,7 +23,7 @@ export SCAN_EN_FREE = 1
 # Libraries
 export LOAD_ADDITIONAL_FILES = 0
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_VIEWS)/mud_part.lef
-export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PARTITION_VIEWS)/mud_part.gds
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(PARTITION_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) $(PARTITION_VIEWS)/mud_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) $(PARTITION_VIEWS)/mud_part_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) $(PARTITION_VIEWS)/mud_part_typ.lib
@@ -35,11 +35,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.26
 
 # Outline
-# A 2:1 die. The partitions sit flush with the core's west, east and north edges, 39.84 um apart
-# across the column channel and 37.80 um (ten rows) apart across the row channel, and the strip
-# of the top's own logic and SRAMs takes the 332.64 um (88 rows) below the south row.
-export DIE_AREA = 0 0 3660 1830
-export CORE_AREA = 20.16 18.90 3640.80 1810.62
+# A 2:1 die around the partitions (1942.56 by 797.58 um). They sit flush with the core's west, east
+# and north edges, 39.84 um apart across the column channel and 37.80 um (ten rows) apart across the
+# row channel. The strip of the top's own logic and SRAMs below the south row is 328.86 um high,
+# 82 rows of it inside the core.
+export DIE_AREA = 0 0 3965.28 1982.64
+export CORE_AREA = 20.16 18.90 3945.12 1961.82
 
 # Partitions, SRAMs and pins
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
@@ -54,6 +55,9 @@ export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# Scan flip-flops
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+
 # Rows and power grid
 export TAPCELL_TCL = $(COMMON_DIR)/rows.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
@@ -64,6 +68,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
 export UNIT_DENSITY = 0.55
+
+# Scan chains
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 
 # Clock tree
 # IHP's fanout limit of 8 binds the tree too.

@@ -30,14 +30,14 @@ set tm2_width 6.0
 set tm2_pitch [expr {10 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 4.0 \
     -spacing [expr {$tm2_pitch / 2 - $tm2_width}] -extend_to_core_ring
-
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Partition grid
 # The partitions bring their supplies up as TopMetal1 stripes. The top's TopMetal2 stripes cross
-# them, and the vias between the two are all that this grid adds.
+# them, and the vias between the two are all that this grid adds. Its halo keeps the strip's rails
+# and Metal4 stripes back from the partitions' pin rows by the same keep-out as the rows.
 define_pdn_grid -name partition -macro -cells mud_part -voltage_domains CORE -grid_over_boundary \
     -halo $::env(SRAM_KEEPOUT)
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

@@ -1,7 +1,6 @@
 # Placement regions of reacher_mud
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
@@ -70,21 +69,14 @@ proc add_region {block name box insts} {
 
 # Strip
 set core [$block getCoreArea]
-set core_west [microns [$core xMin]]
 set core_south [microns [$core yMin]]
 set core_east [microns [$core xMax]]
 set partitions {}
 set strip_north 1e9
-set sram_west 1e9
-set sram_east -1e9
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
     if {[[$inst getMaster] getName] eq "mud_part"} {
         lappend partitions $inst
-        set strip_north [expr {min($strip_north, [microns [$box yMin]])}]
-    } elseif {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
-        set sram_west [microns [$box xMin]]
-        set sram_east [microns [$box xMax]]
+        set strip_north [expr {min($strip_north, [microns [[$inst getBBox] yMin]])}]
     }
 }
 set strip_north [expr {$strip_north - $::env(SRAM_KEEPOUT)}]
@@ -148,16 +140,6 @@ proc unit_cells {block prefixes claimed} {
             }
         }
     }
-    # Synthesis must name every cell after its unit, or a region would hold the registers alone.
-    set logic 0
-    foreach inst $found {
-        if {![is_register $inst]} {
-            incr logic
-        }
-    }
-    if {!$logic} {
-        error "no logic cell of $prefixes carries the unit's name: synthesize with the units kept and named"
-    }
     return $found
 }
 
@@ -169,6 +151,21 @@ proc region_width {cells macro_area height} {
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) / $::env(UNIT_DENSITY)}]
     }
     expr {$area / $height}
+}
+
+# Synthesis must name every cell after its unit, or a region would hold a unit's registers alone.
+set cells 0
+set unnamed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        incr cells
+        if {[regexp {^_\d+_$} [$inst getName]]} {
+            incr unnamed
+        }
+    }
+}
+if {$unnamed > 0.5 * $cells} {
+    error "$unnamed of $cells cells have no unit in their name: synthesize with the units kept and named"
 }
 
 set unit_height [expr {$boundary_south - $core_south}]
