@@ -204,7 +204,9 @@ def check_cases(committed):
             check("tests/cases up to date", False, "generator failed: " + run.stderr.strip()[-200:])
             return
         readme = os.path.join(committed, "README.rst")
-        differences = [name for name in compare_folders(committed, fresh) if name != "README.rst"]
+        # The floorplan checks keep their hand-written bad inputs beside the generated files
+        differences = [name for name in compare_folders(committed, fresh)
+                       if name != "README.rst" and not name.startswith("floorplan" + os.sep)]
         check("tests/cases up to date", not differences and os.path.exists(readme),
               "%d files differ %s" % (len(differences), differences[:4]))
 
