@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 

@@ -124,9 +124,11 @@ module mud_collect (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_valid <= 1'b0;
+            out_last  <= 1'b0;
             last_band <= 2'd3;
         end else if (load) begin
             out_valid <= take;
+            out_last  <= take & head_pair[48];
             if (take) begin
                 last_band <= chosen;
             end
@@ -135,11 +137,11 @@ module mud_collect (
 
     // The data registers load on so_ready alone, so that the port's late
     // arrival meets only their select. Without a waiting pair they load
-    // with so_valid low, which nobody reads.
+    // with so_valid low, which nobody reads. so_last is reset with so_valid,
+    // since it is a control output.
     always @(posedge clk) begin
         if (load) begin
             out_data <= head_pair[47:0];
-            out_last <= head_pair[48];
             out_band <= chosen;
         end
     end
