@@ -1,0 +1,382 @@
+// Unit testbench of the partition against the model's partition vectors
+`timescale 1ns / 10ps
+
+module mud_part_tb;
+
+  parameter int CMUL_COUNT = 3;
+
+  localparam int BLOCKS = 9;
+  localparam int PAD_BLOCKS = 3;
+  // Two multipliers need about 10.25 cycles a sample, so that build runs at 11
+  localparam int SPACING = CMUL_COUNT == 2 ? 11 : 9;
+  localparam int PAIRS = 128;
+  localparam int RUN_CYCLES = (BLOCKS + PAD_BLOCKS + 2) * 256 * SPACING;
+  localparam int RESTART_BLOCK = 7;
+
+  // Scenario, chosen with +scenario=NAME
+  //   normal   sym_ready held low in short random runs, every pair checked
+  //   overrun  sym_ready held low for 900 cycles after block 2 is processed
+  //   drop     the W words of the last block come too late, so its processing is dropped
+  //   mixed    as normal, with the W and B words of each set interleaved at random
+  //   stall    sym_ready held low for 350 cycles from the end of every block's
+  //            processing, the specification's allowance, and no pair may be lost
+  //   reset    rst_n pulsed in block 6, after which the partition restarts at the burst of
+  //            block 7 with its weights sent again, and blocks 7 and 8 are checked
+  string scenario;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #4.34 clk = !clk;
+
+  // Vectors
+  logic [23:0] samples [0:BLOCKS * 256 - 1];
+  logic [31:0] weights [0:4 * 768 - 1];
+  logic [15:0] blocks [0:BLOCKS - 1];
+  logic [48:0] expect_pairs [0:BLOCKS * PAIRS - 1];
+
+  // Device
+  logic [11:0] smp_i = '0;
+  logic [11:0] smp_q = '0;
+  logic        smp_valid = 1'b0;
+  logic        smp_block = 1'b0;
+  logic        burst_start = 1'b0;
+  logic [31:0] wgt_data = '0;
+  logic [9:0]  wgt_addr = '0;
+  logic        wgt_valid = 1'b0;
+  logic        wgt_ready;
+  logic [47:0] sym_data;
+  logic        sym_last;
+  logic        sym_valid;
+  logic        sym_ready = 1'b0;
+  logic [3:0]  reg_addr = '0;
+  logic [7:0]  reg_wdata = '0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_rdata;
+  logic [3:0]  scan_out;
+
+  mud_part #(
+    .CMUL_COUNT (CMUL_COUNT)
+  ) u_dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (4'd0),
+    .scan_out    (scan_out),
+    .smp_i       (smp_i),
+    .smp_q       (smp_q),
+    .smp_valid   (smp_valid),
+    .smp_block   (smp_block),
+    .burst_start (burst_start),
+    .wgt_data    (wgt_data),
+    .wgt_addr    (wgt_addr),
+    .wgt_valid   (wgt_valid),
+    .wgt_ready   (wgt_ready),
+    .sym_data    (sym_data),
+    .sym_last    (sym_last),
+    .sym_valid   (sym_valid),
+    .sym_ready   (sym_ready),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_write   (reg_write),
+    .reg_rdata   (reg_rdata)
+  );
+
+  int errors = 0;
+  longint cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, what);
+  endfunction
+
+  function automatic int set_of(int b);
+    return b < BLOCKS ? int'(blocks[b][15:8]) : int'(blocks[BLOCKS - 1][15:8]);
+  endfunction
+
+  function automatic bit starts_burst(int b);
+    return b == 0 || (b < BLOCKS && set_of(b) != set_of(b - 1));
+  endfunction
+
+  // The dropped block of the drop scenario closes with one zero pair
+  int drop_block = -1;
+
+  // Sample stream with block markers and burst starts
+  int marker_block = -1;
+
+  initial begin : samples_drive
+    @(posedge rst_n);
+    repeat (20) @(posedge clk);
+    for (int b = 0; b < BLOCKS + PAD_BLOCKS; b++) begin
+      for (int n = 0; n < 256; n++) begin
+        logic [23:0] word;
+        word = b < BLOCKS ? samples[256 * b + n] : 24'd0;
+        @(negedge clk);
+        smp_i <= word[11:0];
+        smp_q <= word[23:12];
+        smp_valid <= 1'b1;
+        smp_block <= n == 0;
+        burst_start <= n == 0 && starts_burst(b);
+        if (n == 0)
+          marker_block <= b;
+        @(negedge clk);
+        smp_valid <= 1'b0;
+        smp_block <= 1'b0;
+        burst_start <= 1'b0;
+        repeat (SPACING - 2) @(negedge clk);
+      end
+    end
+  end
+
+  // Weight bus: each burst's set, B words first, then W words. A cycle with
+  // wgt_ready high lets one word go two cycles later; some allowances go unused.
+  // Every driver of the bench works on the falling edge, where outputs are settled.
+  int word_addr [$];
+  int word_data [$];
+  int held_from = -1;
+  int restart_from = -1;
+  logic [1:0] allowance = 2'b00;
+
+  initial begin : weight_words
+    int burst_sets [$];
+    int burst_blocks [$];
+    @(posedge rst_n);
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (starts_burst(b)) begin
+        burst_sets.push_back(set_of(b));
+        burst_blocks.push_back(b);
+      end
+    end
+    foreach (burst_sets[i]) begin
+      int next_w;
+      int next_b;
+      next_w = 0;
+      next_b = 512;
+      for (int j = 0; j < 768; j++) begin
+        int a;
+        if (next_b == 768 || (next_w < 512 && scenario == "mixed" && $urandom_range(0, 2) == 0))
+          a = next_w++;
+        else
+          a = next_b++;
+        if (scenario == "drop" && i == burst_sets.size() - 1 && a == 0)
+          held_from = word_addr.size();
+        if (j == 0 && burst_blocks[i] == RESTART_BLOCK)
+          restart_from = word_addr.size();
+        word_addr.push_back(a);
+        word_data.push_back(int'(weights[768 * burst_sets[i] + a]));
+      end
+    end
+  end
+
+  int words_sent = 0;
+  always @(negedge clk) begin
+    allowance <= {allowance[0], wgt_ready};
+    if (!rst_n && released) begin
+      allowance <= 2'b00;
+      wgt_valid <= 1'b0;
+      words_sent <= restart_from;
+    end else if (allowance[1] && words_sent < word_addr.size() && $urandom_range(0, 9) != 0
+        && !(words_sent == held_from && marker_block < BLOCKS + 1)) begin
+      wgt_valid <= 1'b1;
+      wgt_addr <= 10'(word_addr[words_sent]);
+      wgt_data <= word_data[words_sent];
+      words_sent <= words_sent + 1;
+    end else begin
+      wgt_valid <= 1'b0;
+    end
+  end
+
+  // Register writes: the amplitude of block b is set while it is received, and the
+  // partition takes it when the block's processing starts
+  task automatic reg_write_word(input logic [3:0] a, input logic [7:0] d);
+    @(negedge clk);
+    reg_addr <= a;
+    reg_wdata <= d;
+    reg_write <= 1'b1;
+    @(negedge clk);
+    reg_write <= 1'b0;
+  endtask
+
+  task automatic reg_read_word(input logic [3:0] a, output logic [7:0] d);
+    @(negedge clk);
+    reg_addr <= a;
+    repeat (3) @(negedge clk);
+    d = reg_rdata;
+  endtask
+
+  initial begin : amplitude_drive
+    @(posedge rst_n);
+    for (int b = 0; b < BLOCKS; b++) begin
+      wait (marker_block == b);
+      repeat (40) @(posedge clk);
+      reg_write_word(4'd0, blocks[b][7:0]);
+    end
+  end
+
+  // Symbol port backpressure
+  int stall_left = 0;
+  bit long_stall_done = 0;
+
+  always @(negedge clk) begin
+    if (scenario == "overrun" && !long_stall_done && u_dut.finished && u_dut.block_buffer == 1'b0 && marker_block == 3) begin
+      stall_left <= 900;
+      long_stall_done <= 1;
+      sym_ready <= 1'b0;
+    end else if (scenario == "stall" && u_dut.finished) begin
+      stall_left <= 349;
+      sym_ready <= 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left <= stall_left - 1;
+      sym_ready <= 1'b0;
+    end else if (scenario != "stall" && $urandom_range(0, 99) < 1) begin
+      stall_left <= $urandom_range(10, 40);
+      sym_ready <= 1'b0;
+    end else begin
+      sym_ready <= $urandom_range(0, 3) != 0;
+    end
+  end
+
+  // Output check, on the rising edge where a transfer takes place
+  int received = 0;
+  int pair_in_block = 0;
+  int block_out = 0;
+  int closings = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && released) begin
+      block_out = RESTART_BLOCK;
+      pair_in_block = 0;
+    end
+    if (sym_valid && sym_ready && block_out < BLOCKS) begin
+      bit closing;
+      logic [47:0] want;
+      closing = (scenario == "drop" && block_out == drop_block) || (scenario == "overrun" && sym_last && pair_in_block != PAIRS - 1);
+      want = closing ? 48'd0 : expect_pairs[PAIRS * block_out + pair_in_block][47:0];
+      if (sym_data !== want)
+        fail($sformatf("block %0d pair %0d: got %h, expected %h", block_out, pair_in_block, sym_data, want));
+      if (sym_last !== (closing || pair_in_block == PAIRS - 1))
+        fail($sformatf("block %0d pair %0d: sym_last %b", block_out, pair_in_block, sym_last));
+      received++;
+      if (sym_last) begin
+        if (closing)
+          closings++;
+        block_out++;
+        pair_in_block = 0;
+      end else begin
+        pair_in_block++;
+      end
+    end
+  end
+
+  // Reset in mid-traffic: no port takes a transfer while it lasts
+  initial begin : reset_pulse
+    if ($test$plusargs("scenario=reset")) begin
+      wait (marker_block == 6);
+      repeat (400) @(negedge clk);
+      rst_n <= 1'b0;
+      repeat (8) @(negedge clk);
+      rst_n <= 1'b1;
+    end
+  end
+
+  bit released = 1'b0;
+  always @(posedge rst_n) released = 1'b1;
+
+  always @(posedge clk) begin
+    if (!rst_n && released && (wgt_ready !== 1'b0 || sym_valid !== 1'b0))
+      fail("a port is open during reset");
+  end
+
+  // Control outputs are known from reset on (seen in a four-state simulator)
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({sym_valid, sym_last, wgt_ready, reg_rdata, scan_out}))
+      fail("control output unknown");
+  end
+
+  // Block cycle counts
+  int weight_groups = 0;
+  always @(posedge clk) begin
+    if (u_dut.marker)
+      weight_groups <= 0;
+    else if (u_dut.weight_grant && u_dut.busy)
+      weight_groups <= weight_groups + 1;
+    if (u_dut.finished)
+      $display("block %0d processed in %0d cycles, %0d weight groups written meanwhile",
+               marker_block - 1, u_dut.cycles, weight_groups);
+    if (u_dut.drop)
+      $display("block %0d dropped", marker_block - 2);
+  end
+
+  // A vector file that is missing fails the run
+  string cases;
+  task automatic load(input string name, output string path);
+    int fd;
+    path = {cases, "/part/", name};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      $fatal(1, "cannot read %s", path);
+    $fclose(fd);
+  endtask
+
+  initial begin
+    logic [7:0] value;
+    logic [7:0] status;
+    int cycles_max;
+    string path;
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "normal";
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    load("samples.hex", path);
+    $readmemh(path, samples);
+    load("weights.hex", path);
+    $readmemh(path, weights);
+    load("blocks.hex", path);
+    $readmemh(path, blocks);
+    load("expect.hex", path);
+    $readmemh(path, expect_pairs);
+    if (scenario == "drop")
+      drop_block = BLOCKS - 1;
+    $display("scenario %s, CMUL_COUNT %0d", scenario, CMUL_COUNT);
+    repeat (5) @(posedge clk);
+    rst_n <= 1'b1;
+    wait (block_out == BLOCKS || cycle > longint'(RUN_CYCLES));
+    repeat (10) @(posedge clk);
+    if (block_out != BLOCKS)
+      fail($sformatf("only %0d of %0d blocks received", block_out, BLOCKS));
+
+    // Registers
+    reg_read_word(4'd1, status);
+    reg_read_word(4'd2, value);
+    cycles_max = int'(value);
+    reg_read_word(4'd3, value);
+    cycles_max += 256 * int'(value);
+    $display("STATUS %b, largest block %0d cycles", status[3:0], cycles_max);
+    reg_read_word(4'd4, value);
+    if (value != (scenario == "drop" ? 1 : 0))
+      fail($sformatf("DROPS %0d", value));
+    reg_read_word(4'd6, value);
+    if ((value != 0) != (scenario == "overrun"))
+      fail($sformatf("OVERRUNS %0d", value));
+    if (status[0] != (scenario == "overrun") || status[1] != (scenario == "drop") || !status[3])
+      fail($sformatf("STATUS %b", status));
+    if (scenario == "overrun" && closings != 1)
+      fail($sformatf("%0d closing pairs", closings));
+    reg_write_word(4'd3, 8'd0);
+    reg_read_word(4'd2, value);
+    if (value != 0)
+      fail("CYCLES_LO not cleared");
+    reg_read_word(4'd0, value);
+    if (value != blocks[BLOCKS - 1][7:0])
+      fail($sformatf("AMPL %h", value));
+
+    $display("%0d pairs checked, %0d errors", received, errors);
+    if (errors != 0)
+      $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
