@@ -37,19 +37,23 @@ module mud_weights (
   output wire ce_framing_error
 );
 
-  // Arm and disarm edges
+  // Arm and disarm edges. The engine works from a register of armed, a cycle after the
+  // scheduler, and only ce_ready takes armed as it arrives, so that it falls with the disarm.
+  reg armed_seen;
   reg armed_before;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      armed_seen <= 1'b0;
       armed_before <= 1'b0;
     end else begin
-      armed_before <= armed;
+      armed_seen <= armed;
+      armed_before <= armed_seen;
     end
   end
 
-  wire arm = armed & ~armed_before;
-  wire disarm = armed_before & ~armed;
+  wire arm = armed_seen & ~armed_before;
+  wire disarm = armed_before & ~armed_seen;
 
   // Plan entries
   wire claim;
@@ -99,7 +103,8 @@ module mud_weights (
   mud_weights_sets u_sets (
     .clk(clk),
     .rst_n(rst_n),
-    .armed(armed),
+    .armed(armed_seen),
+    .armed_now(armed),
     .arm(arm),
     .disarm(disarm),
     .ce_data(ce_data),
@@ -144,8 +149,10 @@ module mud_weights (
   wire take_odd;
   wire w_strobe;
   wire [1:0] w_index;
-  wire wb_strobe;
-  wire wb_odd;
+  wire wb_even_open;
+  wire wb_even_last;
+  wire wb_odd_open;
+  wire wb_odd_last;
   wire b_strobe;
   wire b_index;
   wire [31:0] w00;
@@ -183,8 +190,10 @@ module mud_weights (
     .take_odd(take_odd),
     .w_strobe(w_strobe),
     .w_index(w_index),
-    .wb_strobe(wb_strobe),
-    .wb_odd(wb_odd),
+    .wb_even_open(wb_even_open),
+    .wb_even_last(wb_even_last),
+    .wb_odd_open(wb_odd_open),
+    .wb_odd_last(wb_odd_last),
     .b_strobe(b_strobe),
     .b_index(b_index),
     .w00(w00),
@@ -210,8 +219,10 @@ module mud_weights (
     .take_odd(take_odd),
     .w_strobe(w_strobe),
     .w_index(w_index),
-    .wb_strobe(wb_strobe),
-    .wb_odd(wb_odd),
+    .wb_even_open(wb_even_open),
+    .wb_even_last(wb_even_last),
+    .wb_odd_open(wb_odd_open),
+    .wb_odd_last(wb_odd_last),
     .b_strobe(b_strobe),
     .b_index(b_index),
     .w00(w00),

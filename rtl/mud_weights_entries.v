@@ -33,61 +33,82 @@ module mud_weights_entries (
   reg [3:0] head;
   reg [3:0] claim_pointer;
   reg [3:0] tail;
+  reg [7:0] slot_used;
   reg [7:0] slot_finished;
   reg [7:0] slot_orphan;
+  reg fetch_ready;
 
-  wire [3:0] count = tail - head;
-  wire fetch_take = ent_fetch_valid & (count != 4'd8);
+  wire fetch_take = ent_fetch_valid & fetch_ready;
 
-  // Slots in use
-  reg [7:0] slot_used;
-  reg [2:0] offset;
-  integer i;
+  // Resolutions and burst starts, registered at the interface. They keep their order against
+  // each other, and a resolution still comes after the fetch of its entry.
+  reg done_valid;
+  reg done_fired_in;
+  reg [3:0] fire;
 
-  always @* begin
-    for (i = 0; i < 8; i = i + 1) begin
-      offset = i[2:0] - head[2:0];
-      slot_used[i] = {1'b0, offset} < count;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_fired_in <= 1'b0;
+      fire <= 4'b0000;
+    end else begin
+      done_valid <= ent_done_valid;
+      done_fired_in <= ent_done_fired;
+      fire <= burst_fire;
     end
   end
 
-  // Oldest unresolved slot
-  wire [7:0] open_slots = slot_used & ~slot_resolved;
-  wire [15:0] open_twice = {open_slots, open_slots};
-  wire [7:0] open_from_head = open_twice[{1'b0, head[2:0]} +: 8];
-  reg [2:0] first_open;
+  // Oldest unresolved slot, one-hot: the lowest open slot at or after the head, else the lowest
+  // open slot of the wrapped part
+  reg [7:0] from_head;
+  reg [7:0] oldest_open;
+  integer i;
   integer j;
 
   always @* begin
-    first_open = 3'd0;
+    for (i = 0; i < 8; i = i + 1) begin
+      from_head[i] = i[2:0] >= head[2:0];
+    end
+  end
+
+  wire [7:0] open_slots = slot_used & ~slot_resolved;
+  wire [7:0] open_ahead = open_slots & from_head;
+  wire [7:0] open_search = (|open_ahead) ? open_ahead : open_slots;
+
+  always @* begin
+    oldest_open = 8'd0;
     for (j = 7; j >= 0; j = j - 1) begin
-      if (open_from_head[j]) begin
-        first_open = j[2:0];
+      if (open_search[j]) begin
+        oldest_open = 8'd1 << j;
       end
     end
   end
 
-  wire open_found = |open_slots;
-  wire [2:0] done_slot = head[2:0] + first_open;
-  wire done_on_fetch = ent_done_valid & ~open_found & fetch_take & ~ent_fetch_reject;
-  wire done_on_slot = ent_done_valid & open_found;
+  wire done_on_slot = done_valid & (|open_slots);
 
   // Fired entries waiting for their burst start, by partition
   reg [3:0] waiting_start;
+  reg [1:0] done_part;
   integer k;
 
   always @* begin
     waiting_start = 4'b0000;
+    done_part = 2'd0;
     for (k = 0; k < 8; k = k + 1) begin
       if (slot_used[k] & slot_fired[k] & ~slot_started[k]) begin
         waiting_start[slot_part[2 * k +: 2]] = 1'b1;
       end
+      if (oldest_open[k]) begin
+        done_part = done_part | slot_part[2 * k +: 2];
+      end
     end
   end
 
-  wire [1:0] done_part = done_on_slot ? slot_part[2 * done_slot +: 2] : ent_fetch_part;
-  wire duplicate = waiting_start[done_part] & ~burst_fire[done_part];
-  wire done_fired = ent_done_fired & ~duplicate;
+  wire duplicate = waiting_start[done_part] & ~fire[done_part];
+  wire done_fired = done_fired_in & ~duplicate;
+
+  // The head slot retires once its set is finished and its entry resolved
+  wire retire = (head != claim_pointer) & slot_finished[head[2:0]] & slot_resolved[head[2:0]];
 
   // Slot state
   integer s;
@@ -98,6 +119,7 @@ module mud_weights_entries (
       slot_resolved <= 8'd0;
       slot_fired <= 8'd0;
       slot_started <= 8'd0;
+      slot_used <= 8'd0;
       slot_finished <= 8'd0;
       slot_orphan <= 8'd0;
     end else begin
@@ -106,20 +128,24 @@ module mud_weights_entries (
           slot_resolved[s] <= 1'b1;
           slot_orphan[s] <= 1'b1;
         end
-        if (burst_fire[slot_part[2 * s +: 2]] & slot_fired[s]) begin
+        if (fire[slot_part[2 * s +: 2]] & slot_fired[s]) begin
           slot_started[s] <= 1'b1;
         end
-        if (done_on_slot && done_slot == s[2:0]) begin
+        if (done_on_slot && oldest_open[s]) begin
           slot_resolved[s] <= 1'b1;
           slot_fired[s] <= done_fired;
         end
         if (finish[s]) begin
           slot_finished[s] <= 1'b1;
         end
+        if (retire && head[2:0] == s[2:0]) begin
+          slot_used[s] <= 1'b0;
+        end
         if (fetch_take && tail[2:0] == s[2:0]) begin
+          slot_used[s] <= 1'b1;
           slot_part[2 * s +: 2] <= ent_fetch_part;
-          slot_resolved[s] <= ent_fetch_reject | done_on_fetch;
-          slot_fired[s] <= done_on_fetch & done_fired;
+          slot_resolved[s] <= ent_fetch_reject;
+          slot_fired[s] <= 1'b0;
           slot_started[s] <= 1'b0;
           slot_finished[s] <= 1'b0;
           slot_orphan[s] <= 1'b0;
@@ -128,22 +154,25 @@ module mud_weights_entries (
     end
   end
 
-  // Pointers
-  wire retire = (head != claim_pointer) & slot_finished[head[2:0]] & slot_resolved[head[2:0]];
+  // Pointers, and the fetch allowance for the next cycle
+  wire [3:0] head_next = head + {3'd0, retire};
+  wire [3:0] tail_next = tail + {3'd0, fetch_take};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= 4'd0;
       claim_pointer <= 4'd0;
       tail <= 4'd0;
+      fetch_ready <= 1'b1;
     end else begin
-      head <= head + {3'd0, retire};
+      head <= head_next;
       claim_pointer <= claim_pointer + {3'd0, claim};
-      tail <= tail + {3'd0, fetch_take};
+      tail <= tail_next;
+      fetch_ready <= (tail_next - head_next) != 4'd8;
     end
   end
 
-  assign ent_fetch_ready = count != 4'd8;
+  assign ent_fetch_ready = fetch_ready;
   assign next_known = claim_pointer != tail;
   assign next_slot = claim_pointer[2:0];
   assign next_orphan = slot_orphan[claim_pointer[2:0]];

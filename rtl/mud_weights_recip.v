@@ -1,55 +1,73 @@
-// Reciprocal lane, floor((2^31 - 1) / m) for m in [2^15, 2^16), restoring division.
-// The dividend's low bits are all ones, so every quotient step is the same compare and subtract.
-// The load cycle does the first four steps (the first one always gives 1 and leaves ~m), and each
-// step cycle three more, so four step cycles complete the sixteen quotient bits.
+// Reciprocal pipeline, floor((2^31 - 1) / m) for m in [2^15, 2^16), by restoring division.
+// The dividend's low bits are all ones, so every quotient step is the same compare and subtract,
+// and the first quotient bit is always 1 with ~m as its remainder. Seven registered stages take
+// two steps each after that free one and the reader takes the last, so a divisor taken in cycle t
+// gives its quotient in cycle t + 7. A divisor may enter in every cycle, and the pipeline holds
+// while advance is low.
 module mud_weights_recip (
   input wire clk,
-  input wire load,
-  input wire step,
+  input wire advance,
   input wire [15:0] divisor,
   output wire [15:0] quotient
 );
 
-  reg [15:0] remainder;
-  reg [15:0] denominator;
-  reg [15:0] bits;
+  localparam STAGES = 7;
 
-  // One quotient step: 2r + 1 against the divisor. The quotient's top bit is shifted out unused,
-  // since sixteen steps fill exactly sixteen bits.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function [31:0] divide_step;
-    input [31:0] state;
+  // One quotient step: 2r + 1 against the divisor, giving the new remainder and quotient bit
+  function [16:0] divide_step;
+    input [15:0] remainder;
     input [15:0] m;
     reg [16:0] twice;
     reg [16:0] difference;
     begin
-      twice = {state[31:16], 1'b1};
+      twice = {remainder, 1'b1};
       difference = twice - {1'b0, m};
       if (difference[16]) begin
-        divide_step = {twice[15:0], state[14:0], 1'b0};
+        divide_step = {twice[15:0], 1'b0};
       end else begin
-        divide_step = {difference[15:0], state[14:0], 1'b1};
+        divide_step = {difference[15:0], 1'b1};
       end
     end
   endfunction
+
+  // Stages, stage k holding 2 + 2k quotient bits below the leading one
+  genvar k;
+  generate
+    for (k = 0; k < STAGES; k = k + 1) begin : stages
+      reg [15:0] remainder;
+      reg [15:0] denominator;
+      reg [2*k+1:0] bits;
+      wire [15:0] remainder_before;
+      wire [15:0] denominator_before;
+      wire [16:0] first = divide_step(remainder_before, denominator_before);
+      wire [16:0] second = divide_step(first[16:1], denominator_before);
+      wire [2*k+1:0] bits_next;
+
+      if (k == 0) begin : entry
+        assign remainder_before = ~divisor;
+        assign denominator_before = divisor;
+        assign bits_next = {first[0], second[0]};
+      end else begin : chain
+        assign remainder_before = stages[k-1].remainder;
+        assign denominator_before = stages[k-1].denominator;
+        assign bits_next = {stages[k-1].bits, first[0], second[0]};
+      end
+
+      always @(posedge clk) begin
+        if (advance) begin
+          remainder <= second[16:1];
+          denominator <= denominator_before;
+          bits <= bits_next;
+        end
+      end
+    end
+  endgenerate
+
+  // Last step, taken by the reader. Its remainder is not needed.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [16:0] last = divide_step(stages[STAGES-1].remainder, stages[STAGES-1].denominator);
   /* verilator lint_on UNUSEDSIGNAL */
 
-  wire [31:0] first_state = {~divisor, 16'd1};
-  wire [31:0] load_state = divide_step(divide_step(divide_step(first_state, divisor), divisor), divisor);
-  wire [31:0] current_state = {remainder, bits};
-  wire [31:0] step_state = divide_step(divide_step(divide_step(current_state, denominator), denominator), denominator);
-
-  always @(posedge clk) begin
-    if (load) begin
-      denominator <= divisor;
-      remainder <= load_state[31:16];
-      bits <= load_state[15:0];
-    end else if (step) begin
-      remainder <= step_state[31:16];
-      bits <= step_state[15:0];
-    end
-  end
-
-  assign quotient = bits;
+  assign quotient = {1'b1, stages[STAGES-1].bits, last[0]};
 
 endmodule

@@ -9,6 +9,7 @@ module mud_weights_sets (
   input wire clk,
   input wire rst_n,
   input wire armed,
+  input wire armed_now,
   input wire arm,
   input wire disarm,
 
@@ -196,9 +197,9 @@ module mud_weights_sets (
         set_resync <= 1'b0;
       end
 
-      // The source is held off every second cycle while a job reads the memory, so that loading
-      // and reading share the single port.
-      ce_ready <= ~hold_next & (set_open_next | (can_open & ~opening)) & ~(port_wanted & ce_ready);
+      // The source is held off every second cycle while a job uses the memory, so that loads
+      // and the job share the single port.
+      ce_ready <= armed_now & ~hold_next & (set_open_next | (can_open & ~opening)) & ~(port_wanted & ce_ready);
     end
   end
 

@@ -2,8 +2,8 @@
 // It reads a half of the estimate memory in entry order into a two-entry buffer and either feeds
 // the pair pipeline (convert or late job) or streams the stored W words to the bus (stream job).
 // The pipeline runs in lockstep and emits each result in a fixed cycle of its slot, so it is held
-// whenever an entry is missing, the bus allowance is absent or a load has the memory port. A job
-// of a zero set runs the same way and sends zero words.
+// whenever an entry is missing, the bus allowance is absent or a write-back's window closes before
+// the word has gone. A job of a zero set runs the same way and sends zero words.
 module mud_weights_stream (
   input wire clk,
   input wire rst_n,
@@ -35,8 +35,10 @@ module mud_weights_stream (
   input wire take_odd,
   input wire w_strobe,
   input wire [1:0] w_index,
-  input wire wb_strobe,
-  input wire wb_odd,
+  input wire wb_even_open,
+  input wire wb_even_last,
+  input wire wb_odd_open,
+  input wire wb_odd_last,
   input wire b_strobe,
   input wire b_index,
   input wire [31:0] w00,
@@ -105,6 +107,17 @@ module mud_weights_stream (
   wire entry_available = ~buffer_empty | read_valid;
   wire [63:0] entry_data = buffer_empty ? read_register : buffer_data[buffer_head];
 
+  // Write-backs of a convert job. Each of a pair's two memory words may go in any cycle of its
+  // window, ahead of the reads, and the pipeline waits only in the last cycle of a window whose
+  // word has not gone yet. So the hold depends on registers alone, never on a load that has the
+  // memory port.
+  reg even_written;
+  reg odd_written;
+
+  wire even_wanted = converting & wb_even_open & ~even_written;
+  wire odd_wanted = converting & wb_odd_open & ~odd_written;
+  wire write_late = converting & ((wb_even_last & ~even_written) | (wb_odd_last & ~odd_written));
+
   // Pair pipeline control
   wire pairs_left = ~pairs_started[7];
   wire need_even = take_even & pairs_left;
@@ -112,11 +125,9 @@ module mud_weights_stream (
   wire entry_missing = need_entry & ~entry_available;
   wire bus_needed = (~converting & w_strobe) | b_strobe;
   wire bus_blocked = bus_needed & ~allowed;
-  wire write_needed = converting & wb_strobe;
-  wire write_blocked = write_needed & ~access_grant;
   wire computing = active & ~streaming;
 
-  assign pair_advance = computing & ~entry_missing & ~bus_blocked & ~write_blocked;
+  assign pair_advance = computing & ~entry_missing & ~bus_blocked & ~write_late;
   assign pair_start = need_even;
   assign pair_entry = entry_data;
 
@@ -129,19 +140,41 @@ module mud_weights_stream (
 
   wire entry_take = (pair_advance & need_entry) | (stream_send & stream_high);
 
-  // Memory access: the write-back goes first, then reads while the buffer has room
+  // Memory access: write-backs go first, bin k's word before bin k+128's, then reads while the
+  // buffer has room
   wire [2:0] outstanding = {2'd0, read_stage1} + {2'd0, read_stage2} + {2'd0, read_valid} + {1'd0, buffer_count};
   wire reads_left = active & ~read_index[8];
   wire room = (outstanding - {2'd0, entry_take}) < 3'd2;
-  wire write_request = write_needed & ~bus_blocked;
+  wire write_request = even_wanted | odd_wanted;
+  wire write_odd = ~even_wanted;
+  wire write_issued = write_request & access_grant;
   wire read_request = reads_left & room & ~write_request;
   wire read_issued = read_request & access_grant;
 
   assign access_request = write_request | read_request;
   assign access_write = write_request;
-  assign access_address = write_request ? {half, w_pair, wb_odd} : {half, read_index[7:0]};
-  assign access_data = wb_odd ? {w11, w10} : {w01, w00};
-  assign port_wanted = reads_left;
+  assign access_address = write_request ? {half, w_pair, write_odd} : {half, read_index[7:0]};
+  assign access_data = write_odd ? {w11, w10} : {w01, w00};
+  assign port_wanted = reads_left | (converting & (wb_even_open | wb_odd_open));
+
+  // A window's flag clears as the pipeline leaves its last cycle
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_written <= 1'b0;
+      odd_written <= 1'b0;
+    end else begin
+      if (pair_advance & wb_even_last) begin
+        even_written <= 1'b0;
+      end else if (write_issued & ~write_odd) begin
+        even_written <= 1'b1;
+      end
+      if (pair_advance & wb_odd_last) begin
+        odd_written <= 1'b0;
+      end else if (write_issued & write_odd) begin
+        odd_written <= 1'b1;
+      end
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,7 +245,7 @@ module mud_weights_stream (
         if (pair_advance & need_even) begin
           pairs_started <= pairs_started + 8'd1;
         end
-        if (pair_advance & ((~converting & w_strobe & (w_index == 2'd3)) | (converting & wb_strobe & wb_odd))) begin
+        if ((pair_advance & ~converting & w_strobe & (w_index == 2'd3)) | (write_issued & write_odd)) begin
           w_pair <= w_pair + 7'd1;
         end
         if (pair_advance & b_strobe & b_index) begin

@@ -508,6 +508,10 @@ module tb_mud_weights;
       w_last[e] = -1;
       b_last[e] = 511;
     end
+    // rst_n starts low without an edge, so a four-state simulator resets the flops at the first
+    // clock edge, and ce_ready is checked after it
+    @(posedge clk);
+    #1;
     if (ce_ready !== 1'b0) fail("ce_ready high in reset");
 
     do begin
