@@ -117,6 +117,7 @@ module mud_part #(
   wire         busy;
   wire [4:0]   pass;
   wire [6:0]   op;
+  wire         pass_issued;
   wire         block_buffer;
   wire [1:0]   block_gen;
   wire         finished;
@@ -165,6 +166,7 @@ module mud_part #(
     .busy            (busy),
     .pass            (pass),
     .op              (op),
+    .pass_issued     (pass_issued),
     .block_buffer    (block_buffer),
     .block_gen       (block_gen),
     .done            (finished),
@@ -201,37 +203,38 @@ module mud_part #(
     .post_class      (post_class)
   );
 
-  // Weight staging
-  wire         weight_request_w;
+  // Weight staging. A block counts as a reader of its weights from its marker on,
+  // one cycle before the sequencer raises busy.
   wire [8:0]   weight_addr;
-  wire [127:0] w_words;
-  wire [127:0] b_words;
+  wire [127:0] weight_words;
+  wire         reader_busy = busy || marker;
+  wire [1:0]   reader_gen = marker ? marker_gen : block_gen;
+  wire [4:0]   reader_pass = marker ? 5'd0 : pass;
 
   mud_part_wgt #(
     .CMUL_COUNT (CMUL_COUNT)
   ) u_wgt (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .data       (wgt_data_q),
-    .addr       (wgt_addr_q),
-    .valid      (wgt_valid_q),
-    .ready      (wgt_ready),
-    .fill_valid (fill_valid),
-    .fill_gen   (fill_gen),
-    .busy       (busy),
-    .block_gen  (block_gen),
-    .pass       (pass),
-    .op         (op),
-    .grant      (weight_grant),
-    .request    (weight_request),
-    .request_w  (weight_request_w),
-    .write_addr (weight_addr),
-    .w_words    (w_words),
-    .b_words    (b_words),
-    .w_gen      (w_gen),
-    .w_pairs    (w_pairs),
-    .b_gen      (b_gen),
-    .b_pairs    (b_pairs)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .data        (wgt_data_q),
+    .addr        (wgt_addr_q),
+    .valid       (wgt_valid_q),
+    .ready       (wgt_ready),
+    .fill_valid  (fill_valid),
+    .fill_gen    (fill_gen),
+    .busy        (reader_busy),
+    .block_gen   (reader_gen),
+    .pass        (reader_pass),
+    .op          (op),
+    .pass_issued (pass_issued),
+    .grant       (weight_grant),
+    .request     (weight_request),
+    .write_addr  (weight_addr),
+    .words       (weight_words),
+    .w_gen       (w_gen),
+    .w_pairs     (w_pairs),
+    .b_gen       (b_gen),
+    .b_pairs     (b_pairs)
   );
 
   // Registers
@@ -260,7 +263,7 @@ module mud_part #(
   reg [35:0]  port_a_addr;
   reg [3:0]   port_a_read;
   reg         port_a_write;
-  reg [1:0]   port_a_source;
+  reg         port_a_weight;
   reg [1:0]   port_b_region;
   reg [23:0]  port_b_row;
   reg [1:0]   port_b_read;
@@ -288,12 +291,7 @@ module mud_part #(
         port_b_row[k * 6 +: 6] <= read_addr_b[5:0];
     end
     port_b_region <= write_valid ? write_region : read_addr_b[7:6];
-    if (!weight_grant)
-      port_a_source <= 2'd0;
-    else if (weight_request_w)
-      port_a_source <= 2'd1;
-    else
-      port_a_source <= 2'd2;
+    port_a_weight <= weight_grant;
     port_b_select <= write_select;
   end
 
@@ -312,7 +310,7 @@ module mud_part #(
   end
 
   // Banks with read data registered at each macro
-  wire [127:0] port_a_din = port_a_source == 2'd0 ? sample_words : (port_a_source == 2'd1 ? w_words : b_words);
+  wire [127:0] port_a_din = port_a_weight ? weight_words : sample_words;
   wire [127:0] result;
   wire [127:0] port_a_dout;
   wire [127:0] port_b_dout;

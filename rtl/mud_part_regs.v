@@ -26,6 +26,13 @@ module mud_part_regs (
 
   wire block_end = finished || dropped;
 
+  // Clearing writes
+  wire clear_status = write && addr == 4'd1;
+  wire clear_cycles = write && addr == 4'd3;
+  wire clear_drops = write && addr == 4'd4;
+  wire clear_waits = write && addr == 4'd5;
+  wire clear_overruns = write && addr == 4'd6;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ampl <= 8'h20;
@@ -39,47 +46,44 @@ module mud_part_regs (
       blocks <= 8'd0;
       rdata <= 8'd0;
     end else begin
-      // Events
-      if (overrun) begin
-        sticky_overrun <= 1'b1;
-        if (overruns != 8'hFF)
-          overruns <= overruns + 8'd1;
-      end
-      if (dropped) begin
-        sticky_drop <= 1'b1;
-        if (drops != 8'hFF)
-          drops <= drops + 8'd1;
-      end
-      if (block_end && waited) begin
-        sticky_wait <= 1'b1;
-        if (waits != 8'hFF)
-          waits <= waits + 8'd1;
-      end
-      if (finished) begin
-        blocks <= blocks + 8'd1;
-        if (cycles > cycles_max)
-          cycles_max <= cycles;
-      end
+      if (write && addr == 4'd0)
+        ampl <= wdata;
 
-      // Writes
-      if (write) begin
-        case (addr)
-          4'd0: ampl <= wdata;
-          4'd1: begin
-            if (wdata[0])
-              sticky_overrun <= 1'b0;
-            if (wdata[1])
-              sticky_drop <= 1'b0;
-            if (wdata[2])
-              sticky_wait <= 1'b0;
-          end
-          4'd3: cycles_max <= 12'd0;
-          4'd4: drops <= 8'd0;
-          4'd5: waits <= 8'd0;
-          4'd6: overruns <= 8'd0;
-          default: ;
-        endcase
-      end
+      // An event in the cycle of its clearing write is kept
+      if (overrun)
+        sticky_overrun <= 1'b1;
+      else if (clear_status && wdata[0])
+        sticky_overrun <= 1'b0;
+      if (dropped)
+        sticky_drop <= 1'b1;
+      else if (clear_status && wdata[1])
+        sticky_drop <= 1'b0;
+      if (block_end && waited)
+        sticky_wait <= 1'b1;
+      else if (clear_status && wdata[2])
+        sticky_wait <= 1'b0;
+
+      // Counters saturate, and one cleared in the cycle of an event reads one
+      if (overrun)
+        overruns <= clear_overruns ? 8'd1 : saturated(overruns);
+      else if (clear_overruns)
+        overruns <= 8'd0;
+      if (dropped)
+        drops <= clear_drops ? 8'd1 : saturated(drops);
+      else if (clear_drops)
+        drops <= 8'd0;
+      if (block_end && waited)
+        waits <= clear_waits ? 8'd1 : saturated(waits);
+      else if (clear_waits)
+        waits <= 8'd0;
+
+      // Blocks and largest processing time
+      if (finished)
+        blocks <= blocks + 8'd1;
+      if (finished && (clear_cycles || cycles > cycles_max))
+        cycles_max <= cycles;
+      else if (clear_cycles)
+        cycles_max <= 12'd0;
 
       // Read port
       case (addr)
@@ -95,5 +99,12 @@ module mud_part_regs (
       endcase
     end
   end
+
+  function [7:0] saturated;
+    input [7:0] count;
+    begin
+      saturated = count == 8'hFF ? count : count + 8'd1;
+    end
+  endfunction
 
 endmodule

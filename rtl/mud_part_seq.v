@@ -19,6 +19,7 @@ module mud_part_seq #(
   output reg        busy,
   output reg [4:0]  pass,
   output reg [6:0]  op,
+  output reg        pass_issued,
   output reg        block_buffer,
   output reg [1:0]  block_gen,
   output reg        done,
@@ -175,7 +176,6 @@ module mud_part_seq #(
   wire drained = radix2_pass ? valid_pipe[4:1] == 4'd0 : (late_pass ? valid_pipe == 8'd0 : valid_pipe[7:1] == 7'd0);
 
   // Issue decision
-  reg        pass_issued;
   wire       pass_end = busy && pass_issued && drained;
   reg  [UNITS-1:0] units_taken;
   wire       units_free = (beat0_units[UNITS-1:0] & units_taken) == {UNITS{1'b0}};
@@ -191,10 +191,14 @@ module mud_part_seq #(
   wire       weights_ready = w1_pass ? w_ready : (w2_pass ? b_ready : 1'b1);
   wire       can_issue = busy && !pass_issued && !drop;
 
-  // Weight groups go first, because the next words of the bus arrive two cycles
-  // after a group closes. Sample and readout groups wait for a cycle in which no
-  // operation could issue anyway, but a sample group at most four cycles (its slots
-  // are refilled nine cycles after it closes) and a readout group at most eight.
+  // Weight groups go first, ahead of samples and readout. The weight port takes a
+  // word every cycle, and the first word of the next group can reach the staging in
+  // the cycle after a group closes, so the closed group must leave it for the write
+  // register at once. Weight groups close four words apart, or two in a row when a
+  // W and a B group close back to back. Sample and readout groups wait for a cycle
+  // in which no operation could issue anyway, but a sample group at most four cycles
+  // plus two weight groups (its slots are refilled nine cycles after it closes) and
+  // a readout group at most eight.
   reg  [2:0] sample_wait;
   reg  [3:0] readout_wait;
   wire       idle_slot = !(can_issue && units_free && port_b_free && weights_ready);

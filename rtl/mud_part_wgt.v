@@ -1,41 +1,38 @@
 // Weight staging and hold-off of the partition.
 // W words (four per bin pair, one per bank) and B words (b01 and gains of two bin
-// pairs, placed by bank) are collected into groups of four and written in one
-// stolen cycle. wgt_ready is an allowance for one word two cycles later and every
-// word that arrives is taken, so we raise it only when the next W word and the next
-// B word in address order would both be allowed, counting a word still on its way.
-// A new W set may overwrite a bin pair once its burst has started and no block of
-// the old set still needs the pair, and a new B set may only take a B slot that no
-// block still needs.
+// pairs, placed by bank) are collected into groups of four. A closed group moves to
+// the write register in the next cycle and is written from there in one stolen
+// cycle, while the next group collects, so the port takes a word every cycle.
+// wgt_ready is raised only when the next W word and the next B word in address order
+// would both be allowed, counting every word that earlier allowances may still bring.
 module mud_part_wgt #(
   parameter CMUL_COUNT = 3
 ) (
-  input             clk,
-  input             rst_n,
-  input      [31:0] data,
-  input      [9:0]  addr,
-  input             valid,
-  output reg        ready,
+  input              clk,
+  input              rst_n,
+  input      [31:0]  data,
+  input      [9:0]   addr,
+  input              valid,
+  output reg         ready,
 
   // Readers of the old weights
-  input             fill_valid,
-  input      [1:0]  fill_gen,
-  input             busy,
-  input      [1:0]  block_gen,
-  input      [4:0]  pass,
-  input      [6:0]  op,
+  input              fill_valid,
+  input      [1:0]   fill_gen,
+  input              busy,
+  input      [1:0]   block_gen,
+  input      [4:0]   pass,
+  input      [6:0]   op,
+  input              pass_issued,
 
   // Group write
-  input             grant,
-  output            request,
-  output            request_w,
-  output     [8:0]  write_addr,
-  output     [127:0] w_words,
-  output     [127:0] b_words,
-  output reg [1:0]  w_gen,
-  output reg [7:0]  w_pairs,
-  output reg [1:0]  b_gen,
-  output     [7:0]  b_pairs
+  input              grant,
+  output             request,
+  output     [8:0]   write_addr,
+  output reg [127:0] words,
+  output reg [1:0]   w_gen,
+  output reg [7:0]   w_pairs,
+  output reg [1:0]   b_gen,
+  output     [7:0]   b_pairs
 );
 
   reg [31:0] w_slot [0:3];
@@ -55,47 +52,46 @@ module mud_part_wgt #(
   wire is_b = valid && addr[9:8] == 2'b10;
   wire closes_group = (is_w || is_b) && addr[1:0] == 2'd3;
 
-  // The allowances of the last two cycles may still bring one word, since they are
-  // never given in two cycles in a row
-  reg  [1:0] ready_history;
-  wire       on_its_way = ready_history != 2'b00;
+  // Allowances not yet counted: the present one and those of the last three cycles,
+  // the oldest of which brings the word at the input now
+  reg  [2:0] ready_history;
+  wire [2:0] pending = {2'b00, ready} + {2'b00, ready_history[0]} + {2'b00, ready_history[1]} + {2'b00, ready_history[2]};
 
-  // Words counted so far, then the counts that the word on its way may leave.
-  // Counts of 512 W words and 256 B words and beyond belong to the next set, and
-  // only the set and the bin pair of a count matter.
+  // The next W word (B word) lies between the words counted so far and the pending
+  // allowances ahead of that. Counts of 512 W words and 256 B words and beyond belong
+  // to the next set, and only the set and the bin pair of a count matter.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [9:0] w_first = w_arrived + {9'd0, is_w};
-  wire [9:0] w_second = w_first + {9'd0, on_its_way};
-  wire [8:0] b_first = b_arrived + {8'd0, is_b};
-  wire [8:0] b_second = b_first + {8'd0, on_its_way};
+  wire [9:0] w_high = w_arrived + {7'd0, pending};
+  wire [8:0] b_high = b_arrived + {6'd0, pending};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // A W word may overwrite the set before it once its own burst has started (the
   // block being received is of a later set) and the block being processed has
-  // read its bin pair
-  wire       w1_done = pass > 5'd4;
+  // read its bin pair. Allowed stays allowed, so checking both ends of the range
+  // covers the words between them. The operation count wraps to zero once the
+  // first weighting has issued its last read.
+  wire       w1_done = pass > 5'd4 || (pass == 5'd4 && pass_issued);
   wire       w1_running = pass == 5'd4;
-  wire [1:0] w_old_first = w_first[9] ? w_arrival_gen : w_arrival_gen - 2'd1;
-  wire [1:0] w_old_second = w_second[9] ? w_arrival_gen : w_arrival_gen - 2'd1;
+  wire [1:0] w_old_low = w_arrived[9] ? w_arrival_gen : w_arrival_gen - 2'd1;
+  wire [1:0] w_old_high = w_high[9] ? w_arrival_gen : w_arrival_gen - 2'd1;
   wire [6:0] pair_group = CMUL_COUNT == 3 ? 7'd3 : (CMUL_COUNT == 2 ? 7'd7 : 7'd1);
-  wire       passed_first = w1_done || (w1_running && op > (w_first[8:2] | pair_group));
-  wire       passed_second = w1_done || (w1_running && op > (w_second[8:2] | pair_group));
-  wire       w_ok_first = fill_valid && fill_gen != w_old_first && !(busy && block_gen == w_old_first && !passed_first);
-  wire       w_ok_second = fill_valid && fill_gen != w_old_second && !(busy && block_gen == w_old_second && !passed_second);
-  wire       w_next_ok = w_ok_first && w_ok_second;
+  wire       passed_low = w1_done || (w1_running && op > (w_arrived[8:2] | pair_group));
+  wire       passed_high = w1_done || (w1_running && op > (w_high[8:2] | pair_group));
+  wire       w_ok_low = fill_valid && fill_gen != w_old_low && !(busy && block_gen == w_old_low && !passed_low);
+  wire       w_ok_high = fill_valid && fill_gen != w_old_high && !(busy && block_gen == w_old_high && !passed_high);
 
   // A new B set takes the slot of the set two before it once no block uses that set
   wire [1:0] b_old = b_arrival_gen - 2'd1;
   wire       b_slot_free = !(fill_valid && fill_gen == b_old) && !(busy && block_gen == b_old && pass <= 5'd14);
-  wire       b_next_ok = !(b_first[8] || b_second[8]) || b_slot_free;
+  wire       b_next_ok = !(b_arrived[8] || b_high[8]) || b_slot_free;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      ready_history <= 2'b00;
+      ready_history <= 3'b000;
     end else begin
-      ready <= !ready && !w_full && !b_full && w_next_ok && b_next_ok;
-      ready_history <= {ready_history[0], ready};
+      ready <= w_ok_low && w_ok_high && b_next_ok;
+      ready_history <= {ready_history[1:0], ready};
     end
   end
 
@@ -138,9 +134,19 @@ module mud_part_wgt #(
     end
   end
 
-  // Group writes; W groups go first
+  // Group writes. A group is granted in the cycle after it closes, because weight
+  // groups have first claim on the A ports and only one group closes in a cycle.
+  // The write register takes it at that edge, before the first word of the next
+  // group of its kind can land in the staging.
   wire w_write = grant && w_full;
   wire b_write = grant && !w_full;
+
+  always @(posedge clk) begin
+    if (w_write)
+      words <= {w_slot[3], w_slot[2], w_slot[1], w_slot[0]};
+    else if (b_write)
+      words <= {b_slot[3], b_slot[2], b_slot[1], b_slot[0]};
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,15 +188,6 @@ module mud_part_wgt #(
   assign b_pairs = {b_groups, 1'b0};
 
   assign request = w_full || b_full;
-  assign request_w = w_full;
   assign write_addr = w_full ? {2'b10, w_pair} : {2'b11, b_group_slot, b_group};
-
-  genvar k;
-  generate
-    for (k = 0; k < 4; k = k + 1) begin : g_word
-      assign w_words[k * 32 +: 32] = w_slot[k];
-      assign b_words[k * 32 +: 32] = b_slot[k];
-    end
-  endgenerate
 
 endmodule

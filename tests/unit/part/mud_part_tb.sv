@@ -22,6 +22,11 @@ module mud_part_tb;
   //            processing, the specification's allowance, and no pair may be lost
   //   reset    rst_n pulsed in block 6, after which the partition restarts at the burst of
   //            block 7 with its weights sent again, and blocks 7 and 8 are checked
+  //   load     every allowance is used, each set waits for its burst and sends one B word
+  //            in three, so a whole set arrives on consecutive cycles while one block is
+  //            processed
+  // Each scenario also clears a register in the cycle of one of its events, which
+  // must keep the event.
   string scenario;
 
   logic clk = 1'b0;
@@ -130,12 +135,14 @@ module mud_part_tb;
     end
   end
 
-  // Weight bus: each burst's set, B words first, then W words. A cycle with
-  // wgt_ready high lets one word go two cycles later; some allowances go unused.
-  // Every driver of the bench works on the falling edge, where outputs are settled.
+  // Weight bus: each burst's set, B words first, then W words (mixed and load
+  // interleave them, and load ends with a W word). A cycle with wgt_ready high lets
+  // one word go two cycles later, and some allowances go unused except in load. A
+  // word waits for the marker of block word_from. Every driver of the bench works on
+  // the falling edge, where outputs are settled.
   int word_addr [$];
   int word_data [$];
-  int held_from = -1;
+  int word_from [$];
   int restart_from = -1;
   logic [1:0] allowance = 2'b00;
 
@@ -156,14 +163,22 @@ module mud_part_tb;
       next_b = 512;
       for (int j = 0; j < 768; j++) begin
         int a;
-        if (next_b == 768 || (next_w < 512 && scenario == "mixed" && $urandom_range(0, 2) == 0))
+        if (scenario == "load" && j % 3 == 0)
+          a = next_b++;
+        else if (scenario == "load")
+          a = next_w++;
+        else if (next_b == 768 || (next_w < 512 && scenario == "mixed" && $urandom_range(0, 2) == 0))
           a = next_w++;
         else
           a = next_b++;
-        if (scenario == "drop" && i == burst_sets.size() - 1 && a == 0)
-          held_from = word_addr.size();
         if (j == 0 && burst_blocks[i] == RESTART_BLOCK)
           restart_from = word_addr.size();
+        if (scenario == "drop" && i == burst_sets.size() - 1 && a == 0)
+          word_from.push_back(BLOCKS + 1);
+        else if (scenario == "load" && j == 0)
+          word_from.push_back(burst_blocks[i]);
+        else
+          word_from.push_back(-1);
         word_addr.push_back(a);
         word_data.push_back(int'(weights[768 * burst_sets[i] + a]));
       end
@@ -177,8 +192,8 @@ module mud_part_tb;
       allowance <= 2'b00;
       wgt_valid <= 1'b0;
       words_sent <= restart_from;
-    end else if (allowance[1] && words_sent < word_addr.size() && $urandom_range(0, 9) != 0
-        && !(words_sent == held_from && marker_block < BLOCKS + 1)) begin
+    end else if (allowance[1] && words_sent < word_addr.size() && (scenario == "load" || $urandom_range(0, 9) != 0)
+        && marker_block >= word_from[words_sent]) begin
       wgt_valid <= 1'b1;
       wgt_addr <= 10'(word_addr[words_sent]);
       wgt_data <= word_data[words_sent];
@@ -295,18 +310,85 @@ module mud_part_tb;
       fail("control output unknown");
   end
 
-  // Block cycle counts
+  // Block cycle counts, and the largest since the clearing write of the event check
   int weight_groups = 0;
+  int largest_cycles = 0;
+  int largest_since_clear = 0;
+  int full_load_cycles = 0;
+  bit cycles_cleared = 1'b0;
   always @(posedge clk) begin
     if (u_dut.marker)
       weight_groups <= 0;
     else if (u_dut.weight_grant && u_dut.busy)
       weight_groups <= weight_groups + 1;
-    if (u_dut.finished)
+    if (u_dut.finished) begin
       $display("block %0d processed in %0d cycles, %0d weight groups written meanwhile",
                marker_block - 1, u_dut.cycles, weight_groups);
+      largest_cycles = int'(u_dut.cycles) > largest_cycles ? int'(u_dut.cycles) : largest_cycles;
+      if (weight_groups == 192 && int'(u_dut.cycles) > full_load_cycles)
+        full_load_cycles = int'(u_dut.cycles);
+      if (u_dut.u_regs.write && u_dut.u_regs.addr == 4'd3)
+        cycles_cleared = 1'b1;
+      if (cycles_cleared && int'(u_dut.cycles) > largest_since_clear)
+        largest_since_clear = int'(u_dut.cycles);
+    end
     if (u_dut.drop)
       $display("block %0d dropped", marker_block - 2);
+  end
+
+  // Weight words on consecutive cycles at the pins, and the span of each set
+  int word_run = 0;
+  int longest_run = 0;
+  int words_seen = 0;
+  longint set_first = 0;
+  always @(posedge clk) begin
+    if (!rst_n && released)
+      words_seen = restart_from;
+    if (wgt_valid) begin
+      word_run = word_run + 1;
+      if (word_run > longest_run)
+        longest_run = word_run;
+      if (words_seen % 768 == 0)
+        set_first = cycle;
+      words_seen++;
+      if (words_seen % 768 == 0)
+        $display("set of burst %0d: 768 words in %0d cycles", words_seen / 768 - 1, cycle - set_first + 1);
+    end else begin
+      word_run = 0;
+    end
+  end
+
+  // Clearing writes in the cycle of an event. The write reaches the registers one
+  // cycle after the pin, and so does each event after the state watched here: the
+  // last block's finish (CYCLES_HI), the drop (DROPS) and the overrun (STATUS bit 0).
+  bit clear_sent = 1'b0;
+  int coincidences = 0;
+  always @(negedge clk) begin
+    if (clear_sent) begin
+      reg_write <= 1'b0;
+      clear_sent <= 1'b0;
+    end else if (scenario == "drop" && u_dut.u_smp.begins && u_dut.fill_valid && u_dut.busy) begin
+      reg_addr <= 4'd4;
+      reg_write <= 1'b1;
+      clear_sent <= 1'b1;
+    end else if (scenario == "overrun" && (u_dut.u_out.cut_head || u_dut.u_out.cut_next)) begin
+      reg_addr <= 4'd1;
+      reg_wdata <= 8'h01;
+      reg_write <= 1'b1;
+      clear_sent <= 1'b1;
+    end else if (scenario != "drop" && scenario != "overrun" && marker_block == BLOCKS
+        && u_dut.u_seq.pass_end && u_dut.pass == 5'd18) begin
+      reg_addr <= 4'd3;
+      reg_write <= 1'b1;
+      clear_sent <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (u_dut.u_regs.write && ((u_dut.u_regs.addr == 4'd3 && u_dut.u_regs.finished)
+        || (u_dut.u_regs.addr == 4'd4 && u_dut.u_regs.dropped)
+        || (u_dut.u_regs.addr == 4'd1 && u_dut.u_regs.overrun)))
+      coincidences++;
   end
 
   // A vector file that is missing fails the run
@@ -353,7 +435,18 @@ module mud_part_tb;
     cycles_max = int'(value);
     reg_read_word(4'd3, value);
     cycles_max += 256 * int'(value);
-    $display("STATUS %b, largest block %0d cycles", status[3:0], cycles_max);
+    $display("STATUS %b, CYCLES %0d, largest block %0d cycles", status[3:0], cycles_max, largest_cycles);
+    $display("longest run of weight words on consecutive cycles: %0d", longest_run);
+    if (full_load_cycles != 0)
+      $display("largest block with all 192 weight groups written during it: %0d cycles", full_load_cycles);
+    if (coincidences != 1)
+      fail($sformatf("%0d clearing writes met their event, expected 1", coincidences));
+    if (scenario != "drop" && scenario != "overrun" && cycles_max != largest_since_clear)
+      fail($sformatf("CYCLES %0d after a clear in the last block's finish, expected %0d", cycles_max, largest_since_clear));
+    if (scenario == "load" && longest_run < 512)
+      fail("the weight port never took 512 words on consecutive cycles");
+    if (scenario == "load" && (full_load_cycles == 0 || full_load_cycles > 2304))
+      fail("no block of at most 2,304 cycles with all 192 weight groups written during it");
     reg_read_word(4'd4, value);
     if (value != (scenario == "drop" ? 1 : 0))
       fail($sformatf("DROPS %0d", value));
