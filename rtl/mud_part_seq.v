@@ -191,14 +191,12 @@ module mud_part_seq #(
   wire       weights_ready = w1_pass ? w_ready : (w2_pass ? b_ready : 1'b1);
   wire       can_issue = busy && !pass_issued && !drop;
 
-  // Weight groups go first, ahead of samples and readout. The weight port takes a
-  // word every cycle, and the first word of the next group can reach the staging in
-  // the cycle after a group closes, so the closed group must leave it for the write
-  // register at once. Weight groups close four words apart, or two in a row when a
-  // W and a B group close back to back. Sample and readout groups wait for a cycle
-  // in which no operation could issue anyway, but a sample group at most four cycles
-  // plus two weight groups (its slots are refilled nine cycles after it closes) and
-  // a readout group at most eight.
+  // Weight groups go first, ahead of samples and readout, so that a full group
+  // leaves its stage at once and the weight port keeps taking a word every cycle.
+  // The weight staging asks for at most two writes in a row. Sample and readout
+  // groups wait for a cycle in which no operation could issue anyway, but a sample
+  // group at most four cycles plus two weight groups (its slots are refilled nine
+  // cycles after it closes) and a readout group at most eight.
   reg  [2:0] sample_wait;
   reg  [3:0] readout_wait;
   wire       idle_slot = !(can_issue && units_free && port_b_free && weights_ready);

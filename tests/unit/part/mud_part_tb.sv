@@ -25,6 +25,13 @@ module mud_part_tb;
   //   load     every allowance is used, each set waits for its burst and sends one B word
   //            in three, so a whole set arrives on consecutive cycles while one block is
   //            processed
+  //   late     the engine's order for a set sent after its burst has started: each bin
+  //            pair's four W words, then its two B words
+  //   early    the engine's order for a set whose entry fires a block ahead: all B words
+  //            from the marker before its burst, all W words once the burst has started
+  //   engine   early and late sets in turn
+  // The last three use every allowance and check that no word and no group write
+  // waits longer than its own hold-off needs.
   // Each scenario also clears a register in the cycle of one of its events, which
   // must keep the event.
   string scenario;
@@ -137,14 +144,24 @@ module mud_part_tb;
 
   // Weight bus: each burst's set, B words first, then W words (mixed and load
   // interleave them, and load ends with a W word). A cycle with wgt_ready high lets
-  // one word go two cycles later, and some allowances go unused except in load. A
-  // word waits for the marker of block word_from. Every driver of the bench works on
-  // the falling edge, where outputs are settled.
+  // one word go two cycles later, and some allowances go unused except in load and
+  // the engine orders. A word waits for the marker of block word_from. Every driver
+  // of the bench works on the falling edge, where outputs are settled.
   int word_addr [$];
   int word_data [$];
   int word_from [$];
   int restart_from = -1;
   logic [1:0] allowance = 2'b00;
+  bit engine_order;
+  bit all_allowances;
+
+  function automatic bit early_set(int i);
+    return scenario == "early" || (scenario == "engine" && i % 2 == 0);
+  endfunction
+
+  function automatic bit late_set(int i);
+    return scenario == "late" || (scenario == "engine" && i % 2 == 1);
+  endfunction
 
   initial begin : weight_words
     int burst_sets [$];
@@ -163,7 +180,15 @@ module mud_part_tb;
       next_b = 512;
       for (int j = 0; j < 768; j++) begin
         int a;
-        if (scenario == "load" && j % 3 == 0)
+        if (late_set(i) && j % 6 < 4)
+          a = 4 * (j / 6) + j % 6;
+        else if (late_set(i))
+          a = 512 + 2 * (j / 6) + j % 6 - 4;
+        else if (early_set(i) && j < 256)
+          a = 512 + j;
+        else if (early_set(i))
+          a = j - 256;
+        else if (scenario == "load" && j % 3 == 0)
           a = next_b++;
         else if (scenario == "load")
           a = next_w++;
@@ -175,7 +200,11 @@ module mud_part_tb;
           restart_from = word_addr.size();
         if (scenario == "drop" && i == burst_sets.size() - 1 && a == 0)
           word_from.push_back(BLOCKS + 1);
-        else if (scenario == "load" && j == 0)
+        else if ((scenario == "load" || late_set(i)) && j == 0)
+          word_from.push_back(burst_blocks[i]);
+        else if (early_set(i) && j == 0)
+          word_from.push_back(burst_blocks[i] - 1);
+        else if (early_set(i) && j == 256)
           word_from.push_back(burst_blocks[i]);
         else
           word_from.push_back(-1);
@@ -192,7 +221,7 @@ module mud_part_tb;
       allowance <= 2'b00;
       wgt_valid <= 1'b0;
       words_sent <= restart_from;
-    end else if (allowance[1] && words_sent < word_addr.size() && (scenario == "load" || $urandom_range(0, 9) != 0)
+    end else if (allowance[1] && words_sent < word_addr.size() && (all_allowances || $urandom_range(0, 9) != 0)
         && marker_block >= word_from[words_sent]) begin
       wgt_valid <= 1'b1;
       wgt_addr <= 10'(word_addr[words_sent]);
@@ -358,6 +387,168 @@ module mud_part_tb;
     end
   end
 
+  // Waits of the engine orders. The partition stages two groups of four words of
+  // each kind, and a group leaves its stage when it is granted.
+  localparam int STAGE_GROUPS = 2;
+  localparam longint W_SLACK = 4;
+  localparam longint B_SLACK = 16;
+  localparam longint SEND_SLACK = 8;
+  longint marker_seen [0:BLOCKS + PAD_BLOCKS - 1];
+  longint burst_seen [$];
+  longint sent_at [$];
+  bit     sent_w [$];
+  longint w_closed [$];
+  longint b_closed [$];
+  longint w_written [$];
+  longint b_written [$];
+  longint b_done [int];
+  longint w_read [0:3][0:PAIRS - 1];
+  longint b_read [0:3];
+  int     worst_send = -1000;
+  int     worst_w_write = 0;
+  int     worst_b_write = 0;
+  longint early_b_margin = 1 << 30;
+  int     marker_count = 0;
+
+  function automatic longint latest(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic longint ready_at(int from);
+    return from < 0 ? 0 : marker_seen[from];
+  endfunction
+
+  // Group of pairs that one group of first-weighting operations reads
+  function automatic int pair_group(int pair);
+    return CMUL_COUNT == 3 ? pair / 4 : (CMUL_COUNT == 2 ? pair / 8 : pair / 2);
+  endfunction
+
+  always @(posedge clk) begin
+    if (smp_valid && smp_block) begin
+      marker_seen[marker_count] = cycle;
+      marker_count++;
+    end
+
+    // The B words of an early set all come before its burst starts
+    if (smp_valid && smp_block && burst_start) begin
+      int set_index;
+      set_index = burst_seen.size();
+      if (engine_order && early_set(set_index) && set_index > 0 && !b_done.exists(set_index)) begin
+        fail($sformatf("B words of early set %0d still due at its burst start", set_index));
+      end else if (engine_order && early_set(set_index) && set_index > 0 && cycle - b_done[set_index] < early_b_margin) begin
+        early_b_margin = cycle - b_done[set_index];
+      end
+      burst_seen.push_back(cycle);
+    end
+
+    // Reads of the weights, by the generation of the reading block
+    for (int k = 0; k < 4; k++) begin
+      if (u_dut.port_a_read[k] && u_dut.port_a_addr[k * 9 + 7 +: 2] == 2'b10)
+        w_read[u_dut.block_gen][u_dut.port_a_addr[k * 9 +: 7]] = cycle;
+      if (u_dut.port_a_read[k] && u_dut.port_a_addr[k * 9 + 7 +: 2] == 2'b11)
+        b_read[u_dut.block_gen] = cycle;
+    end
+
+    // A group is written once it is whole (two cycles after its last word at the pin)
+    // and its own hold-off has passed: for a W pair, its burst has started and the old
+    // set's blocks have read its group of pairs; for the first B group of a set, the
+    // blocks of the set two before have read their last B word
+    if (engine_order && u_dut.weight_grant) begin
+      longint due;
+      int n;
+      int set_index;
+      int old_gen;
+      due = 0;
+      if (u_dut.weight_addr[7]) begin
+        n = b_written.size();
+        set_index = n / 64;
+        if (n >= b_closed.size())
+          fail($sformatf("B group %0d written before its last word", n));
+        else
+          due = b_closed[n] + 2;
+        if (n > 0)
+          due = latest(due, b_written[n - 1] + 1);
+        if (n % 64 == 0 && set_index >= 2) begin
+          old_gen = (set_index - 1) % 4;
+          due = latest(due, b_read[old_gen]);
+          due = latest(due, burst_seen[set_index - 1] + 3);
+        end
+        if (cycle > due + B_SLACK)
+          fail($sformatf("B group %0d written at %0d, due by %0d", n, cycle, due + B_SLACK));
+        if (int'(cycle - due) > worst_b_write)
+          worst_b_write = int'(cycle - due);
+        b_written.push_back(cycle);
+      end else begin
+        n = w_written.size();
+        set_index = n / 128;
+        if (n >= w_closed.size())
+          fail($sformatf("W group %0d written before its last word", n));
+        else
+          due = w_closed[n] + 2;
+        if (n > 0)
+          due = latest(due, w_written[n - 1] + 1);
+        if (set_index >= burst_seen.size())
+          fail($sformatf("W group %0d written before its burst start", n));
+        else
+          due = latest(due, burst_seen[set_index] + 3);
+        old_gen = set_index % 4;
+        for (int p = 0; p < PAIRS; p++) begin
+          if (pair_group(p) == pair_group(n % 128) && set_index > 0)
+            due = latest(due, w_read[old_gen][p]);
+        end
+        if (cycle > due + W_SLACK)
+          fail($sformatf("W group %0d written at %0d, due by %0d", n, cycle, due + W_SLACK));
+        if (int'(cycle - due) > worst_w_write)
+          worst_w_write = int'(cycle - due);
+        w_written.push_back(cycle);
+      end
+    end
+
+    if (engine_order && wgt_valid) begin
+      int i;
+      int counted [2];
+      int index;
+      longint bound;
+      bit is_w;
+      i = sent_at.size();
+      is_w = wgt_addr < 512;
+      if (wgt_addr < 768) begin
+        counted = '{0, 0};
+        for (int j = 0; j < i; j++)
+          counted[sent_w[j]]++;
+
+        // The word lands two groups after the oldest group that its stage may hold
+        index = counted[is_w] / 4 - STAGE_GROUPS;
+        if (index >= (is_w ? w_written.size() : b_written.size()))
+          fail($sformatf("word %0d (address %0d) sent while its stage is full", i, wgt_addr));
+
+        // Once both stages have room for four more words in flight and this one, with
+        // all earlier words staged, the allowance for this word is given
+        bound = i == 0 ? 0 : sent_at[i - 1] + 1;
+        bound = latest(bound, ready_at(word_from[i]) + SEND_SLACK);
+        for (int kind = 0; kind < 2; kind++) begin
+          index = counted[kind] / 4 - STAGE_GROUPS + 1;
+          if (index >= (kind == 1 ? w_written.size() : b_written.size()))
+            bound = cycle + 1000000;
+          else if (index >= 0)
+            bound = latest(bound, (kind == 1 ? w_written[index] : b_written[index]) + 5);
+        end
+        if (cycle > bound)
+          fail($sformatf("word %0d (address %0d) sent at %0d, due by %0d", i, wgt_addr, cycle, bound));
+        if (int'(cycle - bound) > worst_send)
+          worst_send = int'(cycle - bound);
+      end
+      sent_w.push_back(is_w);
+      sent_at.push_back(cycle);
+      if (wgt_addr < 512 && wgt_addr % 4 == 3)
+        w_closed.push_back(cycle);
+      if (wgt_addr >= 512 && wgt_addr < 768 && wgt_addr % 4 == 3)
+        b_closed.push_back(cycle);
+      if (wgt_addr == 767)
+        b_done[i / 768] = cycle;
+    end
+  end
+
   // Clearing writes in the cycle of an event. The write reaches the registers one
   // cycle after the pin, and so does each event after the state watched here: the
   // last block's finish (CYCLES_HI), the drop (DROPS) and the overrun (STATUS bit 0).
@@ -421,6 +612,8 @@ module mud_part_tb;
     $readmemh(path, expect_pairs);
     if (scenario == "drop")
       drop_block = BLOCKS - 1;
+    engine_order = scenario == "late" || scenario == "early" || scenario == "engine";
+    all_allowances = scenario == "load" || engine_order;
     $display("scenario %s, CMUL_COUNT %0d", scenario, CMUL_COUNT);
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -437,6 +630,14 @@ module mud_part_tb;
     cycles_max += 256 * int'(value);
     $display("STATUS %b, CYCLES %0d, largest block %0d cycles", status[3:0], cycles_max, largest_cycles);
     $display("longest run of weight words on consecutive cycles: %0d", longest_run);
+    if (engine_order) begin
+      $display("largest wait beyond the bound: word sent %0d, W group written %0d, B group written %0d cycles",
+               worst_send, worst_w_write, worst_b_write);
+      if (early_b_margin < (1 << 30))
+        $display("B words of early sets done at least %0d cycles before their burst start", early_b_margin);
+      if (w_written.size() != 128 * burst_seen.size() || b_written.size() != 64 * burst_seen.size())
+        fail($sformatf("%0d W and %0d B groups written for %0d bursts", w_written.size(), b_written.size(), burst_seen.size()));
+    end
     if (full_load_cycles != 0)
       $display("largest block with all 192 weight groups written during it: %0d cycles", full_load_cycles);
     if (coincidences != 1)
