@@ -5,7 +5,9 @@ The plan of Reacher-MUD was reviewed before any design work by readers who had o
 and the plan. They worked concrete cases through it and reported each fault together with the case
 that shows it. Rows R1 to R9 come from that review. Rows C1 to C5 come from a second review of the
 revised plan. Row L1 is a fault of the plan that the partition's layout flow showed. Each row gives
-the fix now in the Reacher-MUD specification and the testbench run or flow step that covers it.
+the fix now in the Reacher-MUD specification and the runs or checks that cover it, and says so where
+no run covers a case yet. A ``test=`` name is a run of the top-level testbench, and a scenario is a
+run of a unit testbench under ``tests/unit``.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,9 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
      - Weight words are staged four at a time and written in one stolen cycle, 192 cycles a load.
        B has a current and a next set. A weighting that reaches an unwritten pair waits and counts
        the wait. The set shrank to 768 words (see R2).
-     - ``test=consecutive`` against the model, and the cycle model's count for a block with a
-       load
+     - ``test=consecutive`` against the model. The partition's unit bench scenario ``load`` takes a
+       whole set on consecutive cycles during one block and checks that the block ends within its
+       period.
    * - R2
      - All four partitions changing burst on one marker, the ordinary MF-TDMA frame, gave one to
        three blocks of stale output on three partitions, and the two halves of the estimate memory
@@ -35,8 +38,9 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
        The engine converts early sets before the boundary and streams late ones, at six cycles a
        bin pair as built (four in the plan). Bursts last at least two blocks and sets come two
        block periods ahead.
-     - ``test=four_on_one`` with gaps on ``ce_valid``, against the model. The engine's timing is
-       not yet in the cycle model.
+     - ``test=four_on_one`` with gaps on ``ce_valid``, against the model, and the engine's unit
+       bench, whose first group of entries is this frame. No run yet measures the frame's margin
+       against the last pair's deadline.
    * - R3
      - A north partition's 172 signals had to cross the south partition in a 419 um TopMetal1
        corridor, where 1.64 um width and spacing allow about 128 wires.
@@ -44,7 +48,8 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
      - The partition has 155 pins (32-bit weight bus, 8-bit register port). A 600 um band without
        TopMetal1 stripes runs its full height, and the top routes TopMetal1 on 3.28 um tracks
        (182 wires), with overflow in the column channel and jogs in the row channel.
-     - Top global route without overflow, and the floorplan check in CI (band, pin sides, layers)
+     - The top's floorplan check (``make reacher_mud-floorplan-check``), which checks the bands,
+       pin order and sides and the supply layers, and the sign-off's routing check of the top
    * - R4
      - A core reset alone in mid-traffic restarted the sample counter mid-block and the estimate
        framing mid-set, so every later boundary missed its marker and every set was split across
@@ -69,8 +74,11 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
      - medium
      - The readout and refill pointers are compared. On overtake the rest of the block is dropped
        and closed with ``so_last``, and a sticky overrun bit is set. The stall allowance is stated.
-     - ``test=overrun``, with ``so_ready`` low for 600 cycles from the first pair of a block with a
-       weight load, checking the cut, ``so_last``, the status bit and the counters
+     - ``test=overrun``, with ``so_ready`` low for 1,073 cycles, from the first pair of a block
+       with a weight load until 600 cycles into its buffer's refill, checking the cut,
+       ``so_last``, the status bit and the counters. The partition's unit bench scenario
+       ``overrun`` holds ``sym_ready`` low for 900 cycles after a block's processing and checks
+       the cut at the partition's pins.
    * - R7
      - The register reset synchronizer ran on the divided clock that its own reset stopped, so a
        register reset never ended, and a core reset froze ``clk_reg``.
@@ -79,7 +87,8 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
        register reset. A core reset leaves ``clk_reg`` and ``s_axi_phase`` running, and core
        windows answer SLVERR during it.
      - ``test=resets``, each reset alone in mid-traffic with an access in the first cycle after it,
-       and the four-state reset simulation of every control output
+       and the four-state reset check of every control output (``tests/xcheck``, on the RTL and the
+       netlists)
    * - R8
      - The plan's 52% utilization was a figure that no run reports, and the sign-off's own
        utilization counts the SRAMs, which reads 72% for the same outline.
@@ -87,28 +96,32 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
      - Utilization is cell area at the start of placement over the core area less the SRAM area,
        measured by the project's own script. The outline is derived by that rule from the first
        synthesis, now 1,942.56 by 797.58 um at 52.3%.
-     - Floorplan check in CI
+     - The partition's floorplan check (``make mud_part-floorplan-check``), against the figure of
+       ``make mud_part-utilization``
    * - R9
      - Arithmetic slips: 152 stolen cycles, not 140. The partition pin table added to 172, not
        173. The two-multiplier rate left no lead for the readout.
      - low
      - Corrected, with the readout's 40-cycle lead in the two-multiplier rate.
-     - The cycle model's counts for ``CMUL_COUNT`` 2, 3 and 4, and ``FIGURE block_cycles`` in
-       ``test=workload``
+     - The model check (``make model``) on the cycle model's counts for ``CMUL_COUNT`` 2, 3 and
+       4, and the figure ``block_cycles`` of ``test=workload``
    * - C1
      - An estimate set that came early sent its B while the partition's next B set still held the
        B of a burst that had not begun, and overwrote it.
      - high
-     - The partition holds ``wgt_ready`` low for B words while its next B set is full and that
-       set's burst has not begun its processing.
-     - ``test=early_set``, with two-block bursts on sub-band 0 with every set offered at once
+     - The hold-off of the next B slot now delays the write of B words into the banks, not their
+       transfer. The B words of an early set are staged and written once the slot is free.
+     - ``test=early_set``, with two-block bursts on sub-band 0 and every set offered at once, and
+       the partition's unit bench scenarios ``early`` and ``engine``, which check that no group
+       waits longer than its hold-off needs
    * - C2
      - The set of an entry that was skipped as stale or rejected as a plan error stayed in line, so
        it went to the next entry, and every later burst got the weights of the burst before.
      - high
      - The scheduler reports every fetched entry and its outcome to the engine, which takes the set
        of a skipped or rejected entry through ``ce_last`` and discards it.
-     - ``test=rejected``, with two rejected entries, one of whose sets also ends early
+     - ``test=rejected``, with two rejected entries, the set of one cut short by an early
+       ``ce_last`` and the other's ``ce_last`` missing, and the engine's unit bench
    * - C3
      - An asynchronous reset of one domain could catch a crossing from the other domain half done
        and corrupt the state of the domain that kept running.
@@ -116,22 +129,27 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
      - Both resets are synchronized on ``clk`` for assertion and release. The synchronizer's output
        blocks every crossing at once, the domain's registers are cleared two cycles later, and at
        release the block lifts two cycles after the reset.
-     - ``test=resets``, each reset alone in mid-traffic
+     - ``test=resets``, each reset alone in mid-traffic, and the unit bench of ``mud_clkrst``
+       (``tests/unit/top``), which checks the two cycles between block and reset in both
+       sequences
    * - C4
      - The ``so_ready`` stall allowance left out the 192 cycles of a weight load, so a stall within
        it could still let the refill overtake the readout of a block that had loaded weights.
      - medium
      - The allowance is restated from the cycle model, as a total stall during one block's readout,
        counted from the block with a weight load.
-     - The cycle model's stall allowance. ``test=overrun`` covers a stall beyond it, and no run yet
-       holds a stall of exactly the allowance.
+     - The partition's unit bench scenario ``stall`` holds ``sym_ready`` low for 350 cycles from
+       the end of every block's processing and loses no pair. ``test=overrun`` holds ``so_ready``
+       low for 1,073 cycles to cut a readout. No top-level run yet holds a stall of exactly the
+       allowance.
    * - C5
      - A block dropped for running past its period left no trace at the output, so the decoder could
        not tell that a block was missing.
      - medium
      - The partition sends one closing pair (data zero, ``so_last`` high) in its place, counts it
        and sets a sticky bit.
-     - No run yet drops a block. ``test=overrun`` covers the closing pair of a cut readout.
+     - Only the partition's unit bench scenario ``drop``, in which the W words of the last block
+       come too late. No top-level run drops a block yet.
    * - L1
      - The plan put the partition's grid on Metal5 and TopMetal1 only. The Metal1 rails and the
        Metal5 stripes both run horizontally, so the rows between two SRAMs inside the 600 um band
@@ -139,4 +157,4 @@ the fix now in the Reacher-MUD specification and the testbench run or flow step 
      - high
      - Narrow Metal4 straps in the band, between the SRAMs, carry those rails up to the Metal5
        stripes. Inside the pin field each strap runs midway between two pins.
-     - The grid and IR-drop checks of the partition's sign-off run
+     - The sign-off's grid and ir checks of the partition

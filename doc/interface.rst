@@ -199,7 +199,7 @@ The source must restart on a set boundary.
 ``ce_ready`` is low while the core is in reset, while the design is disarmed, and while both halves
 of the estimate memory are busy. It may also be low at other times, for example until the plan
 entry that the next set belongs to has been fetched, or in every second cycle while the engine reads
-the estimate memory.
+the estimate memory or writes W back into it.
 
 Two rules of the product keep every burst on its own weights: a burst lasts at least two blocks, and
 each set is offered at least two block periods before its burst starts. A plan or a source that
@@ -507,8 +507,9 @@ Where requests meet
    * - Weight write and datapath cycle on one bank
      - The write takes one stolen cycle, in which the datapath waits. The hold-off rules keep the
        write away from any word that a block of the old burst still reads.
-   * - Sample arriving in a cycle stolen for a weight write
-     - The sample is written first, and the weight write takes the next cycle. No sample is lost.
+   * - Weight group, sample group and readout group in one cycle
+     - The weight group is written first, then the sample group, then the readout group. A sample
+       group is still written before its places are refilled, so no sample is lost.
    * - Weighting reaching a bin pair whose new weights are not written
      - The weighting waits, and the block counts in ``WAITS``.
    * - Several partitions with a pair ready
@@ -698,14 +699,21 @@ partition pairs sets with bursts by counting them (see Channel estimates for a s
 whole).
 
 A partition keeps one W set and two B sets, and each block uses the sets of the burst that was
-current at its first sample. The partition raises ``wgt_ready`` only for a word that it can take,
-and keeps it low:
+current at its first sample. It stages W and B words apart, each kind in two groups of four words
+filled in address order (the four W words of a bin pair, or the b01 and gains words of two
+neighbouring pairs). ``wgt_ready`` is high when both stages have room for the words that the
+allowances in flight may bring plus one more. It does not depend on the hold-off rules below, which
+decide only when a full group is written into the banks:
 
-* for a W word of bin pair k of a new W set, while a block that uses the current W set is still
-  being received, or is being processed and has not yet passed bin pair k in its first weighting,
-* for the first B word of a new B set, while a block that uses the B set written two sets before it
-  is still being received, or is being processed and has not finished its second weighting,
-* while a staged group of four words waits for its write.
+* The group of bin pair k of a new W set is written once its burst has started and the block being
+  processed, if it uses the current W set, has passed bin pair k in its first weighting.
+* The first B group of a new B set is written once its slot is free, that is once no block that
+  uses the B set written two sets before it is still being received, or is being processed and has
+  not finished its second weighting. The rest of the set follows without a hold-off.
+
+A full group that may not be written yet blocks the stage of its kind, and ``wgt_ready`` then
+drops. Every hold-off is released by time, as the blocks of the old burst move on, so the port never
+deadlocks.
 
 A weighting that reaches a bin pair whose words are not all written waits for them, so a block never
 uses weights of two sets.

@@ -133,9 +133,46 @@ A block with a weight load therefore leaves 346 cycles of its 2,304-cycle period
 multipliers the weightings shrink, and a block takes 1,664 cycles, or 1,874 with a load. With two,
 each butterfly takes one and a half cycles, a block takes 2,388 cycles even without a load, and the
 supported sub-band rate falls to 11.2 Msample/s (10.25 cycles a sample), which lets a block with a
-load finish 40 cycles before its refill. The cycle model counts one stolen cycle for each sample,
-while the RTL writes four samples in one stolen cycle and reads two pairs in one. The testbench's
-figure ``block_cycles`` measures the RTL.
+load finish 40 cycles before its refill.
+
+The table below sets the cycle model's figures beside those measured on the RTL, which are read
+from the ``CYCLES`` registers (Reacher-MUD interface, Partition registers). A block without a weight
+load takes fewer cycles in the RTL, because the RTL writes four samples in one stolen cycle and reads
+two pairs in one, where the cycle model counts one stolen cycle a sample.
+
+.. list-table:: Processing time of one block, in cycles
+   :header-rows: 1
+   :widths: 48 16 18 18
+
+   * - Source
+     - ``CMUL_COUNT``
+     - Without a weight load
+     - With a weight load
+   * - Cycle model
+     - 3
+     - 1,750
+     - 1,958
+   * - Cycle model
+     - 4
+     - 1,664
+     - 1,874
+   * - Partition unit bench (``tests/unit/part``), all scenarios
+     - 3
+     - 1,641 (up to 1,685)
+     - at most 1,934
+   * - Partition unit bench (``tests/unit/part``), all scenarios
+     - 4
+     - 1,606 (up to 1,685)
+     - at most 1,928
+   * - Top-level testbench, ``test=workload``, figure ``block_cycles``
+     - 3
+     -
+     - 1,817
+
+The unit bench's largest blocks come from its scenario ``engine``, in which 256 weight groups (a
+whole set and the B of the next) are written during one block, where the cycle model counts one
+load of 192. The workload run's ``block_cycles`` is the largest time that a partition spent on one
+block over the whole run, weight loads included.
 
 The second IFFT leaves the symbols in the block buffer in natural order, the two users interleaved.
 The refill of that buffer by the block after next destroys one pair every 18 cycles, and the readout
@@ -205,25 +242,42 @@ with t = k[0] + k[2:1] + k[4:3] + k[6:5]. Two neighbouring pairs therefore fill 
 banks.
 
 The butterfly reads on port A and writes on port B. In the weighting passes port B also reads the
-bin pair while port A reads the weights. Samples, symbol readout and weight groups use port A on
+bin pair while port A reads the weights. Weight groups, samples and symbol readout use port A on
 cycles stolen from the butterfly, in that order of priority. Four consecutive samples lie in four
 banks and are written together, the readout takes two pairs (four words) at once, and a weight
-group is four words for four banks. The BIST inputs are tied to 0, ``A_DLY`` and ``B_DLY`` to 1,
-and the bit masks to all ones. A port never reads and writes in the same cycle.
+group is four words for four banks.
+
+Weight groups go first so that the weight port can take a word every cycle. At that rate the first
+word of the next group can reach the stage in the cycle after a group closes, and the allowances
+already given leave room for it only if the closed group leaves at once. Sample and readout groups
+wait for a cycle in which no operation could start anyway, but a sample group waits at most four
+cycles plus two weight groups, and a readout group at most eight. A sample group is therefore still
+written before its places are refilled, nine cycles after it closes.
+
+The BIST inputs are tied to 0, ``A_DLY`` and ``B_DLY`` to 1, and the bit masks to all ones. A port
+never reads and writes in the same cycle.
 
 Weights in the partition
 ------------------------
 
-Weight words are staged until a group for four banks is held (the four W words of a bin pair, or the
-B words of two neighbouring pairs), which is then written in one stolen cycle. A full load of 768
-words therefore takes 192 stolen cycles.
+The partition takes W and B words apart, and each kind has a stage of two groups of four words,
+filled in address order. A group holds words for four banks (the four W words of a bin pair, or the
+B words of two neighbouring pairs), and it is written into the banks in one stolen cycle once it is
+full and its hold-off allows it. A full load of 768 words therefore takes 192 stolen cycles. W groups
+go before B groups, and at most two weight writes go in a row.
 
 The partition keeps one W set and two B sets, and it pairs sets with bursts by counting them. B has
-a current and a next set, so the next B can be written at any time during the old burst, once the
-set before it is no longer needed. W has one set, so the next W is written behind the reads of the
-last block of the old burst. A W word of bin pair k may be written once that block's first weighting
-has read pair k, and it must be in place before the first block of the new burst reads it, about
-2,100 cycles later. The exact rules at the port are given in Reacher-MUD interface, Weight bus.
+a current and a next set, so the first B group of a set is written as soon as its slot is free,
+which is once no block uses the set written two sets before it. W has one set, so the next W is
+written behind the reads of the last block of the old burst. The group of bin pair k is written once
+its burst has started and that block has passed pair k in its first weighting, and it must be in
+place before the first block of the new burst reads it, about 2,100 cycles later.
+
+``wgt_ready`` depends only on the room in the two stages, not on these rules. A full group that may
+not be written yet blocks the stage of its kind, and ``wgt_ready`` then drops for words of either
+kind, because an allowance does not say which kind the next word is. Every hold-off is released by
+the blocks of the old burst as they move on, whatever the port does, so the port never deadlocks.
+The exact rules at the port are given in Reacher-MUD interface, Weight bus.
 
 A weighting that reaches a bin pair whose new words are not written waits, and the wait is counted.
 It never mixes old and new weights.
@@ -359,10 +413,13 @@ The estimate memory is an ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``mud_sram_
 halves of 256 entries each hold one set, and sets fill the halves in turn. ``ce_ready`` holds the
 source off while both halves are busy. For each bin pair the engine reads H from the half and
 computes w00, w01, w10, w11, b01, g0 and g1. A new bin pair starts every six cycles, and each step of
-a pair runs in a fixed cycle of that slot on its own multipliers, with three reciprocal lanes for
-1/det, 1/b00 and 1/b11, so the pipeline needs no arbitration. A set takes 768 cycles. The
-formats and rounding of every step are given in Datapath arithmetic, Weight engine, and the
-reference model is the final word on them.
+a pair runs in a fixed cycle of that slot on its own multipliers, so the pipeline needs no
+arbitration. One reciprocal pipeline of seven stages serves 1/det, 1/b00 and 1/b11 in different
+cycles of the slot. Every product is registered before it is summed or rounded. A pair's latency is
+37 cycles, from its start to the offer of its last word (the gains). The pipeline holds as a whole
+while an entry is missing, while the weight bus gives no allowance, and while a W word waits for its
+write-back. The formats and rounding of every step are given in Datapath arithmetic, Weight
+engine, and the reference model is the final word on them.
 
 A loaded half waits for its entry to fire and is then converted. The engine sends B to the
 partition and writes W back in place over H, which has the same size (128 bits a bin pair). Once the
@@ -370,8 +427,27 @@ burst has started it streams W from the half. A set whose burst has already star
 loaded is computed and sent in one pass. A set's B goes out only after its entry has fired, because
 an entry that is skipped as stale would otherwise leave a B set in the partition that no burst uses.
 Once all of a set's words have been sent, its half is free. The memory's single port serves loads
-first, then write-backs, then reads, and the source is held off every second cycle while a job
-reads the memory.
+first, then write-backs, then reads, and the source is held off (``ce_ready`` low) in every second
+cycle while a job reads the memory or writes W back into it.
+
+The engine's unit bench (``tests/unit/weights``), run with an allowance from every partition in
+every cycle (``+ideal``), gives these times for a job that no load into the other half holds back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Job
+     - Cycles
+   * - Conversion
+     - about 805
+   * - Stream
+     - about 516
+   * - Late set
+     - about 806
+
+A conversion that shares the memory port with the whole load of the other half takes about 920
+cycles.
 
 The set of a skipped or rejected entry is taken through its ``ce_last`` and dropped, and its half is
 freed if it was loaded. When two entries for one partition fire on one boundary, the first supplies
