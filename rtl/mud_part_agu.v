@@ -140,30 +140,41 @@ module mud_part_agu #(
     write_addr = 36'd0;
     write_enable = 4'd0;
     write_select = 8'd0;
+    // Each bank is written at a constant index. Some readers keep only the last of several
+    // writes at variable offsets into one vector.
     if (weight_pass) begin
-      read_enable_b[pair_bank] = 1'b1;
-      read_enable_b[pair_bank_far] = 1'b1;
-      write_enable[pair_bank] = 1'b1;
-      write_enable[pair_bank_far] = 1'b1;
-      write_addr[pair_bank * 9 +: 9] = pair_addr;
-      write_addr[pair_bank_far * 9 +: 9] = pair_addr;
-      write_select[pair_bank * 2 +: 2] = 2'd0;
-      write_select[pair_bank_far * 2 +: 2] = 2'd1;
+      for (k = 0; k < 4; k = k + 1) begin
+        if (pair_bank == k[1:0] || pair_bank_far == k[1:0]) begin
+          read_enable_b[k] = 1'b1;
+          write_enable[k] = 1'b1;
+          write_addr[k * 9 +: 9] = pair_addr;
+        end
+        if (pair_bank_far == k[1:0])
+          write_select[k * 2 +: 2] = 2'd1;
+      end
       if (w1_pass) begin
         read_enable = 4'b1111;
         read_select = 8'b11_10_01_00;
         read_addr = {4{w_addr}};
       end else if (w2a_pass) begin
-        read_enable[user_bank] = 1'b1;
-        read_enable[user_bank_far] = 1'b1;
-        read_enable[user_bank_b01] = 1'b1;
-        read_addr[user_bank * 9 +: 9] = user_addr;
-        read_addr[user_bank_far * 9 +: 9] = user_addr;
-        read_addr[user_bank_b01 * 9 +: 9] = b_addr;
+        for (k = 0; k < 4; k = k + 1) begin
+          if (user_bank == k[1:0] || user_bank_far == k[1:0]) begin
+            read_enable[k] = 1'b1;
+            read_addr[k * 9 +: 9] = user_addr;
+          end
+          if (user_bank_b01 == k[1:0]) begin
+            read_enable[k] = 1'b1;
+            read_addr[k * 9 +: 9] = b_addr;
+          end
+        end
         read_select = {2'd0, user_bank_b01, user_bank_far, user_bank};
       end else begin
-        read_enable[user_bank_gain] = 1'b1;
-        read_addr[user_bank_gain * 9 +: 9] = b_addr;
+        for (k = 0; k < 4; k = k + 1) begin
+          if (user_bank_gain == k[1:0]) begin
+            read_enable[k] = 1'b1;
+            read_addr[k * 9 +: 9] = b_addr;
+          end
+        end
         read_select = {2'd0, user_bank_gain, 4'd0};
       end
     end else begin
