@@ -18,14 +18,33 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Hierarchy of the top level
+# SYNTH_BLACKBOXES names hardened partitions, which their Liberty view stands for, and
+# SYNTH_KEEP_HIERARCHY the units that stay modules, so that every cell name begins with its unit's
+# instance path (SYNTH_NETLIST_PATHS) and layout can find a unit's cells. Unset, synthesis runs as
+# for a partition.
+set box_options {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        lappend box_options -blackbox $module
+    }
+}
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ne ""} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP_HIERARCHY)
+}
+set netlist_options {-flat}
+if {[info exists ::env(SYNTH_NETLIST_PATHS)] && $::env(SYNTH_NETLIST_PATHS)} {
+    lappend netlist_options -paths
+}
+
 # Design
-read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+read_rtl -top $top {*}$box_options {*}$::env(SYNTH_SOURCES)
 link_design $top
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build
 synthesize -stages $out/stages
-write_netlist -flat $out/$top.v
+write_netlist {*}$netlist_options $out/$top.v
 write_register_record -flat $out/$top.registers.tsv
 
 # Reports

@@ -12,6 +12,8 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 # must stay near the mean clock arrival that the port budgets count from.
 PNR_EXE := /usr/local/bin/laypnr
 PNR_CTS_OPTIONS := -max_skew 0.2
+# Hook after detailed routing: timing repair on extracted wires
+PNR_ROUTE_HOOK := $(CURDIR)/tools/routed_repair.tcl
 
 # Simulation
 SIM_EXE := poppy
