@@ -30,20 +30,25 @@ proc on_grid {value step} {
 
 # Partitions
 # u_part0 and u_part1 form the south row and u_part2 and u_part3 the north row, all in R0 and
-# flush with the core's west, east and north edges.
+# flush with the core's north edge. The two columns are centred on the core, on the site grid,
+# with the column channel between them.
 set partitions [instances_of $block mud_part]
 if {[llength $partitions] != 4} {
     error "reacher_mud needs four mud_part instances, the netlist has [llength $partitions]"
 }
 lassign [size_of $block [lindex $partitions 0]] part_width part_height
-set west_column $core_west
-set east_column [expr {$core_east - $part_width}]
+set column_channel $::env(COLUMN_CHANNEL)
+if {$column_channel <= 0 || $column_channel > 40.0} {
+    error "the column channel of $column_channel um lies outside 0 to 40 um"
+}
+set spare [expr {$core_east - $core_west - 2 * $part_width - $column_channel}]
+if {$spare < 0} {
+    error "the partitions and the column channel are [expr {-$spare}] um wider than the core"
+}
+set west_column [expr {$core_west + 0.48 * floor($spare / 2 / 0.48)}]
+set east_column [expr {$west_column + $part_width + $column_channel}]
 set north_row [expr {$core_north - $part_height}]
 set south_row [expr {$north_row - $::env(ROW_CHANNEL) - $part_height}]
-set column_channel [expr {$east_column - $west_column - $part_width}]
-if {$column_channel < 0 || $column_channel > 40.0} {
-    error "the column channel comes out at $column_channel um, outside 0 to 40 um"
-}
 foreach name $partitions location [list [list $west_column $south_row] [list $east_column $south_row] \
         [list $west_column $north_row] [list $east_column $north_row]] {
     place_macro -macro_name $name -location $location -orientation R0 -exact
@@ -65,9 +70,11 @@ set pin_fields [list [list [expr {$west_column + $field_west}] [expr {$west_colu
     [list [expr {$east_column + $field_west}] [expr {$east_column + $field_east}]]]
 
 # SRAMs
-# Both lie in R0 against the south partitions' edge with their pins facing the strip. The estimate
-# SRAM is centred on the die between the two pin fields, and the plan SRAM ends flush with the
-# core's east edge.
+# Both lie in R0 against the south partitions' edge with their pins facing the strip, and the plan
+# SRAM ends flush with the core's east edge. The estimate SRAM ends ESTIMATE_FIELD_GAP short of the
+# east pin field. The weight engine fills about two thirds of the strip, and with the SRAM centred
+# it lay on both sides of it, so that its own wires crowded the channel under the SRAM. West of
+# the SRAM it lies in one piece, and the channel carries only the traffic between the two columns.
 set estimate_ram [instances_of $block RM_IHPSG13_1P_512x64_c2_bm_bist]
 set plan_ram [instances_of $block RM_IHPSG13_1P_256x32_c2_bm_bist]
 if {[llength $estimate_ram] != 1 || [llength $plan_ram] != 1} {
@@ -75,7 +82,7 @@ if {[llength $estimate_ram] != 1 || [llength $plan_ram] != 1} {
 }
 lassign [size_of $block $estimate_ram] estimate_width estimate_height
 lassign [size_of $block $plan_ram] plan_width plan_height
-set estimate_west [on_grid [expr {($core_west + $core_east - $estimate_width) / 2}] 0.48]
+set estimate_west [expr {0.48 * floor(([lindex $pin_fields 1 0] - $::env(ESTIMATE_FIELD_GAP) - $estimate_width) / 0.48)}]
 set plan_west [on_grid [expr {$core_east - $plan_width}] 0.005]
 place_macro -macro_name $estimate_ram -orientation R0 -exact \
     -location [list $estimate_west [expr {$south_row - $estimate_height}]]

@@ -31,7 +31,10 @@ set tm2_pitch [expr {10 * $row_height}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset 4.0 \
     -spacing [expr {$tm2_pitch / 2 - $tm2_width}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 Metal4}
-add_pdn_connect -grid core -layers {Metal4 TopMetal2}
+# A full via stack from a Metal4 stripe to a TopMetal2 stripe leaves a 6 um pad on Metal5, which
+# closes 14 of the strip's Metal5 tracks at every crossing. Two rows of cuts carry the strip's
+# current with ease and leave those tracks to the east-west traffic under the estimate SRAM.
+add_pdn_connect -grid core -layers {Metal4 TopMetal2} -max_rows 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Partition grid

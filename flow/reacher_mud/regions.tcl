@@ -123,8 +123,9 @@ dict for {x registers} $boundary {
 
 # Units
 # The registers and scheduler with the plan SRAM take the east end of the strip below that band,
-# and the collector the stretch west of them. Each region is as wide as its cells need at the unit
-# density, counting the SRAM and its keep-out in the east one. The distributor's first stage follows
+# and the collector the stretch west of them. Each region is as wide as its cells need at the
+# strip's mean density, counting the SRAM and its keep-out in the east one. The placer packs each
+# region apart, so a sparser unit region would crowd the engine outside it. The distributor's first stage follows
 # its pins in the west and its last stage is in the boundary band. The weight engine has no region:
 # it fills the strip around the estimate SRAM, and at its size any fence there cost it timing.
 proc unit_cells {block prefixes claimed} {
@@ -143,14 +144,18 @@ proc unit_cells {block prefixes claimed} {
     return $found
 }
 
-proc region_width {cells macro_area height} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set area $macro_area
+proc cell_area {cells} {
+    set area 0.0
     foreach inst $cells {
         set master [$inst getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu) / $::env(UNIT_DENSITY)}]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     }
-    expr {$area / $height}
+    return $area
+}
+
+proc region_width {cells density macro_area height} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {($macro_area + [cell_area $cells] / ($dbu * $dbu) / $density) / $height}
 }
 
 # Synthesis must name every cell after its unit, or a region would hold a unit's registers alone.
@@ -168,6 +173,21 @@ if {$unnamed > 0.5 * $cells} {
     error "$unnamed of $cells cells have no unit in their name: synthesize with the units kept and named"
 }
 
+# Mean density: the cells' area over the rows' area
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set strip_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        lappend strip_cells $inst
+    }
+}
+set density [expr {[cell_area $strip_cells] / $row_area}]
+puts "Strip density: [format %.1f [expr {100 * $density}]]% of the rows"
+
 set unit_height [expr {$boundary_south - $core_south}]
 set plan_area 0.0
 foreach inst [$block getInsts] {
@@ -178,9 +198,9 @@ foreach inst [$block getInsts] {
 }
 
 set cells [unit_cells $block {u_regs u_sched} $claimed]
-set east_west [expr {$core_east - [region_width $cells $plan_area $unit_height]}]
+set east_west [expr {$core_east - [region_width $cells $density $plan_area $unit_height]}]
 add_region $block u_regs_u_sched [list $east_west $core_south $core_east $boundary_south] $cells
 
 set cells [unit_cells $block u_collect $claimed]
-set collect_west [expr {$east_west - [region_width $cells 0.0 $unit_height]}]
+set collect_west [expr {$east_west - [region_width $cells $density 0.0 $unit_height]}]
 add_region $block u_collect [list $collect_west $core_south $east_west $boundary_south] $cells

@@ -1,0 +1,170 @@
+# Layout flow of the top reacher_mud (needs tools/tools.mk and flow/flow.mk)
+
+REACHER_MUD_BUILD ?= build/reacher_mud
+REACHER_MUD_RTL ?= $(filter-out rtl/mud_part_%.v rtl/mud_xform_%.v rtl/mud_sram_2p.v,$(sort $(wildcard rtl/*.v)))
+TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# The partition enters as its abstract, its timing views and its GDS.
+REACHER_MUD_PART_VIEWS ?= $(MUD_PART_VIEWS)
+REACHER_MUD_PART_LEF ?= $(REACHER_MUD_PART_VIEWS)/mud_part.lef
+REACHER_MUD_PART_GDS ?= $(MUD_PART_BUILD)/final.gds
+REACHER_MUD_PART_INPUTS = $(REACHER_MUD_PART_LEF) $(REACHER_MUD_PART_VIEWS)/mud_part_slow.lib \
+	$(REACHER_MUD_PART_VIEWS)/mud_part_typ.lib $(REACHER_MUD_PART_VIEWS)/mud_part_fast.lib
+
+REACHER_MUD_SYNTH = $(REACHER_MUD_BUILD)/synth
+REACHER_MUD_NETLIST = $(REACHER_MUD_BUILD)/synth.v
+REACHER_MUD_WORK = $(CURDIR)/$(REACHER_MUD_BUILD)/flow
+REACHER_MUD_RESULTS = $(REACHER_MUD_WORK)/results/ihp-sg13g2/reacher_mud/base
+REACHER_MUD_LOGS = $(REACHER_MUD_WORK)/logs/ihp-sg13g2/reacher_mud/base
+REACHER_MUD_REPORTS = $(REACHER_MUD_WORK)/reports/ihp-sg13g2/reacher_mud/base
+
+# Stages run one at a time, each from the database of the stage before.
+REACHER_MUD_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/reacher_mud/config.mk PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(REACHER_MUD_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+	PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" PARTITION_VIEWS=$(REACHER_MUD_PART_VIEWS) \
+	PARTITION_LEF=$(REACHER_MUD_PART_LEF) PARTITION_GDS=$(REACHER_MUD_PART_GDS)
+
+.PHONY: reacher_mud-synth reacher_mud-floorplan reacher_mud-global-place reacher_mud-place \
+	reacher_mud-cts reacher_mud-grt
+
+# Synthesis
+# The partition is a black box with the ports of its RTL, so that synthesis of the top and its early
+# sign-off need no partition views. The units stay modules and every cell name begins with its
+# unit's path, so that layout finds each unit's cells.
+$(REACHER_MUD_SYNTH)/reacher_mud.v: $(REACHER_MUD_RTL) constraints/reacher_mud.func.sdc tools/synth.tcl
+	mkdir -p $(REACHER_MUD_SYNTH)
+	SYNTH_TOP=reacher_mud SYNTH_OUT=$(REACHER_MUD_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_SOURCES="$(REACHER_MUD_RTL)" SYNTH_BLACKBOXES=mud_part \
+	SYNTH_KEEP_HIERARCHY="mud_clkrst mud_regs mud_sched mud_weights mud_dist mud_collect" SYNTH_NETLIST_PATHS=1 \
+	SYNTH_LIBS="$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)" \
+	SYNTH_LEFS="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)" \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*" \
+	SYNTH_SDC=constraints/reacher_mud.func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_CMD) > $(REACHER_MUD_SYNTH)/synth.log 2>&1 || { tail -30 $(REACHER_MUD_SYNTH)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(REACHER_MUD_SYNTH)/synth.log
+
+$(REACHER_MUD_NETLIST): $(REACHER_MUD_SYNTH)/reacher_mud.v
+	cp $< $@
+
+reacher_mud-synth: $(REACHER_MUD_NETLIST)
+
+# Netlist into the flow
+$(REACHER_MUD_RESULTS)/1_2_yosys.v: $(REACHER_MUD_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REACHER_MUD_RESULTS)/1_2_yosys.sdc: constraints/reacher_mud.func.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(REACHER_MUD_RESULTS)/1_synth.odb: $(REACHER_MUD_RESULTS)/1_2_yosys.v $(REACHER_MUD_RESULTS)/1_2_yosys.sdc \
+		flow/reacher_mud/config.mk $(REACHER_MUD_PART_INPUTS)
+	$(REACHER_MUD_ORFS) do-1_synth
+
+# Floorplan: outline, partitions, SRAMs, pins, scan swap, rows and power grid
+$(REACHER_MUD_RESULTS)/2_floorplan.odb: $(REACHER_MUD_RESULTS)/1_synth.odb flow/reacher_mud/floorplan.mk \
+		flow/reacher_mud/floorplan.tcl flow/reacher_mud/pdn.tcl flow/reacher_mud/tracks.tcl \
+		flow/reacher_mud/fastroute.tcl flow/common/scan_swap.tcl flow/common/rows.tcl flow/common/supply_report.tcl
+	$(REACHER_MUD_ORFS) do-floorplan
+
+reacher_mud-floorplan: $(REACHER_MUD_RESULTS)/2_floorplan.odb
+
+# Global placement in regions, and scan stitching
+$(REACHER_MUD_RESULTS)/3_3_place_gp.odb: $(REACHER_MUD_RESULTS)/2_floorplan.odb flow/reacher_mud/place.mk \
+		flow/reacher_mud/regions.tcl flow/reacher_mud/global_place_done.tcl flow/reacher_mud/scan_stitch.tcl \
+		flow/common/setup_report.tcl
+	$(REACHER_MUD_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+reacher_mud-global-place: $(REACHER_MUD_RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+$(REACHER_MUD_RESULTS)/3_place.odb: $(REACHER_MUD_RESULTS)/3_3_place_gp.odb
+	$(REACHER_MUD_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+reacher_mud-place: $(REACHER_MUD_RESULTS)/3_place.odb
+
+# Clock tree and repair against the port budgets
+$(REACHER_MUD_RESULTS)/4_cts.odb: $(REACHER_MUD_RESULTS)/3_place.odb flow/reacher_mud/cts.mk \
+		flow/common/cts_repair.tcl tools/tools.mk
+	$(REACHER_MUD_ORFS) do-cts
+
+reacher_mud-cts: $(REACHER_MUD_RESULTS)/4_cts.odb
+
+# Global route and antenna repair
+$(REACHER_MUD_RESULTS)/5_1_grt.odb: $(REACHER_MUD_RESULTS)/4_cts.odb flow/reacher_mud/route.mk \
+		flow/reacher_mud/partition_diodes.tcl flow/common/port_diodes.tcl flow/common/antenna_repair.tcl
+	$(REACHER_MUD_ORFS) do-5_1_grt
+
+reacher_mud-grt: $(REACHER_MUD_RESULTS)/5_1_grt.odb
+
+# Detailed route, repair on the routes, and fill cells
+$(REACHER_MUD_RESULTS)/5_route.odb: $(REACHER_MUD_RESULTS)/5_1_grt.odb $(PNR_ROUTE_HOOK)
+	$(REACHER_MUD_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+reacher_mud-route: $(REACHER_MUD_RESULTS)/5_route.odb
+
+# Final database with its DEF, netlist and parasitics
+$(REACHER_MUD_RESULTS)/6_final.odb $(REACHER_MUD_RESULTS)/6_final.def $(REACHER_MUD_RESULTS)/6_final.v &: \
+		$(REACHER_MUD_RESULTS)/5_route.odb
+	$(REACHER_MUD_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS, merged with the partitions' and the SRAMs' layouts
+$(REACHER_MUD_RESULTS)/6_final.gds: $(REACHER_MUD_RESULTS)/6_final.def $(REACHER_MUD_PART_GDS)
+	$(REACHER_MUD_ORFS) do-gds
+
+# Hand-off files
+$(REACHER_MUD_BUILD)/final.def: $(REACHER_MUD_RESULTS)/6_final.def
+	cp $< $@
+
+$(REACHER_MUD_BUILD)/final.v: $(REACHER_MUD_RESULTS)/6_final.v
+	cp $< $@
+
+$(REACHER_MUD_BUILD)/final.gds: $(REACHER_MUD_RESULTS)/6_final.gds
+	cp $< $@
+
+.PHONY: reacher_mud-route reacher_mud-final
+reacher_mud-final: $(REACHER_MUD_BUILD)/final.def $(REACHER_MUD_BUILD)/final.v $(REACHER_MUD_BUILD)/final.gds
+
+# Placed views: DEF and netlist for the tools that cannot read the flow's database
+$(REACHER_MUD_BUILD)/placed.def $(REACHER_MUD_BUILD)/placed.v &: $(REACHER_MUD_RESULTS)/3_place.odb \
+		flow/common/write_views.tcl
+	STAGE_DB=$< STAGE_DEF=$(REACHER_MUD_BUILD)/placed.def STAGE_NETLIST=$(REACHER_MUD_BUILD)/placed.v \
+	$(PNR_EXE) -exit -no_init flow/common/write_views.tcl
+
+# Pictures: the cells alone, and with the power grid
+reacher_mud_lefs = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) $(REACHER_MUD_PART_LEF)
+reacher_mud_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=1600 IMAGE_NO_SUPPLY=$(3) \
+	IMAGE_LEFS="$(reacher_mud_lefs)" \
+	openroad -gui -exit -no_init flow/common/layout_image.tcl > $(2:.png=.log) 2>&1 && test -s $(2)
+
+$(REACHER_MUD_BUILD)/placed.png: $(REACHER_MUD_BUILD)/placed.def flow/common/layout_image.tcl
+	$(call reacher_mud_image,$<,$@,1)
+
+$(REACHER_MUD_BUILD)/placed_grid.png: $(REACHER_MUD_BUILD)/placed.def flow/common/layout_image.tcl
+	$(call reacher_mud_image,$<,$@,0)
+
+$(REACHER_MUD_BUILD)/routed.png: $(REACHER_MUD_BUILD)/final.def flow/common/layout_image.tcl
+	$(call reacher_mud_image,$<,$@,1)
+
+.PHONY: reacher_mud-views reacher_mud-picture reacher_mud-final-picture
+reacher_mud-views: $(REACHER_MUD_BUILD)/placed.def
+reacher_mud-picture: $(REACHER_MUD_BUILD)/placed.png $(REACHER_MUD_BUILD)/placed_grid.png
+reacher_mud-final-picture: $(REACHER_MUD_BUILD)/routed.png
+
+# Floorplan check of the placed top
+# The plan figures are those of the specification's top floorplan. The check takes the placed
+# database, or REACHER_MUD_CHECK_DB, and sources REACHER_MUD_CHECK_EDIT first if that is given
+# (tests/cases/floorplan holds a copy with known faults).
+REACHER_MUD_CHECK_DB ?= $(REACHER_MUD_RESULTS)/3_place.odb
+REACHER_MUD_CHECK_EDIT ?=
+reacher_mud_setting = $(shell sed -n 's/^export $(1) = //p' flow/reacher_mud/floorplan.mk)
+
+.PHONY: reacher_mud-floorplan-check
+reacher_mud-floorplan-check: $(REACHER_MUD_CHECK_DB)
+	CHECK_DB=$< CHECK_EDIT=$(REACHER_MUD_CHECK_EDIT) CHECK_DIE_WIDTH=4056.00 CHECK_STRIP_HEIGHT=374.22 \
+	CHECK_PIN_LAYER=$(call reacher_mud_setting,PIN_LAYER) CHECK_MAX_LAYER=$(call reacher_mud_setting,MAX_ROUTING_LAYER) \
+	$(PNR_EXE) -exit -no_init scripts/top_floorplan_check.tcl

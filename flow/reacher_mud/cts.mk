@@ -1,0 +1,7 @@
+# Clock tree settings of reacher_mud
+
+# IHP's fanout limit of 8 binds the leaves of the tree too. The layout tool's own options, a
+# bound on skew among them, come from tools/tools.mk.
+export CTS_ARGS = -sink_clustering_size 8 $(PNR_CTS_OPTIONS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl

@@ -1,0 +1,16 @@
+# After global placement: scan chains, supplies of the new cells, reports
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+
+# The regions guide global placement alone. The legalizer keeps every cell out of a region that
+# it does not belong to, so the clock tree's and repair's buffers for a unit's registers would
+# otherwise land outside the unit, far from their loads.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+source [file join [file dirname [info script]] .. common setup_report.tcl]
