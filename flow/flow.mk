@@ -21,9 +21,10 @@ MUD_PART_REPORTS = $(MUD_PART_WORK)/reports/ihp-sg13g2/mud_part/base
 MUD_PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/mud_part/config.mk PROJECT_ROOT=$(CURDIR) \
 	WORK_HOME=$(MUD_PART_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
-	PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
+	PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" PNR_ROUTE_HOOK=$(PNR_ROUTE_HOOK)
 
-.PHONY: mud_part-synth mud_part-floorplan mud_part-global-place mud_part-place mud_part-cts mud_part-grt
+.PHONY: mud_part-synth mud_part-floorplan mud_part-global-place mud_part-place mud_part-cts mud_part-grt \
+	mud_part-route
 
 # Synthesis
 # Registers stay plain here and become scan flip-flops after the floorplan.
@@ -82,11 +83,72 @@ $(MUD_PART_RESULTS)/4_cts.odb: $(MUD_PART_RESULTS)/3_place.odb flow/mud_part/cts
 
 mud_part-cts: $(MUD_PART_RESULTS)/4_cts.odb
 
-# Global route
-$(MUD_PART_RESULTS)/5_1_grt.odb: $(MUD_PART_RESULTS)/4_cts.odb flow/mud_part/route.mk
+# Global route, with diodes at the input pins and antenna repair
+$(MUD_PART_RESULTS)/5_1_grt.odb: $(MUD_PART_RESULTS)/4_cts.odb flow/mud_part/route.mk \
+		flow/common/port_diodes.tcl flow/common/antenna_repair.tcl
 	$(MUD_PART_ORFS) do-5_1_grt
 
 mud_part-grt: $(MUD_PART_RESULTS)/5_1_grt.odb
+
+# Detailed route, repair on the routes, and fill cells
+$(MUD_PART_RESULTS)/5_route.odb: $(MUD_PART_RESULTS)/5_1_grt.odb $(PNR_ROUTE_HOOK)
+	$(MUD_PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+mud_part-route: $(MUD_PART_RESULTS)/5_route.odb
+
+# Final database with its DEF, netlist and parasitics
+$(MUD_PART_RESULTS)/6_final.odb $(MUD_PART_RESULTS)/6_final.def $(MUD_PART_RESULTS)/6_final.v &: \
+		$(MUD_PART_RESULTS)/5_route.odb
+	$(MUD_PART_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# GDS, merged with the cells' and SRAMs' layouts
+$(MUD_PART_RESULTS)/6_final.gds: $(MUD_PART_RESULTS)/6_final.def
+	$(MUD_PART_ORFS) do-gds
+
+# Hand-off files: the final DEF, the scan-stitched netlist and the GDS
+$(MUD_PART_BUILD)/final.def: $(MUD_PART_RESULTS)/6_final.def
+	cp $< $@
+
+$(MUD_PART_BUILD)/final.v: $(MUD_PART_RESULTS)/6_final.v
+	cp $< $@
+
+$(MUD_PART_BUILD)/final.gds: $(MUD_PART_RESULTS)/6_final.gds
+	cp $< $@
+
+.PHONY: mud_part-final
+mud_part-final: $(MUD_PART_BUILD)/final.def $(MUD_PART_BUILD)/final.v $(MUD_PART_BUILD)/final.gds
+
+# Views for the top: abstract LEF, one Liberty file per corner and the clock insertion delay
+# Each corner is written in a session of its own, from constraints without the driving cell,
+# which the timing model would otherwise count into every arc. scan_en stays free, so that the
+# model keeps the shift paths too.
+MUD_PART_VIEWS = $(MUD_PART_BUILD)/views
+view_libs_slow = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(PART_SRAM)_slow_1p08V_125C.lib
+view_libs_typ = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_VIEWS)/lib/$(PART_SRAM)_typ_1p20V_25C.lib
+view_libs_fast = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_VIEWS)/lib/$(PART_SRAM)_fast_1p32V_m55C.lib
+view_rc_slow = 1.12
+view_rc_typ = 1
+view_rc_fast = 0.88
+
+$(MUD_PART_VIEWS)/mud_part.views.sdc: constraints/mud_part.func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(MUD_PART_VIEWS)/mud_part_%.lib: $(MUD_PART_RESULTS)/6_final.odb $(MUD_PART_VIEWS)/mud_part.views.sdc \
+		flow/common/timing_views.tcl
+	VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_DB=$< VIEW_SDC=$(MUD_PART_VIEWS)/mud_part.views.sdc \
+	VIEW_RC_RULES=$(KIT_DIR)/rcx_patterns.rules VIEW_RC_SCALE=$(view_rc_$*) VIEW_LIB=$@ \
+	VIEW_LEF=$(if $(filter slow,$*),$(MUD_PART_VIEWS)/mud_part.lef) SCAN_EN_FREE=1 \
+	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/timing_views.tcl > $(@:.lib=.log) 2>&1 \
+		|| { tail -20 $(@:.lib=.log); exit 1; }
+	grep -h "Clock insertion delay" $(@:.lib=.log)
+
+$(MUD_PART_VIEWS)/mud_part.lef: $(MUD_PART_VIEWS)/mud_part_slow.lib
+
+.PHONY: mud_part-abstract
+mud_part-abstract: $(MUD_PART_VIEWS)/mud_part.lef $(MUD_PART_VIEWS)/mud_part_slow.lib \
+	$(MUD_PART_VIEWS)/mud_part_typ.lib $(MUD_PART_VIEWS)/mud_part_fast.lib
 
 # Placed views: DEF for the early sign-off and pictures, netlist for the equivalence check
 $(MUD_PART_BUILD)/placed.def $(MUD_PART_BUILD)/placed.v &: $(MUD_PART_RESULTS)/3_place.odb flow/common/write_views.tcl
@@ -94,7 +156,7 @@ $(MUD_PART_BUILD)/placed.def $(MUD_PART_BUILD)/placed.v &: $(MUD_PART_RESULTS)/3
 	$(PNR_EXE) -exit -no_init flow/common/write_views.tcl
 
 # Pictures: the cells alone, and with the power grid
-layout_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=1600 IMAGE_NO_SUPPLY=$(3) \
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(or $(4),1600) IMAGE_NO_SUPPLY=$(3) \
 	IMAGE_LEFS="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(PART_SRAM).lef" \
 	openroad -gui -exit -no_init flow/common/layout_image.tcl > $(2:.png=.log) 2>&1 && test -s $(2)
 
@@ -104,9 +166,13 @@ $(MUD_PART_BUILD)/placed.png: $(MUD_PART_BUILD)/placed.def flow/common/layout_im
 $(MUD_PART_BUILD)/placed_grid.png: $(MUD_PART_BUILD)/placed.def flow/common/layout_image.tcl
 	$(call layout_image,$<,$@,0)
 
-.PHONY: mud_part-views mud_part-picture
+$(MUD_PART_BUILD)/routed.png: $(MUD_PART_BUILD)/final.def flow/common/layout_image.tcl
+	$(call layout_image,$<,$@,1,1200)
+
+.PHONY: mud_part-views mud_part-picture mud_part-final-picture
 mud_part-views: $(MUD_PART_BUILD)/placed.def
 mud_part-picture: $(MUD_PART_BUILD)/placed.png $(MUD_PART_BUILD)/placed_grid.png
+mud_part-final-picture: $(MUD_PART_BUILD)/routed.png
 
 # Checks of the project's own
 floorplan_setting = $(shell sed -n 's/^export $(1) = //p' flow/mud_part/floorplan.mk)
@@ -136,6 +202,16 @@ mud_part-equiv: $(MUD_PART_BUILD)/placed.v $(MUD_PART_NETLIST)
 	$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(PART_SRAM)_slow_1p08V_125C.lib \
 	-- $(MUD_PART_RTL)
 
+# Equivalence of the final, scan-stitched netlist with the RTL
+.PHONY: mud_part-equiv-final
+mud_part-equiv-final: $(MUD_PART_BUILD)/final.v $(MUD_PART_NETLIST)
+	$(EQUIV_CMD) $(MUD_PART_BUILD)/equiv_final mud_part $(MUD_PART_BUILD)/final.v $(MUD_PART_SYNTH)/stages \
+	$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(PART_SRAM)_slow_1p08V_125C.lib \
+	-- $(MUD_PART_RTL)
+
 # Continuous integration: the gate on the logs up to global placement, then the floorplan check and
 # equivalence on the placed database
 mud_part-ci: mud_part-flow-gate mud_part-floorplan-check mud_part-equiv
+
+# Top level
+include flow/reacher_mud.mk

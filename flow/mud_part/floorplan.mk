@@ -3,8 +3,8 @@
 # Outline
 # The SRAMs lie flush with the die's edges. The core stops a little short of them, so that no
 # rail or stripe of the grid reaches the edge and becomes a supply pin there.
-export DIE_AREA = 0 0 1942.56 797.58
-export CORE_AREA = 0.96 3.78 1941.60 793.80
+export DIE_AREA = 0 0 1917.12 797.58
+export CORE_AREA = 0.96 3.78 1916.16 793.80
 
 # Macros and pins
 export FOOTPRINT_TCL = $(PART_DIR)/floorplan.tcl

@@ -20,11 +20,13 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with GROUND
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# Metal5 stripes cross the whole partition, the SRAMs included.
+# Metal5 stripes cross the whole partition, the SRAMs included, in the middle of every second
+# row and the two nets in turn. A stripe over a rail would block that rail's via stack up to
+# TopMetal1, and inside the band they carry all of the current sideways to TopMetal1.
 set m5_width 1.8
-set m5_pitch [expr {8 * $row_height}]
+set m5_pitch [expr {4 * $row_height}]
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch \
-    -offset [expr {2 * $row_height}] -spacing [expr {$m5_pitch / 2 - $m5_width}]
+    -offset [expr {0.5 * $row_height}] -spacing [expr {$m5_pitch / 2 - $m5_width}]
 
 # TopMetal1 stripes stay out of a band 600 um wide centred on the pin field, which the top
 # keeps for the wires that cross this partition to the one north of it.
@@ -32,33 +34,20 @@ set band_west [expr {$core_width / 2 - 300.0}]
 set tm1_width 4.0
 set tm1_pitch 75.6
 set tm1_offset 10.0
-set tm1_sets [expr {int(($band_west - $tm1_offset - $tm1_pitch / 2 - $tm1_width) / $tm1_pitch) + 1}]
+# The offset places a stripe's centre line, and the east sets mirror the west ones.
+set tm1_sets [expr {int(($band_west - $tm1_offset - $tm1_pitch / 2 - $tm1_width / 2) / $tm1_pitch) + 1}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
     -offset $tm1_offset -number_of_straps $tm1_sets
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
-    -offset [expr {$core_width - $tm1_offset - ($tm1_sets - 1) * $tm1_pitch - $tm1_pitch / 2 - $tm1_width}] \
+    -offset [expr {$core_width - $tm1_offset - ($tm1_sets - 1) * $tm1_pitch - $tm1_pitch / 2}] \
     -number_of_straps $tm1_sets
 
-# Rows between the SRAMs
-# Inside the band, the rows between two SRAMs reach no TopMetal1 stripe, so narrow Metal4 straps
-# take their rails up to the Metal5 stripes. Each strap runs midway between two pins of the
-# pin field, which lies on Metal4 too.
-set srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK"} {
-        lappend srams $inst
-    }
-}
-set gap_west 0
-set gap_east $core_width
-foreach inst $srams {
-    set box [$inst getBBox]
-    if {[$box yMin] == 0 && [$box xMin] == 0} {
-        set gap_west [expr {[$box xMax] / double($dbu) + $::env(SRAM_KEEPOUT)}]
-    } elseif {[$box yMin] == 0} {
-        set gap_east [expr {[$box xMin] / double($dbu) - $::env(SRAM_KEEPOUT)}]
-    }
-}
+# Metal4 straps
+# Inside the band the rows reach no TopMetal1 stripe, so narrow Metal4 straps take their rails
+# up to the Metal5 stripes. The straps cover the whole partition, every 12.6 um with the two nets
+# in turn, because the two-cut vias onto the rails also set the drop in the busy rows outside
+# the band. In the pin field, which lies on Metal4 as well, each strap runs midway between two
+# pins.
 set pins {}
 foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
@@ -69,10 +58,11 @@ foreach bterm [$block getBTerms] {
 set pins [lsort -real $pins]
 set gaps [lmap west [lrange $pins 0 end-1] east [lrange $pins 1 end] {expr {($west + $east) / 2}}]
 set m4_width 1.0
-set m4_step 18.9
+set m4_step 12.6
 set nets {VSS VDD}
 set count 0
-for {set x [expr {$gap_west + $m4_step / 2}]} {$x < $gap_east - $m4_width} {set x [expr {$x + $m4_step}]} {
+set core_east [expr {$core_west + $core_width}]
+for {set x [expr {$core_west + $m4_step / 2}]} {$x < $core_east - $m4_width} {set x [expr {$x + $m4_step}]} {
     set centre $x
     if {$x > [lindex $pins 0] && $x < [lindex $pins end]} {
         set centre [lindex [lsort -real -index 1 [lmap gap $gaps {list $gap [expr {abs($gap - $x)}]}]] 0 0]
