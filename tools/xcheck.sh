@@ -1,19 +1,48 @@
 #!/bin/bash
-# Four-state reset check of one level in Poppy, on the RTL or on netlists
-# Usage: tools/xcheck.sh WORK LEVEL [NETLIST..]
+# Four-state simulation of a level's reset check or scan shift in Poppy
+# Usage: tools/xcheck.sh reset|scan WORK LEVEL [NETLIST..] [+PLUSARG..]
 # Without netlists the RTL in rtl/ runs. A top-level netlist needs the partition's netlist beside it.
 set -euo pipefail
 
-work=$1
-level=$2
-shift 2
-netlists=("$@")
+kind=$1
+work=$2
+level=$3
+shift 3
+netlists=()
+plusargs=()
+for argument in "$@"; do
+    case $argument in
+        +*) plusargs+=("$argument") ;;
+        *) netlists+=("$argument") ;;
+    esac
+done
 
+case $kind in
+    reset)
+        name=xcheck
+        benches=("tests/xcheck/${level}_xcheck.sv")
+        top=${level}_xcheck
+        pass="^xcheck $level: pass"
+        ;;
+    scan)
+        name=scan
+        benches=(tests/scan/scan_shift.sv "tests/scan/${level}_scan.sv")
+        top=${level}_scan
+        pass="^scan: pass"
+        if [ ${#netlists[@]} -eq 0 ]; then
+            echo "$name $level: FAIL, no netlist given"
+            exit 1
+        fi
+        ;;
+    *)
+        echo "xcheck: FAIL, unknown kind $kind, not reset or scan"
+        exit 1
+        ;;
+esac
 case $level in
     mud_part | reacher_mud) ;;
-    *) echo "xcheck: unknown level $level"; exit 1 ;;
+    *) echo "$name $level: FAIL, unknown level"; exit 1 ;;
 esac
-bench=tests/xcheck/${level}_xcheck.sv
 
 # Kit models
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -26,12 +55,16 @@ models=(
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 )
-for file in "$bench" "${models[@]}" "${netlists[@]}"; do
+for file in "${benches[@]}" "${models[@]}" "${netlists[@]}"; do
     if [ ! -s "$file" ]; then
-        echo "xcheck: missing $file"
+        echo "$name $level: FAIL, missing $file"
         exit 1
     fi
 done
+if ! command -v poppy > /dev/null; then
+    echo "$name $level: FAIL, no poppy on PATH"
+    exit 1
+fi
 
 # The design, from rtl/ or from the netlists
 if [ ${#netlists[@]} -eq 0 ]; then
@@ -46,13 +79,14 @@ log=$work/$level.$view.log
 
 # Zero-delay run from an unknown state: no SDF, and the cells' specify blocks are off.
 status=0
-timeout "${XCHECK_TIMEOUT:-1200}" poppy sim -nospecify --timescale 1ns/10ps --seed 1 --top "${level}_xcheck" \
-    "${design[@]}" $(printf -- '-v %s ' "${models[@]}") "$bench" > "$log" 2>&1 || status=$?
+timeout "${XCHECK_TIMEOUT:-300}" poppy sim -nospecify --timescale 1ns/10ps --seed 1 --threads 4 --build-threads 4 \
+    --top "$top" "${design[@]}" $(printf -- '-v %s ' "${models[@]}") "${benches[@]}" "${plusargs[@]}" \
+    > "$log" 2>&1 || status=$?
 
-grep -h "xcheck $level:" "$log" || true
-if [ $status -ne 0 ] || ! grep -q "^xcheck $level: pass" "$log"; then
+grep -h "^xcheck $level:\|^scan" "$log" || true
+if [ $status -ne 0 ] || ! grep -q "$pass" "$log"; then
     grep -h -m 5 "ERROR" "$log" || tail -5 "$log"
-    echo "xcheck $level ($view): FAIL, exit status $status, log $log"
+    echo "$name $level ($view): FAIL, exit status $status, log $log"
     exit 1
 fi
-echo "xcheck $level ($view): PASS, log $log"
+echo "$name $level ($view): PASS, log $log"
