@@ -204,9 +204,10 @@ def check_cases(committed):
             check("tests/cases up to date", False, "generator failed: " + run.stderr.strip()[-200:])
             return
         readme = os.path.join(committed, "README.rst")
-        # The floorplan checks keep their hand-written bad inputs beside the generated files
+        # The project's own checks keep their hand-written bad inputs beside the generated files
+        hand_written = tuple(folder + os.sep for folder in ("floorplan", "scan", "xcheck", "timing"))
         differences = [name for name in compare_folders(committed, fresh)
-                       if name != "README.rst" and not name.startswith("floorplan" + os.sep)]
+                       if name != "README.rst" and not name.startswith(hand_written)]
         check("tests/cases up to date", not differences and os.path.exists(readme),
               "%d files differ %s" % (len(differences), differences[:4]))
 

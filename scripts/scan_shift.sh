@@ -1,6 +1,6 @@
 #!/bin/bash
-# Scan shift simulation of a stitched netlist in Verilator, with cell models read from Liberty
-# Usage: scripts/scan_shift.sh WORK LEVEL NETLIST [NETLIST..]
+# Scan chains of a stitched netlist, traced in the netlist and shifted in the simulator
+# Usage: SCAN_CHAINS=N SCAN_MAX_LENGTH=N [SCAN_PARTITION_CHAINS=N] scripts/scan_shift.sh WORK LEVEL NETLIST..
 # A top-level netlist needs the partition's netlist beside it.
 set -euo pipefail
 
@@ -8,93 +8,70 @@ work=$1
 level=$2
 shift 2
 netlists=("$@")
+start=$SECONDS
 
-case $level in
-    mud_part | reacher_mud) ;;
-    *) echo "scan: unknown level $level"; exit 1 ;;
-esac
-if [ ${#netlists[@]} -eq 0 ]; then
-    echo "scan: no netlist given"
+if [ -z "${SCAN_CHAINS:-}" ] || [ -z "${SCAN_MAX_LENGTH:-}" ]; then
+    echo "scan $level: FAIL, SCAN_CHAINS and SCAN_MAX_LENGTH must be set"
     exit 1
 fi
-
+if [ ${#netlists[@]} -eq 0 ]; then
+    echo "scan $level: FAIL, no netlist given"
+    exit 1
+fi
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-sram=$kit/sg13g2_sram/verilog
-sources=(
-    tests/scan/sg13g2_slgcp_1.v
-    "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
-    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-    "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-    "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    "${netlists[@]}"
-    tests/scan/scan_shift.sv
-    "tests/scan/${level}_scan.sv"
+cells=(
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
 )
-for file in "$liberty" "${sources[@]}"; do
+for file in "${cells[@]}" "${netlists[@]}"; do
     if [ ! -s "$file" ]; then
-        echo "scan: missing $file"
+        echo "scan $level: FAIL, missing $file"
         exit 1
     fi
 done
+rm -rf "${work:?}"
 mkdir -p "$work"
 
-# Scan flip-flops and chains of the level, counted through its partitions
-read -r flops chains < <(python3 - "$level" "${netlists[@]}" <<'PYTHON'
-import re, sys
-level, files = sys.argv[1], sys.argv[2:]
-modules = {}
-for name in files:
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(name).read(), flags=re.S)
-    for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
-        cells = re.findall(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(?:\\\S+|[\w$]+)\s*\(", match.group(2), re.M | re.S)
-        width = re.search(r"\boutput\s+(?:wire\s+)?\[(\d+):(\d+)\]\s*scan_out\b", match.group(2))
-        modules[match.group(1)] = (cells, width)
-def count(module):
-    total = 0
-    for cell in modules[module][0]:
-        if re.match(r"sg13g2_sdf", cell):
-            total += 1
-        elif cell in modules:
-            total += count(cell)
-    return total
-if level not in modules or modules[level][1] is None:
-    sys.exit("no module %s with a scan_out bus in the netlists" % level)
-width = modules[level][1]
-print(count(level), abs(int(width.group(1)) - int(width.group(2))) + 1)
-PYTHON
-)
-echo "scan $level: $flops scan flip-flops, $chains chains in the netlist"
-if [ "${flops:-0}" -le 0 ]; then
-    echo "scan $level: FAIL, no scan flip-flops in ${netlists[*]}"
+# Chains in the netlist: order, partition chain, length and last flip-flop
+traced=0
+python3 tests/scan/chains.py --level "$level" $(printf -- '--cells %s ' "${cells[@]}") --chains "$SCAN_CHAINS" \
+    --partition-chains "${SCAN_PARTITION_CHAINS:-0}" --max-length "$SCAN_MAX_LENGTH" --lengths "$work/lengths.txt" \
+    "${netlists[@]}" > "$work/chains.log" 2>&1 || traced=$?
+grep -v "^mud_part chain" "$work/chains.log" || true
+flops=$(sed -n 's/^flops \([0-9]*\)$/\1/p' "$work/lengths.txt" 2> /dev/null || true)
+if [ -z "$flops" ] || [ "$flops" -le 0 ]; then
+    echo "scan $level: FAIL, no scan flip-flops found, log $work/chains.log"
     exit 1
 fi
 
-# Cell models from Liberty. The clock gate has no function there, so its model is our own.
-yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 \
-    || { tail -5 "$work/cells.log"; echo "scan $level: FAIL, no cell models"; exit 1; }
-
-# Build and run, from random register contents
-timeout "${SCAN_BUILD_TIMEOUT:-1800}" verilator --binary --timing -j 4 --x-initial unique --x-assign unique \
-    -Wno-fatal --top-module "${level}_scan" -Mdir "$work/obj" "$work/cells.v" "${sources[@]}" \
-    > "$work/build.log" 2>&1 || { grep -m 10 "%Error" "$work/build.log" || tail -5 "$work/build.log"
-    echo "scan $level: FAIL, the bench did not build"; exit 1; }
-status=0
-timeout "${SCAN_TIMEOUT:-1800}" "$work/obj/V${level}_scan" +bound="$flops" +verilator+rand+reset+2 +verilator+seed+1 \
-    > "$work/run.log" 2>&1 || status=$?
-grep -h "^scan chain" "$work/run.log" || true
-
-# Every chain shifts the pattern, and the chains hold every scan flip-flop
-summary=$(grep -h "^scan: pass, $chains chains" "$work/run.log" || true)
-total=$(sed -n 's/.*, \([0-9]*\) flip-flops in all/\1/p' <<< "$summary")
-if [ $status -ne 0 ] || [ -z "$summary" ]; then
-    grep -h -m 5 "%Error\|Error" "$work/run.log" || tail -3 "$work/run.log"
-    echo "scan $level: FAIL, exit status $status, log $work/run.log"
+# Shift, from unknown register contents, even where the trace failed, so that both show a fault.
+# The bench's bound on a chain is every scan flip-flop.
+shifted=0
+tools/xcheck.sh scan "$work" "$level" "${netlists[@]}" +bound="$flops" > "$work/shift.log" 2>&1 || shifted=$?
+if [ $shifted -ne 0 ]; then
+    grep -v "pattern .* intact$" "$work/shift.log" || true
+fi
+if [ $traced -ne 0 ] || [ $shifted -ne 0 ]; then
+    echo "scan $level: FAIL, trace status $traced, shift status $shifted, logs in $work"
     exit 1
 fi
-if [ "$total" != "$flops" ]; then
-    echo "scan $level: FAIL, the chains hold $total of $flops scan flip-flops"
+
+# Every chain shifts through exactly the flip-flops that the trace found
+log=$work/$level.$(basename "${netlists[0]}" .v).log
+mismatches=0
+while read -r _ chain length; do
+    measured=$(sed -n "s/^scan chain $chain: length \([0-9]*\), pattern .* intact$/\1/p" "$log")
+    if [ "$measured" != "$length" ]; then
+        echo "scan $level: chain $chain shifted through ${measured:-no} flip-flops, traced $length"
+        mismatches=$((mismatches + 1))
+    fi
+done < <(grep "^chain " "$work/lengths.txt")
+if [ $mismatches -ne 0 ]; then
+    echo "scan $level: FAIL, $mismatches chains differ from their trace"
     exit 1
 fi
-echo "scan $level: PASS, $chains chains, $total flip-flops, log $work/run.log"
+lengths=$(awk '/^chain / {print $3}' "$work/lengths.txt" | sort -n)
+echo "scan $level: PASS, $SCAN_CHAINS chains of $(head -1 <<< "$lengths") to $(tail -1 <<< "$lengths") flip-flops," \
+    "$flops in all, shifted in $((SECONDS - start)) s"

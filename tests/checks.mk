@@ -3,35 +3,89 @@
 CHECKS_BUILD = build/checks
 
 # Netlists are taken as they stand in build/ and are not rebuilt from here.
-XCHECK_PART_NETLISTS ?= build/mud_part/synth.v build/mud_part/final.v
-XCHECK_TOP_NETLIST ?= $(wildcard build/reacher_mud/final.v)
-SCAN_PART_NETLIST ?= build/mud_part/final.v
-SCAN_TOP_NETLIST ?= build/reacher_mud/final.v
+PART_NETLISTS ?= build/mud_part/synth.v build/mud_part/final.v
+TOP_NETLISTS ?= build/reacher_mud/synth.v build/reacher_mud/final.v
+PART_FINAL ?= build/mud_part/final.v
+TOP_FINAL ?= build/reacher_mud/final.v
 
-.PHONY: xcheck-part xcheck-top scan-part scan-top
+# Chains of the specification's Test section
+SCAN_MAX_LENGTH ?= 1100
+PART_CHAINS = 4
+TOP_CHAINS = 16
+
+.PHONY: xcheck-part xcheck-top scan-part scan-top check-cases
 
 # Reset simulation: the RTL first, then each netlist
 xcheck-part:
 	status=0; \
-	for netlist in "" $(XCHECK_PART_NETLISTS); do \
-		tools/xcheck.sh $(CHECKS_BUILD)/xcheck mud_part $$netlist || status=1; \
+	for netlist in "" $(PART_NETLISTS); do \
+		tools/xcheck.sh reset $(CHECKS_BUILD)/xcheck mud_part $$netlist || status=1; \
 	done; \
 	exit $$status
 
-# The top's netlist runs with the partition's netlist, once layout has written it.
+# Each top netlist runs with the partition's netlist of the same stage.
 xcheck-top:
 	status=0; \
-	tools/xcheck.sh $(CHECKS_BUILD)/xcheck reacher_mud || status=1; \
-	if [ -n "$(XCHECK_TOP_NETLIST)" ]; then \
-		tools/xcheck.sh $(CHECKS_BUILD)/xcheck reacher_mud $(XCHECK_TOP_NETLIST) $(SCAN_PART_NETLIST) || status=1; \
-	else \
-		echo "xcheck reacher_mud: no top netlist yet, RTL only"; \
-	fi; \
+	tools/xcheck.sh reset $(CHECKS_BUILD)/xcheck reacher_mud || status=1; \
+	for netlist in $(TOP_NETLISTS); do \
+		tools/xcheck.sh reset $(CHECKS_BUILD)/xcheck reacher_mud $$netlist build/mud_part/$$(basename $$netlist) || status=1; \
+	done; \
 	exit $$status
 
-# Scan shift through every chain of the stitched netlist
+# Scan chains of the stitched netlists
 scan-part:
-	scripts/scan_shift.sh $(CHECKS_BUILD)/scan/mud_part mud_part $(SCAN_PART_NETLIST)
+	SCAN_CHAINS=$(PART_CHAINS) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) \
+		scripts/scan_shift.sh $(CHECKS_BUILD)/scan/mud_part mud_part $(PART_FINAL)
 
 scan-top:
-	scripts/scan_shift.sh $(CHECKS_BUILD)/scan/reacher_mud reacher_mud $(SCAN_TOP_NETLIST) $(SCAN_PART_NETLIST)
+	SCAN_CHAINS=$(TOP_CHAINS) SCAN_PARTITION_CHAINS=$(PART_CHAINS) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) \
+		scripts/scan_shift.sh $(CHECKS_BUILD)/scan/reacher_mud reacher_mud $(TOP_FINAL) $(PART_FINAL)
+
+# Bad inputs
+# Each case edits a copy of a final netlist with a script from tests/cases/ and passes only when the
+# check fails on it.
+BAD = $(CHECKS_BUILD)/bad
+comma = ,
+CASES = case-scan-part-cut case-scan-top-cut case-scan-top-synchronizer case-scan-top-length \
+	case-xcheck-part-floating case-xcheck-top-unreset
+expect_fail = if $(1) > $(BAD)/$@.log 2>&1; then \
+		tail -3 $(BAD)/$@.log; echo "$@: FAIL, the check passed on a bad input"; exit 1; \
+	elif ! grep -q "$(2)" $(BAD)/$@.log; then \
+		tail -3 $(BAD)/$@.log; echo "$@: FAIL, the check failed without \"$(2)\""; exit 1; \
+	else \
+		grep -h "FAIL\|ERROR" $(BAD)/$@.log | head -4; echo "$@: PASS, the check failed on its bad input"; \
+	fi
+
+.PHONY: $(CASES)
+check-cases: $(CASES)
+
+case-scan-part-cut:
+	mkdir -p $(BAD)/$@
+	awk -v link=1500 -f tests/cases/scan/cut_link.awk $(PART_FINAL) > $(BAD)/$@/final.v
+	@$(call expect_fail,$(MAKE) --no-print-directory scan-part CHECKS_BUILD=$(BAD)/$@ PART_FINAL=$(BAD)/$@/final.v,no marker at scan_out)
+
+case-scan-top-cut:
+	mkdir -p $(BAD)/$@
+	awk -v link=2500 -f tests/cases/scan/cut_link.awk $(TOP_FINAL) > $(BAD)/$@/final.v
+	@$(call expect_fail,$(MAKE) --no-print-directory scan-top CHECKS_BUILD=$(BAD)/$@ TOP_FINAL=$(BAD)/$@/final.v,no marker at scan_out)
+
+case-scan-top-synchronizer:
+	mkdir -p $(BAD)/$@
+	awk -v flop=u_clkrst.u_core_reset.u_sync.stage1 -v chain=0 -f tests/cases/scan/end_on_synchronizer.awk \
+		$(TOP_FINAL) $(TOP_FINAL) > $(BAD)/$@/final.v
+	@$(call expect_fail,$(MAKE) --no-print-directory scan-top CHECKS_BUILD=$(BAD)/$@ TOP_FINAL=$(BAD)/$@/final.v,first stage of a register pair)
+
+# The layout's own chains against a limit below their length
+case-scan-top-length:
+	mkdir -p $(BAD)
+	@$(call expect_fail,$(MAKE) --no-print-directory scan-top CHECKS_BUILD=$(BAD)/$@ SCAN_MAX_LENGTH=1000,flip-flops$(comma) over 1000)
+
+case-xcheck-part-floating:
+	mkdir -p $(BAD)/$@
+	awk -v port=sym_valid -f tests/cases/xcheck/float_output.awk $(PART_FINAL) > $(BAD)/$@/final.v
+	@$(call expect_fail,tools/xcheck.sh reset $(BAD)/$@ mud_part $(BAD)/$@/final.v,sym_valid unknown)
+
+case-xcheck-top-unreset:
+	mkdir -p $(BAD)/$@
+	awk -v register=u_regs.b_valid -f tests/cases/xcheck/drop_reset.awk $(TOP_FINAL) > $(BAD)/$@/final.v
+	@$(call expect_fail,tools/xcheck.sh reset $(BAD)/$@ reacher_mud $(BAD)/$@/final.v $(PART_FINAL),s_axi_bvalid unknown)

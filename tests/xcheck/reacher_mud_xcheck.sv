@@ -115,11 +115,12 @@ module reacher_mud_xcheck;
     end
   endtask
 
+  // scan_out is not checked. Once the chains are stitched it shows the last register of each
+  // chain, mostly a datapath register without reset, and it carries nothing in functional use.
   function automatic int unknown_outputs();
     return $isunknown(ce_ready) + $isunknown(so_valid) + $isunknown(so_last) + $isunknown(so_band)
          + $isunknown(s_axi_awready) + $isunknown(s_axi_wready) + $isunknown(s_axi_bvalid)
-         + $isunknown(s_axi_arready) + $isunknown(s_axi_rvalid) + $isunknown(s_axi_phase)
-         + $isunknown(scan_out);
+         + $isunknown(s_axi_arready) + $isunknown(s_axi_rvalid) + $isunknown(s_axi_phase);
   endfunction
 
   always @(negedge clk) begin
@@ -134,7 +135,6 @@ module reacher_mud_xcheck;
       check("s_axi_arready", s_axi_arready);
       check("s_axi_rvalid", s_axi_rvalid);
       check("s_axi_phase", s_axi_phase);
-      check("scan_out", scan_out);
       checked++;
       phases += s_axi_phase === 1'b1;
     end
@@ -273,7 +273,7 @@ module reacher_mud_xcheck;
     if (unknown != 0)
       $error("xcheck reacher_mud: fail, control outputs unknown after reset: %0d", unknown_cycles.num());
     else
-      $display("xcheck reacher_mud: pass, 11 control outputs (%0d unknown at start) known in all %0d cycles after reset, s_axi_phase high in %0d",
+      $display("xcheck reacher_mud: pass, 10 control outputs (%0d unknown at start) known in all %0d cycles after reset, s_axi_phase high in %0d",
                unknown_at_start, checked, phases);
     $finish;
   end
