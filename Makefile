@@ -3,13 +3,16 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/flow.mk
 include tests/checks.mk
+include tests/timing.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all model cases lint bench bench-part early ci signoff clean
+.PHONY: all model cases lint bench bench-part ci signoff clean
 
 all: model lint
 
@@ -33,25 +36,40 @@ bench-part:
 
 # Continuous integration: every step runs, and the summary line counts them
 CI_STEPS ?= model lint ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
-	mud_part-early reacher_mud-early mud_part-floorplan-check
+	mud_part-early mud_part-floorplan-check reacher_mud-early reacher_mud-floorplan-check
 
 ci:
 	$(SHELL) scripts/run_steps.sh $(CI_STEPS)
 
 .PHONY: ci-part-function ci-top-function
 ci-part-function:
-	signoff run signoff/mud_part.toml --only lock,design,bench,mutants --out build/signoff/mud_part.ci
+	signoff run signoff/mud_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/mud_part.ci
 
 ci-top-function:
-	signoff run signoff/reacher_mud.toml --only lock,design,bench,mutants --out build/signoff/reacher_mud.ci
+	signoff run signoff/reacher_mud.toml --only lock,design,bench,mutants,coverage --out build/signoff/reacher_mud.ci
 
 # Constraints and taps before routing
 .PHONY: mud_part-early reacher_mud-early
 mud_part-early: mud_part-views
 	signoff run signoff/mud_part.toml --early build/mud_part/placed.def --out build/signoff/mud_part.early
 
-reacher_mud-early: build/reacher_mud/synth.v
-	signoff run signoff/reacher_mud.toml --early build/reacher_mud/synth.v --out build/signoff/reacher_mud.early
+reacher_mud-early: reacher_mud-views
+	signoff run signoff/reacher_mud.toml --early build/reacher_mud/placed.def --out build/signoff/reacher_mud.early
+
+# Sign-off: every level rebuilt to GDS, the sign-off command on each, then the project's own
+# checks of what the command does not measure. Every step runs, and the summary line counts them.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_STEPS ?= signoff-part signoff-top mud_part-floorplan-check reacher_mud-floorplan-check \
+	scan-part scan-top xcheck-part xcheck-top timing
+signoff:
+	STEPS_LABEL=signoff $(SHELL) scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+.PHONY: signoff-part signoff-top
+signoff-part: mud_part-final mud_part-abstract
+	signoff run signoff/mud_part.toml --record -j $(SIGNOFF_THREADS)
+
+signoff-top: reacher_mud-final handoff
+	signoff run signoff/reacher_mud.toml --record -j $(SIGNOFF_THREADS)
 
 clean:
 	rm -rf build/*

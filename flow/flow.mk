@@ -139,12 +139,15 @@ $(MUD_PART_VIEWS)/mud_part_%.lib: $(MUD_PART_RESULTS)/6_final.odb $(MUD_PART_VIE
 		flow/common/timing_views.tcl
 	VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_DB=$< VIEW_SDC=$(MUD_PART_VIEWS)/mud_part.views.sdc \
 	VIEW_RC_RULES=$(KIT_DIR)/rcx_patterns.rules VIEW_RC_SCALE=$(view_rc_$*) VIEW_LIB=$@ \
-	VIEW_LEF=$(if $(filter slow,$*),$(MUD_PART_VIEWS)/mud_part.lef) SCAN_EN_FREE=1 \
+	VIEW_LEF=$(if $(filter slow,$*),$(MUD_PART_VIEWS)/mud_part.lef) VIEW_OPEN_LAYER=TopMetal1 \
+	VIEW_NAME=mud_part SCAN_EN_FREE=1 \
 	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/timing_views.tcl > $(@:.lib=.log) 2>&1 \
 		|| { tail -20 $(@:.lib=.log); exit 1; }
 	grep -h "Clock insertion delay" $(@:.lib=.log)
 
 $(MUD_PART_VIEWS)/mud_part.lef: $(MUD_PART_VIEWS)/mud_part_slow.lib
+
+.PRECIOUS: $(MUD_PART_VIEWS)/mud_part_%.lib
 
 .PHONY: mud_part-abstract
 mud_part-abstract: $(MUD_PART_VIEWS)/mud_part.lef $(MUD_PART_VIEWS)/mud_part_slow.lib \

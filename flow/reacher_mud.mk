@@ -168,3 +168,62 @@ reacher_mud-floorplan-check: $(REACHER_MUD_CHECK_DB)
 	CHECK_DB=$< CHECK_EDIT=$(REACHER_MUD_CHECK_EDIT) CHECK_DIE_WIDTH=4056.00 CHECK_STRIP_HEIGHT=374.22 \
 	CHECK_PIN_LAYER=$(call reacher_mud_setting,PIN_LAYER) CHECK_MAX_LAYER=$(call reacher_mud_setting,MAX_ROUTING_LAYER) \
 	$(PNR_EXE) -exit -no_init scripts/top_floorplan_check.tcl
+
+# Views for chip integration: abstract LEF, one Liberty file and SPEF per corner
+# As for the partition, each corner is written in a session of its own from constraints without
+# the driving cell. The partitions enter as their own timing views of the same corner.
+REACHER_MUD_VIEWS = $(REACHER_MUD_BUILD)/views
+top_srams_lib = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_$(1).lib)
+top_view_libs_slow = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call top_srams_lib,slow_1p08V_125C) \
+	$(REACHER_MUD_PART_VIEWS)/mud_part_slow.lib
+top_view_libs_typ = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call top_srams_lib,typ_1p20V_25C) \
+	$(REACHER_MUD_PART_VIEWS)/mud_part_typ.lib
+top_view_libs_fast = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call top_srams_lib,fast_1p32V_m55C) \
+	$(REACHER_MUD_PART_VIEWS)/mud_part_fast.lib
+
+$(REACHER_MUD_VIEWS)/reacher_mud.views.sdc: constraints/reacher_mud.func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(REACHER_MUD_VIEWS)/reacher_mud_%.lib: $(REACHER_MUD_RESULTS)/6_final.odb $(REACHER_MUD_VIEWS)/reacher_mud.views.sdc \
+		flow/common/timing_views.tcl $(REACHER_MUD_PART_INPUTS)
+	VIEW_CORNER=$* VIEW_LIBS="$(top_view_libs_$*)" VIEW_DB=$< VIEW_SDC=$(REACHER_MUD_VIEWS)/reacher_mud.views.sdc \
+	VIEW_RC_RULES=$(KIT_DIR)/rcx_patterns.rules VIEW_RC_SCALE=$(view_rc_$*) VIEW_LIB=$@ \
+	VIEW_LEF=$(if $(filter slow,$*),$(REACHER_MUD_VIEWS)/reacher_mud.lef) VIEW_NAME=reacher_mud SCAN_EN_FREE=1 \
+	$(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/common/timing_views.tcl > $(@:.lib=.log) 2>&1 \
+		|| { tail -20 $(@:.lib=.log); exit 1; }
+	grep -h "Clock insertion delay" $(@:.lib=.log)
+
+$(REACHER_MUD_VIEWS)/reacher_mud.lef: $(REACHER_MUD_VIEWS)/reacher_mud_slow.lib
+
+.PRECIOUS: $(REACHER_MUD_VIEWS)/reacher_mud_%.lib
+
+# Hand-off: GDS, abstract, Liberty and SPEF per corner, netlist and the constraints of each mode
+HANDOFF = build/handoff
+HANDOFF_FILES = reacher_mud.gds reacher_mud.lef reacher_mud.v \
+	$(foreach corner,slow typ fast,reacher_mud_$(corner).lib reacher_mud_$(corner).spef) \
+	$(foreach mode,func shift capture,reacher_mud.$(mode).sdc)
+
+handoff_copy = mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/reacher_mud.gds: $(REACHER_MUD_BUILD)/final.gds
+	$(handoff_copy)
+
+$(HANDOFF)/reacher_mud.v: $(REACHER_MUD_BUILD)/final.v
+	$(handoff_copy)
+
+$(HANDOFF)/reacher_mud.lef: $(REACHER_MUD_VIEWS)/reacher_mud.lef
+	$(handoff_copy)
+
+$(HANDOFF)/reacher_mud_%.lib: $(REACHER_MUD_VIEWS)/reacher_mud_%.lib
+	$(handoff_copy)
+
+$(HANDOFF)/reacher_mud_%.spef: $(REACHER_MUD_VIEWS)/reacher_mud_%.lib
+	mkdir -p $(@D) && cp $(REACHER_MUD_VIEWS)/$(@F) $@
+
+$(HANDOFF)/reacher_mud.%.sdc: constraints/reacher_mud.%.sdc
+	$(handoff_copy)
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Runs each make target given, keeps going after a failure, and ends with the count line.
-mkdir -p build/ci
+label=${STEPS_LABEL:-ci}
+mkdir -p "build/$label"
 passed=0
 failed=0
 missed=()
 for step in "$@"; do
-    log="build/ci/$step.log"
+    log="build/$label/$step.log"
     start=$(date +%s)
     if make --no-print-directory "$step" >"$log" 2>&1; then
         passed=$((passed + 1))
@@ -21,5 +22,5 @@ for step in "$@"; do
     fi
 done
 [ ${#missed[@]} -gt 0 ] && echo "failed steps: ${missed[*]}"
-echo "ci: $passed passed, $failed failed"
+echo "$label: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

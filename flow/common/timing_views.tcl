@@ -37,13 +37,16 @@ report_clock_latency -clock clk
 # Views
 # The model counts from the clock port, so the source latency of the constraints stays out.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name mud_part_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
 
-    # The bloated obstruction on TopMetal1 would close the top's corridors over the partition.
-    # Signals stop at Metal5 here, and the grid's TopMetal1 stripes stand in the LEF as supply
-    # pins, so the top's router keeps off them without it.
+# Open layer
+# The partition's bloated obstruction on TopMetal1 would close the top's corridors over it.
+# Signals stop at Metal5 there, and the grid's TopMetal1 stripes stand in the LEF as supply pins,
+# so the top's router keeps off them without it.
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne "" && [info exists ::env(VIEW_OPEN_LAYER)]} {
     set channel [open $::env(VIEW_LEF)]
     set lines [split [read $channel] \n]
     close $channel
@@ -58,7 +61,7 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
             set in_obs 0
             set skip 0
         } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set skip [expr {$layer eq "TopMetal1"}]
+            set skip [expr {$layer eq $::env(VIEW_OPEN_LAYER)}]
             if {$skip} {
                 incr dropped
             }
@@ -68,7 +71,7 @@ if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
         }
     }
     if {$dropped != 1} {
-        error "expected one TopMetal1 obstruction in $::env(VIEW_LEF), found $dropped"
+        error "expected one $::env(VIEW_OPEN_LAYER) obstruction in $::env(VIEW_LEF), found $dropped"
     }
     set channel [open $::env(VIEW_LEF) w]
     puts -nonewline $channel [join $kept \n]
