@@ -95,7 +95,7 @@ run of a unit testbench under ``tests/unit``.
      - medium
      - Utilization is cell area at the start of placement over the core area less the SRAM area,
        measured by the project's own script. The outline is derived by that rule from the first
-       synthesis, now 1,942.56 by 797.58 um at 52.3%.
+       synthesis, now 1,917.12 by 797.58 um at 51.8%.
      - The partition's floorplan check (``make mud_part-floorplan-check``), against the figure of
        ``make mud_part-utilization``
    * - R9

@@ -1,7 +1,7 @@
 Reacher-MUD integration notes
 =============================
 
-Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 3,965.28 by 1,982.64 um, which holds
+Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 4,056.00 by 2,028.00 um, which holds
 four copies of the hardened partition ``mud_part``. It sits between the channelizer and the burst
 decoder, which abut its south edge, and every signal pin is on that edge. The macro uses every
 routing layer up to TopMetal2, so no chip-level wire may cross it. Its supply comes in on its

@@ -636,14 +636,15 @@ north edge in R0 and two along the south edge in MX, flush with the west and eas
 pin rows (Metal2, on the SRAM's south edge in R0) face a central band. The outline follows from the
 first synthesis:
 
-* The first synthesis came to 32,492 cells, about 30% more cell area than the plan's 0.3485 mm2
-  (17,000 cells at 20.5 um2). After the swap to scan flip-flops and the buffers of the floorplan
-  step, placement starts with 36,022 cells and 0.493 mm2.
-* The outline is 1,942.56 by 797.58 um (211 rows of 3.78 um). The core stops 0.96 um short of the
+* Synthesis of the current RTL gives 30,175 cells. After the swap to scan flip-flops and the
+  buffers of the floorplan step, placement starts with 33,947 cells and 0.478 mm2.
+* The outline is 1,917.12 by 797.58 um (211 rows of 3.78 um). The core stops 0.96 um short of the
   die at the west and east and one row short at the south and north, so that no rail or stripe of
   the grid reaches the edge and becomes a supply pin there. The SRAMs stay flush with the die.
-* The core is 1.533 mm2, of which the SRAMs cover 0.591 mm2, so the cells take 52.3% of the rest.
-* The gap between the two SRAMs of a row is 571.58 um, which stays inside the 600 um
+* The core is 1.513 mm2, of which the SRAMs cover 0.591 mm2, so the cells take 51.8% of the rest.
+  The width is set from this count, and a netlist that moves the figure by more than half a point
+  needs a new width (the floorplan check fails first).
+* The gap between the two SRAMs of a row is 546.14 um, which stays inside the 600 um
   TopMetal1-free band (see Top floorplan), so that the top's wires drop straight onto the pins.
   The central band between the pin rows is 797.58 - 2 x 219.77 = 358.04 um high.
 
@@ -662,11 +663,13 @@ field and the input and output registers.
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes, which also cross the
 SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 stripes. A band 600 um
 wide, centred on the pin field and running the partition's full height, carries no TopMetal1
-stripe. The rails and the Metal5 stripes both run horizontally, so the rows between two SRAMs inside
-the band have no vertical layer on which to reach the grid. Narrow Metal4 straps (1.0 um wide, one
-every 18.9 um, VSS and VDD in turn) run the full height of the gap between the SRAMs and carry those
-rails up to the Metal5 stripes, which the TopMetal1 stripes on either side of the band feed. Inside
-the pin field each strap is placed midway between two pins, since the pins are on Metal4 too. The
+stripe. The rails and the Metal5 stripes (1.8 um wide, one in the middle of every second row, the
+two nets in turn) both run horizontally, so the rows inside the band have no vertical layer on which
+to reach the grid. Narrow Metal4 straps (1.0 um wide, one every 12.6 um, VSS and VDD in turn) run the
+full height of the partition and carry the rails up to the Metal5 stripes, which the TopMetal1
+stripes on either side of the band feed. They cover the whole partition and not only the band,
+because their two-cut vias onto the rails also set the drop in the busy rows outside it. Inside the
+pin field each strap is placed midway between two pins, since the pins are on Metal4 too. The
 partition's supply pins are on TopMetal1.
 
 The partition's timing budget gives the top 60% of the period on every boundary path (5.21 ns of
@@ -676,30 +679,32 @@ next to its pin.
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle of 3,965.28 by 1,982.64 um. Partitions 0 and 1 form the south row and
-partitions 2 and 3 the north row, all in R0 and flush with the core's west, east and north edges.
-The sizes follow from the partition's outline:
+The top is a 2:1 rectangle of 4,056.00 by 2,028.00 um. Partitions 0 and 1 form the south row and
+partitions 2 and 3 the north row, all in R0, flush with the core's north edge and centred on it from
+west to east. The sizes follow from the partition's outline and the top's own logic:
 
 * The core is inset from the die edge by about 20 um on every side for the power ring, rounded to
-  the placement grid, so x runs from 20.16 to 3,945.12 um and y from 18.90 to 1,961.82 um.
-* Two partitions side by side take 2 x 1,942.56 = 3,885.12 um of the core's 3,924.96 um, which
-  leaves a column channel of 39.84 um. The die is then 3,965.28 um wide, and a 2:1 outline makes it
-  1,982.64 um high.
-* The row channel is 37.80 um (ten rows), so the south row starts at y = 1,961.82 - 2 x 797.58 -
-  37.80 = 328.86 um. Both channels stay within the 40 um limit and hold no cells.
-* The strip below the south row is 309.96 um (82 rows) of core. Less the two top SRAMs it has
-  1.02 mm2. The plan put the top's own logic at about 16,000 cells, 9,000 of them for the engine.
-  With the engine at 30,000 it comes to about 37,000 cells, or about 0.51 mm2 at the 13.7 um2 a
-  cell of the partition's placement, which leaves room for port buffers and the repeaters of the
-  long wires.
+  the placement grid, so x runs from 20.16 to 4,035.84 um and y from 18.90 to 2,007.18 um.
+* The row channel is 37.80 um (ten rows), so the south row starts at y = 2,007.18 - 2 x 797.58 -
+  37.80 = 374.22 um.
+* The strip below the south row is 355.32 um (94 rows) of core. The top's own logic comes to about
+  38,000 cells after synthesis (the weight engine about 30,000 of them) and 43,300 placed, and the
+  strip holds them at 60% of its rows, which leaves room for the repeaters of the long wires.
+* The height is therefore 2,028.00 um, and a 2:1 outline makes the die 4,056.00 um wide.
+* Two partitions side by side and the 39.84 um column channel take 2 x 1,917.12 + 39.84 =
+  3,874.08 um of the core's 4,015.68 um, so the columns start at x = 90.72 um and 2,047.68 um, with
+  about 70 um to spare at either end. Both channels stay within the 40 um limit and hold no cells.
 
-West to east, the strip holds the sub-band registers and the distributor, the estimate SRAM
-(784.48 by 191.34 um) and the weight engine near the middle, the collector, and then the registers,
-the scheduler and the plan SRAM (416.64 by 118.78 um) in the east. Both SRAMs sit in R0 against the
-south partitions' edge, with their pins facing south into the strip, so east-west traffic passes
-south of them on Metal1 to Metal4. The estimate SRAM is centred on the die (x 1,590 to 2,375 um),
-between the two south pin fields (x 733 to 1,250 um and 2,715 to 3,233 um), and the plan SRAM ends
-flush with the core's east edge (x 3,528 to 3,945 um).
+West to east, the strip holds the sub-band registers and the distributor, the weight engine, the
+estimate SRAM (784.48 by 191.34 um), the collector, and then the registers, the scheduler and the
+plan SRAM (416.64 by 118.78 um) in the east. Both SRAMs sit in R0 against the south partitions'
+edge, with their pins facing south into the strip, so east-west traffic passes south of them on
+Metal1 to Metal4. The estimate SRAM ends 40 um short of the east pin field (x 1,922.88 to
+2,707.36 um). With the SRAM centred on the die, the engine lay on both sides of it and its own wires
+crowded the channel under the SRAM. West of the SRAM the engine lies in one piece, and the channel
+carries only the traffic between the two columns. The pin fields of the south partitions run from
+x 790.56 to 1,308.00 um and from 2,747.52 to 3,264.96 um, and the plan SRAM ends flush with the
+core's east edge (x 3,619.20 to 4,035.84 um).
 
 The 368 top pins lie on the south edge on Metal4, each interface under the units that serve it:
 sub-bands in the west, channel estimates under the estimate SRAM, clock and core reset east of it,
