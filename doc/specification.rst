@@ -699,8 +699,8 @@ West to east, the strip holds the sub-band registers and the distributor, the we
 estimate SRAM (784.48 by 191.34 um), the collector, and then the registers, the scheduler and the
 plan SRAM (416.64 by 118.78 um) in the east. Both SRAMs sit in R0 against the south partitions'
 edge, with their pins facing south into the strip, so east-west traffic passes south of them on
-Metal1 to Metal4. The estimate SRAM ends 40 um short of the east pin field (x 1,922.88 to
-2,707.36 um). With the SRAM centred on the die, the engine lay on both sides of it and its own wires
+Metal1 to Metal4. The estimate SRAM ends 44 um short of the east pin field (x 1,918.56 to
+2,703.04 um), so that it and its TopMetal1 stripes stay clear of the 600 um band over partition 1. With the SRAM centred on the die, the engine lay on both sides of it and its own wires
 crowded the channel under the SRAM. West of the SRAM the engine lies in one piece, and the channel
 carries only the traffic between the two columns. The pin fields of the south partitions run from
 x 790.56 to 1,308.00 um and from 2,747.52 to 3,264.96 um, and the plan SRAM ends flush with the
@@ -718,7 +718,10 @@ partition's 155 pins, which leaves 27 spare. The column channel takes any overfl
 Metal4. TopMetal2 carries power only. It runs east to west over the whole die, feeds the partitions'
 TopMetal1 supply pins, and reaches the strip's rails through Metal4 stripes, and a ring at the die's
 west and east ends joins it all. Outside the ring and the SRAMs, the top puts no supply on
-TopMetal1, so its tracks stay free for the wires that cross the south partitions.
+TopMetal1, so its tracks stay free for the wires that cross the south partitions. The one exception
+is the via stacks from the strip's Metal4 stripes up to TopMetal2, which leave a TopMetal1 pad
+(1.9 by 2.1 um) every 50.4 um along the strip, below the partitions. Where a corridor climbs in the
+strip it can lose about 12 of the band's 182 tracks to them, which still leaves 170 for 155 pins.
 
 Static IR drop is limited to 3% on each rail in all. Because the drops of the two levels add, the
 limit is shared as 2.0% inside a partition and 1.0% in the top.

@@ -150,10 +150,20 @@ $(REACHER_MUD_BUILD)/placed_grid.png: $(REACHER_MUD_BUILD)/placed.def flow/commo
 $(REACHER_MUD_BUILD)/routed.png: $(REACHER_MUD_BUILD)/final.def flow/common/layout_image.tcl
 	$(call reacher_mud_image,$<,$@,1)
 
+# Congestion of the global route after the clock tree
+$(REACHER_MUD_BUILD)/cts.def: $(REACHER_MUD_RESULTS)/4_cts.odb flow/common/write_views.tcl
+	STAGE_DB=$< STAGE_DEF=$@ $(PNR_EXE) -exit -no_init flow/common/write_views.tcl
+
+$(REACHER_MUD_BUILD)/congestion.png: $(REACHER_MUD_BUILD)/cts.def flow/common/congestion_image.tcl \
+		flow/reacher_mud/fastroute.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_LEFS="$(reacher_mud_lefs)" \
+	IMAGE_ROUTE_SETUP=flow/reacher_mud/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	openroad -gui -exit -no_init -threads $(FLOW_THREADS) flow/common/congestion_image.tcl > $(@:.png=.log) 2>&1 && test -s $@
+
 .PHONY: reacher_mud-views reacher_mud-picture reacher_mud-final-picture
 reacher_mud-views: $(REACHER_MUD_BUILD)/placed.def
 reacher_mud-picture: $(REACHER_MUD_BUILD)/placed.png $(REACHER_MUD_BUILD)/placed_grid.png
-reacher_mud-final-picture: $(REACHER_MUD_BUILD)/routed.png
+reacher_mud-final-picture: $(REACHER_MUD_BUILD)/routed.png $(REACHER_MUD_BUILD)/congestion.png
 
 # Floorplan check of the placed top
 # The plan figures are those of the specification's top floorplan. The check takes the placed

@@ -271,7 +271,8 @@ dict for {partition field} $fields {
         foreach swire [$net getSWires] {
             foreach wire [$swire getWires] {
                 if {![$wire isVia] && [$wire getTechLayer] eq $band_layer &&
-                        [overlap [$wire xMin] [$wire xMax] $band_west $band_east] > 0} {
+                        [overlap [$wire xMin] [$wire xMax] $band_west $band_east] > 0 &&
+                        [overlap [$wire yMin] [$wire yMax] [$box($partition) yMin] [$box($partition) yMax]] > 0} {
                     fault "[$net getName] has TopMetal1 in the band over $partition"
                 }
             }

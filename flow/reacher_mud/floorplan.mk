@@ -14,7 +14,7 @@ export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
 export COLUMN_CHANNEL = 39.84
 export ROW_CHANNEL = 37.80
 export SRAM_KEEPOUT = 10
-export ESTIMATE_FIELD_GAP = 40
+export ESTIMATE_FIELD_GAP = 44
 export PIN_LAYER = Metal4
 
 # Tracks and routing layers
