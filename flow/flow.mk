@@ -66,7 +66,8 @@ mud_part-floorplan: $(MUD_PART_RESULTS)/2_floorplan.odb
 
 # Global placement and scan stitching
 $(MUD_PART_RESULTS)/3_3_place_gp.odb: $(MUD_PART_RESULTS)/2_floorplan.odb flow/mud_part/place.mk \
-		flow/common/global_place_done.tcl flow/common/scan_stitch.tcl flow/common/setup_report.tcl
+		flow/common/global_place_done.tcl flow/common/port_drivers.tcl flow/common/scan_stitch.tcl \
+		flow/common/setup_report.tcl
 	$(MUD_PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 mud_part-global-place: $(MUD_PART_RESULTS)/3_3_place_gp.odb
@@ -161,7 +162,7 @@ $(MUD_PART_BUILD)/placed.def $(MUD_PART_BUILD)/placed.v &: $(MUD_PART_RESULTS)/3
 # Pictures: the cells alone, and with the power grid
 layout_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(or $(4),1600) IMAGE_NO_SUPPLY=$(3) \
 	IMAGE_LEFS="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(PART_SRAM).lef" \
-	openroad -gui -exit -no_init flow/common/layout_image.tcl > $(2:.png=.log) 2>&1 && test -s $(2)
+	openroad -gui -exit -no_init flow/common/layout_image.tcl > $(patsubst doc/images/%,build/%,$(2:.png=.log)) 2>&1 && test -s $(2)
 
 $(MUD_PART_BUILD)/placed.png: $(MUD_PART_BUILD)/placed.def flow/common/layout_image.tcl
 	$(call layout_image,$<,$@,1)

@@ -137,9 +137,9 @@ $(REACHER_MUD_BUILD)/placed.def $(REACHER_MUD_BUILD)/placed.v &: $(REACHER_MUD_R
 # Pictures: the cells alone, and with the power grid
 reacher_mud_lefs = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef) $(REACHER_MUD_PART_LEF)
-reacher_mud_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=1600 IMAGE_NO_SUPPLY=$(3) \
+reacher_mud_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(or $(4),1600) IMAGE_NO_SUPPLY=$(3) \
 	IMAGE_LEFS="$(reacher_mud_lefs)" \
-	openroad -gui -exit -no_init flow/common/layout_image.tcl > $(2:.png=.log) 2>&1 && test -s $(2)
+	openroad -gui -exit -no_init flow/common/layout_image.tcl > $(patsubst doc/images/%,build/%,$(2:.png=.log)) 2>&1 && test -s $(2)
 
 $(REACHER_MUD_BUILD)/placed.png: $(REACHER_MUD_BUILD)/placed.def flow/common/layout_image.tcl
 	$(call reacher_mud_image,$<,$@,1)
@@ -156,7 +156,7 @@ $(REACHER_MUD_BUILD)/cts.def: $(REACHER_MUD_RESULTS)/4_cts.odb flow/common/write
 
 $(REACHER_MUD_BUILD)/congestion.png: $(REACHER_MUD_BUILD)/cts.def flow/common/congestion_image.tcl \
 		flow/reacher_mud/fastroute.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1600 IMAGE_LEFS="$(reacher_mud_lefs)" \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=1000 IMAGE_LEFS="$(reacher_mud_lefs)" \
 	IMAGE_ROUTE_SETUP=flow/reacher_mud/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
 	openroad -gui -exit -no_init -threads $(FLOW_THREADS) flow/common/congestion_image.tcl > $(@:.png=.log) 2>&1 && test -s $@
 
@@ -237,3 +237,19 @@ $(HANDOFF)/reacher_mud.%.sdc: constraints/reacher_mud.%.sdc
 
 .PHONY: handoff
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# Pictures in the documents (committed, written by these rules)
+doc/images/reacher_mud.png: $(REACHER_MUD_BUILD)/final.def flow/common/layout_image.tcl
+	mkdir -p $(@D)
+	$(call reacher_mud_image,$<,$@,1,800)
+
+doc/images/reacher_mud_congestion.png: $(REACHER_MUD_BUILD)/congestion.png
+	mkdir -p $(@D)
+	cp $< $@
+
+doc/images/mud_part.png: $(MUD_PART_BUILD)/final.def flow/common/layout_image.tcl
+	mkdir -p $(@D)
+	$(call layout_image,$<,$@,1,800)
+
+.PHONY: pictures
+pictures: doc/images/reacher_mud.png doc/images/reacher_mud_congestion.png doc/images/mud_part.png
