@@ -155,6 +155,6 @@ run of a unit testbench under ``tests/unit``.
        Metal5 stripes both run horizontally, so the rows between two SRAMs inside the 600 um band
        without TopMetal1 had no path to TopMetal1, and the grid builder refused the grid.
      - high
-     - Narrow Metal4 straps in the band, between the SRAMs, carry those rails up to the Metal5
-       stripes. Inside the pin field each strap runs midway between two pins.
+     - Narrow Metal4 straps, one every 12.6 um over the whole partition, carry the rails up to
+       the Metal5 stripes. Inside the pin field each strap runs midway between two pins.
      - The sign-off's grid and ir checks of the partition
