@@ -191,10 +191,11 @@ mud_part-flow-gate: $(MUD_PART_RESULTS)/3_3_place_gp.odb
 	tclsh scripts/flow_gate.tcl $(MUD_PART_LOGS) $(MUD_PART_REPORTS)
 
 # The check takes the most advanced placed database, or FLOORPLAN_CHECK_DB.
+MUD_PART_UTIL_TARGET ?= 52
 FLOORPLAN_CHECK_DB ?= $(MUD_PART_RESULTS)/3_place.odb
 mud_part-floorplan-check: $(FLOORPLAN_CHECK_DB) $(MUD_PART_BUILD)/utilization.txt
 	CHECK_DB=$(FLOORPLAN_CHECK_DB) CHECK_UTILIZATION=$(MUD_PART_BUILD)/utilization.txt \
-	CHECK_UTIL_TARGET=52 CHECK_UTIL_TOLERANCE=0.5 CHECK_BAND_WIDTH=600 CHECK_CHAINS=4 CHECK_MAX_FANOUT=8 \
+	CHECK_UTIL_TARGET=$(MUD_PART_UTIL_TARGET) CHECK_UTIL_TOLERANCE=0.5 CHECK_BAND_WIDTH=600 CHECK_CHAINS=4 CHECK_MAX_FANOUT=8 \
 	CHECK_SRAM_KEEPOUT=$(call floorplan_setting,SRAM_KEEPOUT) CHECK_PIN_LAYER=$(call floorplan_setting,PIN_LAYER) \
 	CHECK_MIN_LAYER=$(call floorplan_setting,MIN_ROUTING_LAYER) CHECK_MAX_LAYER=$(call floorplan_setting,MAX_ROUTING_LAYER) \
 	$(PNR_EXE) -exit -no_init scripts/floorplan_check.tcl

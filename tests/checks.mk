@@ -47,7 +47,7 @@ scan-top:
 BAD = $(CHECKS_BUILD)/bad
 comma = ,
 CASES = case-scan-part-cut case-scan-top-cut case-scan-top-synchronizer case-scan-top-length \
-	case-xcheck-part-floating case-xcheck-top-unreset
+	case-xcheck-part-floating case-xcheck-top-unreset case-floorplan-part-utilization case-floorplan-top
 expect_fail = if $(1) > $(BAD)/$@.log 2>&1; then \
 		tail -3 $(BAD)/$@.log; echo "$@: FAIL, the check passed on a bad input"; exit 1; \
 	elif ! grep -q "$(2)" $(BAD)/$@.log; then \
@@ -89,3 +89,14 @@ case-xcheck-top-unreset:
 	mkdir -p $(BAD)/$@
 	awk -v register=u_regs.b_valid -f tests/cases/xcheck/drop_reset.awk $(TOP_FINAL) > $(BAD)/$@/final.v
 	@$(call expect_fail,tools/xcheck.sh reset $(BAD)/$@ reacher_mud $(BAD)/$@/final.v $(PART_FINAL),s_axi_bvalid unknown)
+
+# The partition's placement against a utilization target it does not meet
+case-floorplan-part-utilization:
+	mkdir -p $(BAD)
+	@$(call expect_fail,$(MAKE) --no-print-directory mud_part-floorplan-check MUD_PART_UTIL_TARGET=60,is not within)
+
+# The placed top after the faults of tests/cases/floorplan/top_floorplan_bad.tcl
+case-floorplan-top:
+	mkdir -p $(BAD)
+	@$(call expect_fail,$(MAKE) --no-print-directory reacher_mud-floorplan-check \
+		REACHER_MUD_CHECK_EDIT=tests/cases/floorplan/top_floorplan_bad.tcl,the column channel is)
