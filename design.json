@@ -75,7 +75,10 @@
       "+test=stale",
       "+test=overrun",
       "+test=early_set",
-      "+test=rejected"
+      "+test=rejected",
+      "+test=entry_ring",
+      "+test=short_burst",
+      "+test=late_set"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,21 @@ module mud_tb_estimate_source
     $readmemh({folder, "/sets.hex"}, entries, 0, sets * SET_ENTRIES - 1);
   endtask
 
+  // Make room for a set at index and fill it with a copy of set source, numbered before the move
+  task automatic insert_set(input int index, input int source);
+    int from;
+    if ((set_count + 1) * SET_ENTRIES > DEPTH) begin
+      fail($sformatf("%0d sets do not fit the estimate memory", set_count + 1));
+      return;
+    end
+    for (int k = set_count * SET_ENTRIES - 1; k >= index * SET_ENTRIES; k--)
+      entries[k + SET_ENTRIES] = entries[k];
+    from = (source >= index) ? source + 1 : source;
+    for (int k = 0; k < SET_ENTRIES; k++)
+      entries[index * SET_ENTRIES + k] = entries[from * SET_ENTRIES + k];
+    set_count++;
+  endtask
+
   // Offer sets first to last - 1
   task automatic offer(input int first, input int last);
     if (first == 0) begin

@@ -37,6 +37,19 @@ package mud_tb_pkg;
   localparam int SET_ENTRIES = 256;
   localparam int STALL_ALLOWANCE = 350;
 
+  // Largest spacing of two pairs of one block at the soft-symbol port, in cycles with so_ready
+  // high. A readout group of two pairs waits at most eight cycles for the banks, behind at most two
+  // weight groups and a sample group, and then passes the read pipeline, the output queue and the
+  // collector's round robin, which together take well under the other half of this figure.
+  localparam int PAIR_SPACING = 32;
+
+  // Butterfly and weighting phases of one block with three multipliers, without stolen cycles
+  localparam int PHASE_CYCLES = 304 + 191 + 304 + 304 + 191 + 304;
+
+  // Largest processing time of one block in the workload run, as the specification's table of
+  // processing times gives it for this run
+  localparam int WORKLOAD_BLOCK_CYCLES = 1817;
+
   // Failure count
   int errors = 0;
   longint unsigned cycle = 0;

@@ -42,6 +42,11 @@ module mud_tb_symbol_sink
   longint      stall_end_cycle;
   int          extra_pairs [0:3];
 
+  // A block that is expected to be dropped and replaced by one closing pair
+  int          drop_band;
+  int          drop_block;
+  int          blocks_dropped [0:3];
+
   // so_ready pattern
   int          ready_low_percent;
   int          ready_longest_low;
@@ -50,6 +55,11 @@ module mud_tb_symbol_sink
   logic [15:0] ready_lfsr;
   int          ready_low_cycles;
   int          ready_cycles;
+
+  // Spacing of the pairs within a block: so_ready-high cycles since the band's last pair
+  int          high_since_pair [0:3];
+  bit          mid_block [0:3];
+  int          widest_spacing;
 
   // Previous cycle, for the hold rule
   logic        held_valid;
@@ -61,6 +71,8 @@ module mud_tb_symbol_sink
     so_ready = 1'b0;
     checking = 1'b0;
     stall_band = -1;
+    drop_band = -1;
+    drop_block = 0;
     stall_block = 0;
     stall_until = 0;
     stall_start_cycle = 0;
@@ -76,12 +88,16 @@ module mud_tb_symbol_sink
     held_data = '0;
     held_band = '0;
     held_last = 1'b0;
+    widest_spacing = 0;
     for (int b = 0; b < 4; b++) begin
+      high_since_pair[b] = 0;
+      mid_block[b] = 1'b0;
       expected_count[b] = 0;
       position[b] = 0;
       block_position[b] = 0;
       blocks_done[b] = 0;
       blocks_cut[b] = 0;
+      blocks_dropped[b] = 0;
       pairs_taken[b] = 0;
       last_pairs[b] = 0;
       extra_pairs[b] = 0;
@@ -108,6 +124,7 @@ module mud_tb_symbol_sink
     block_position[band] = 0;
     blocks_done[band] = 0;
     blocks_cut[band] = 0;
+    blocks_dropped[band] = 0;
     extra_pairs[band] = 0;
     mismatches[band] = 0;
     early_closes[band] = 0;
@@ -204,7 +221,11 @@ module mud_tb_symbol_sink
     // A block closed early is allowed only around the stall, with a zero pair. Either way the
     // comparison goes on with the next block.
     if (last && !want[48]) begin
-      if (cut_allowed() && data == '0) begin
+      if (b == drop_band && block == drop_block && block_position[b] == 0 && data == '0) begin
+        blocks_dropped[b]++;
+        note($sformatf("sub-band %0d block %0d: dropped", b, block));
+      end
+      else if (cut_allowed() && data == '0) begin
         blocks_cut[b]++;
         note($sformatf("sub-band %0d block %0d: closed after %0d pairs", b, block, block_position[b]));
       end
@@ -270,7 +291,25 @@ module mud_tb_symbol_sink
     held_band = so_band;
     held_last = so_last;
 
-    if (so_valid && ready_next) begin
+    // Pair spacing within a block. A core reset loses the rest of an open block.
+    for (int b = 0; b < 4; b++) begin
+      if (in_reset)
+        mid_block[b] = 1'b0;
+      if (!mid_block[b])
+        high_since_pair[b] = 0;
+      else if (ready_next && !(so_valid && int'(so_band) == b)) begin
+        high_since_pair[b]++;
+        if (high_since_pair[b] > widest_spacing)
+          widest_spacing = high_since_pair[b];
+        if (high_since_pair[b] == PAIR_SPACING + 1)
+          fail($sformatf("sub-band %0d: no pair for %0d cycles with so_ready high in the middle of a block", b,
+                         high_since_pair[b]));
+      end
+    end
+
+    if (so_valid && ready_next && !in_reset) begin
+      mid_block[so_band] = !so_last;
+      high_since_pair[so_band] = 0;
       pairs_taken[so_band]++;
       if (so_last)
         last_pairs[so_band]++;

@@ -370,6 +370,17 @@ module reacher_mud_tb;
       fail($sformatf("%s/params.hex: %0d blocks, %0d plan entries, %0d sets", folder, scenario_blocks, plan_count, set_count));
     $readmemh({folder, "/plan.hex"}, plan, 0, plan_count - 1);
     $readmemh({folder, "/entries.hex"}, records, 0, plan_count - 1);
+    count_outcomes();
+    samples.load(folder, scenario_blocks);
+    estimates.load(folder, set_count);
+    for (int b = 0; b < 4; b++)
+      symbols.load(folder, b, pair_count[b], first_block[b]);
+    note($sformatf("scenario %s: %0d blocks, %0d plan entries (%0d stale, %0d rejected), pairs %0d %0d %0d %0d",
+                   name, scenario_blocks, plan_count, stale_count, rejected_count,
+                   pair_count[0], pair_count[1], pair_count[2], pair_count[3]));
+  endtask
+
+  task automatic count_outcomes();
     rejected_count = 0;
     stale_count = 0;
     pending_count = 0;
@@ -380,13 +391,23 @@ module reacher_mud_tb;
       if (outcome_of(k) < FIRED || outcome_of(k) > PENDING)
         fail($sformatf("%s/entries.hex: entry %0d has no outcome", folder, k));
     end
-    samples.load(folder, scenario_blocks);
-    estimates.load(folder, set_count);
-    for (int b = 0; b < 4; b++)
-      symbols.load(folder, b, pair_count[b], first_block[b]);
-    note($sformatf("scenario %s: %0d blocks, %0d plan entries (%0d stale, %0d rejected), pairs %0d %0d %0d %0d",
-                   name, scenario_blocks, plan_count, stale_count, rejected_count,
-                   pair_count[0], pair_count[1], pair_count[2], pair_count[3]));
+  endtask
+
+  // Extra plan entry at index, with a copy of set source (numbered before the insertion) as its
+  // estimate set. A copy gives the same weights, so the model's expected pairs still hold.
+  task automatic insert_entry(input int index, input logic [31:0] entry, input int outcome, input int start,
+                              input int source);
+    for (int k = plan_count; k > index; k--) begin
+      plan[k] = plan[k - 1];
+      records[k] = records[k - 1];
+    end
+    plan[index] = entry;
+    records[index] = {4'(outcome), 16'(start)};
+    plan_count++;
+    set_count++;
+    estimates.insert_set(index, source);
+    count_outcomes();
+    note($sformatf("plan entry 0x%08h added as entry %0d of %0d, with a copy of set %0d", entry, index, plan_count, source));
   endtask
 
   // Plan entry for a counter that started one marker early
@@ -555,6 +576,7 @@ module reacher_mud_tb;
         note($sformatf("sub-band %0d: %0d of %0d pairs differ from the model, %0d blocks closed early", b,
                        symbols.mismatches[b], pair_count[b], symbols.early_closes[b]));
     note_sets();
+    note($sformatf("at most %0d cycles with so_ready high between two pairs of a block", symbols.widest_spacing));
   endtask
 
   // Set arrival times
@@ -658,36 +680,45 @@ module reacher_mud_tb;
   // Partition registers after a scenario
   task automatic check_partitions(output int largest_cycles);
     logic [31:0] drops;
-    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] waits;
     int          value;
     bit          active;
+    string       line;
     largest_cycles = 0;
+    line = "";
     for (int p = 0; p < 4; p++) begin
       active = first_block[p] >= 0;
-      axi.read(part_address(p, PART_STATUS), data);
-      if (data[3] != active || data[0] != (symbols.blocks_cut[p] > 0) || data[1] || data[31:4] != 0)
-        fail($sformatf("partition %0d: STATUS 0x%08h, expected active %0b, overrun %0b, dropped 0", p, data, active,
-                       symbols.blocks_cut[p] > 0));
+      axi.read(part_address(p, PART_STATUS), status);
+      if (status[3] != active || status[0] != (symbols.blocks_cut[p] > 0) || status[1] != (symbols.blocks_dropped[p] > 0)
+          || status[31:4] != 0)
+        fail($sformatf("partition %0d: STATUS 0x%08h, expected active %0b, overrun %0b, dropped %0b", p, status, active,
+                       symbols.blocks_cut[p] > 0, symbols.blocks_dropped[p] > 0));
       axi.read(part_address(p, PART_DROPS), drops);
-      if (drops != 0)
-        fail($sformatf("partition %0d: DROPS %0d, expected 0", p, drops));
+      if (drops != 32'(symbols.blocks_dropped[p]))
+        fail($sformatf("partition %0d: DROPS %0d, expected %0d", p, drops, symbols.blocks_dropped[p]));
       axi.read_expect(part_address(p, PART_OVERRUNS), 32'(symbols.blocks_cut[p]), '1, $sformatf("partition %0d: OVERRUNS", p));
       check_blocks(p, drops);
       axi.read_expect(part_address(p, PART_AMPL), 32'(ampl_value[p]), '1, $sformatf("partition %0d: AMPL", p));
       axi.read_expect(part_address(p, 8), 32'h0, '1, $sformatf("partition %0d: register 8", p));
-      axi.read(part_address(p, PART_WAITS), data);
-      if (data > 255)
-        fail($sformatf("partition %0d: WAITS 0x%08h", p, data));
-      else if (data != 0)
-        note($sformatf("partition %0d: %0d blocks waited for weights", p, data));
+      axi.read(part_address(p, PART_WAITS), waits);
+      if (waits > 255)
+        fail($sformatf("partition %0d: WAITS 0x%08h", p, waits));
+      else if (waits != 0)
+        note($sformatf("partition %0d: %0d blocks waited for weights", p, waits));
+      if (status[2] != (waits != 0))
+        fail($sformatf("partition %0d: STATUS.weight wait seen %0b, but WAITS %0d", p, status[2], waits));
       read_cycles(p, value);
-      if (active && (value == 0 || value > BLOCK_CYCLES))
-        fail($sformatf("partition %0d: largest block processing %0d cycles, expected 1 to %0d", p, value, BLOCK_CYCLES));
+      if (active && (value < PHASE_CYCLES || value > BLOCK_CYCLES))
+        fail($sformatf("partition %0d: largest block processing %0d cycles, expected %0d to %0d", p, value, PHASE_CYCLES,
+                       BLOCK_CYCLES));
       if (!active && value != 0)
         fail($sformatf("partition %0d: no burst, yet CYCLES %0d", p, value));
       if (value > largest_cycles)
         largest_cycles = value;
+      line = {line, $sformatf(" %0d", value)};
     end
+    note($sformatf("largest block processing time of partitions 0 to 3:%s cycles", line));
   endtask
 
   // Port timing of every compared block: the last pair leaves before the refill two blocks on,
@@ -773,6 +804,9 @@ module reacher_mud_tb;
       "overrun": run_overrun();
       "early_set": run_early_set();
       "rejected": run_rejected();
+      "entry_ring": run_entry_ring();
+      "short_burst": run_short_burst();
+      "late_set": run_late_set();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();
@@ -803,6 +837,9 @@ module reacher_mud_tb;
     note($sformatf("first pair at most %0d cycles and last pair at most %0d cycles after a block's last sample",
                    widest_first, widest_last));
     $display("FIGURE block_cycles %0d", largest_cycles);
+    if (largest_cycles > WORKLOAD_BLOCK_CYCLES)
+      fail($sformatf("a block took %0d cycles, more than the %0d of the specification for this run", largest_cycles,
+                     WORKLOAD_BLOCK_CYCLES));
 
     // CYCLES cleared
     wait_cycles(BLOCK_CYCLES);
@@ -854,6 +891,99 @@ module reacher_mud_tb;
     clear_status();
   endtask
 
+  // Six rejected entries after the first burst put partition 0's burst at block 4 in the last of
+  // the engine's eight entry slots. Five more rejected entries behind the later bursts then bring
+  // the parked entry to the same slot, which it may take only once the set of that burst is done.
+  // The set of the burst at block 6 is held back until block 7, so that block 6 waits for its
+  // weights past its period and is dropped, while block 7 still gets them in time.
+  task automatic run_entry_ring();
+    int largest_cycles;
+    int widest_first;
+    int widest_last;
+    power_up_reset();
+    load_scenario("band0_two_block");
+    for (int k = 0; k < 6; k++)
+      insert_entry(1, 32'h0000_0380 | (32'(k % 4) << 24), REJECTED, 16'hFFFF, 0);
+    for (int k = 0; k < 5; k++)
+      insert_entry(plan_count - 1, 32'h0800_0500 | (32'(k % 4) << 24), REJECTED, 16'hFFFF, 0);
+    if (plan[7] != 32'h0000_0400 || plan[8] != 32'h0000_0600 || plan_count != 16)
+      fail($sformatf("band0_two_block: entries 7 and 8 are 0x%08h and 0x%08h of %0d, not partition 0 at blocks 4 and 6",
+                     plan[7], plan[8], plan_count));
+    configure();
+    arm();
+    symbols.ready_low_percent = 10;
+    symbols.ready_longest_low = 16;
+    symbols.drop_band = 0;
+    symbols.drop_block = 6;
+    estimates.gap_percent = 10;
+    start_streams(37);
+    estimates.offer(0, 8);
+    wait_for_sample(7, 100);
+    if (!estimates.idle())
+      fail("the sets ahead of the one held back were not taken by block 7");
+    estimates.offer(8, set_count);
+    finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
+    if (symbols.blocks_dropped[0] != 1)
+      fail($sformatf("sub-band 0: %0d blocks dropped, expected block 6", symbols.blocks_dropped[0]));
+    check_registers();
+    check_partitions(largest_cycles);
+    check_symbol_timing(largest_cycles, widest_first, widest_last);
+  endtask
+
+  // A one-block burst: partition 0 starts a burst at block 3 with a copy of the set of its
+  // burst at block 2. The B set of the burst at block 4 is then sent while block 2, of the set two
+  // before it, has still to run its second weighting.
+  task automatic run_short_burst();
+    int largest_cycles;
+    int widest_first;
+    int widest_last;
+    power_up_reset();
+    load_scenario("consecutive");
+    insert_entry(2, 32'h0000_0300, FIRED, 3, 0);
+    configure();
+    arm();
+    symbols.ready_low_percent = 10;
+    symbols.ready_longest_low = 16;
+    estimates.gap_percent = 10;
+    play(37);
+    check_registers();
+    check_partitions(largest_cycles);
+    check_symbol_timing(largest_cycles, widest_first, widest_last);
+  endtask
+
+  // The set of partition 1's burst at block 5 held back until late in block 5. Its weights are
+  // then sent while the burst's first block is processed, so that the block's first weighting
+  // waits and its readout runs on into the butterfly phases of the next block.
+  task automatic run_late_set();
+    int          late;
+    int          largest_cycles;
+    int          widest_first;
+    int          widest_last;
+    logic [31:0] waits;
+    power_up_reset();
+    load_scenario("consecutive");
+    configure();
+    arm();
+    late = 3;
+    if (plan[late] != 32'h0100_0500)
+      fail($sformatf("consecutive: entry %0d is 0x%08h, not partition 1 at block 5", late, plan[late]));
+    symbols.ready_low_percent = 10;
+    symbols.ready_longest_low = 16;
+    start_streams(37);
+    estimates.offer(0, late);
+    wait_for_sample(5, 235);
+    if (!estimates.idle())
+      fail("the sets ahead of the late one were not taken by block 5");
+    estimates.offer(late, set_count);
+    finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
+    axi.read(part_address(1, PART_WAITS), waits);
+    if (waits == 0)
+      fail("partition 1 never waited for the late set");
+    check_registers();
+    check_partitions(largest_cycles);
+    check_symbol_timing(largest_cycles, widest_first, widest_last);
+  endtask
+
   // Rejected entries and framing errors
   task automatic run_rejected();
     int largest_cycles;
@@ -883,7 +1013,8 @@ module reacher_mud_tb;
   endtask
 
   // so_ready held low from the first pair of a block that carries a weight load until 600 cycles
-  // after the refill of its buffer began
+  // after the refill of the next block's buffer began. Both blocks are cut, the second while it
+  // still waits behind the first.
   task automatic run_overrun();
     logic [31:0] data;
     logic [31:0] drops;
@@ -898,15 +1029,16 @@ module reacher_mud_tb;
     symbols.stall_block = 3;
     start_streams(37);
     wait_for_sample(0, 1);
-    symbols.stall_until = samples.block_start_cycle[0] + longint'((first_block[0] + 3 + 2) * BLOCK_CYCLES) + 600;
+    symbols.stall_until = samples.block_start_cycle[0] + longint'((first_block[0] + 3 + 3) * BLOCK_CYCLES) + 600;
     finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     cuts = 0;
     for (int b = 0; b < 4; b++)
       cuts += symbols.blocks_cut[b];
     if (symbols.stall_end_cycle == 0)
       fail("the stall never started");
-    else if (symbols.blocks_cut[0] == 0)
-      fail("so_ready low until 600 cycles into the refill cut no block of sub-band 0");
+    else if (symbols.blocks_cut[0] < 2)
+      fail($sformatf("so_ready low until 600 cycles into the second refill cut %0d blocks of sub-band 0, expected 2",
+                     symbols.blocks_cut[0]));
     for (int p = 0; p < 4; p++) begin
       axi.read(part_address(p, PART_STATUS), data);
       if (data[0] != (symbols.blocks_cut[p] > 0) || data[1])
@@ -987,6 +1119,38 @@ module reacher_mud_tb;
     finish_streams((scenario_blocks + 4) * BLOCK_CYCLES);
     check_registers();
     check_partitions(largest_cycles);
+    check_test_mode();
+  endtask
+
+  // Test mode with both reset pins high keeps the core running, and rst_n then resets the core
+  // straight from the pin, without the synchronizer's delay. The engine is armed here with a free
+  // half, so ce_ready is high and shows both.
+  task automatic check_test_mode();
+    wait_cycles(16);
+    if (!ce_ready)
+      fail("ce_ready low before the test mode check");
+    test_mode = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      wait_cycles(1);
+      if (!ce_ready)
+        fail("ce_ready fell in test mode with both reset pins high");
+    end
+    set_core_reset(1'b1);
+    wait_cycles(1);
+    if (ce_ready || so_valid)
+      fail("ce_ready or so_valid high in the cycle after rst_n fell in test mode");
+    wait_cycles(15);
+    set_core_reset(1'b0);
+    wait_cycles(16);
+    test_mode = 1'b0;
+    wait_cycles(OPEN_EDGES + 4);
+
+    // Only the core was reset
+    axi.read_expect(ADDR_STATUS, 32'h0, '1, "STATUS after a core reset in test mode");
+    axi.read_expect(ADDR_COUNTER, COUNTER_RESET, '1, "COUNTER after a core reset in test mode");
+    for (int p = 0; p < 4; p++)
+      axi.read_expect(ADDR_NOISE + 12'(4 * p), 32'(noise_value[p]), '1,
+                      $sformatf("NOISE%0d after test mode with s_axi_aresetn high", p));
   endtask
 
   // Register access
