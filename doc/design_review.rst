@@ -140,16 +140,17 @@ run of a unit testbench under ``tests/unit``.
        counted from the block with a weight load.
      - The partition's unit bench scenario ``stall`` holds ``sym_ready`` low for 350 cycles from
        the end of every block's processing and loses no pair. ``test=overrun`` holds ``so_ready``
-       low for 1,073 cycles to cut a readout. No top-level run yet holds a stall of exactly the
-       allowance.
+       low for 3,377 cycles, which cuts two readouts, one of them while its block still waits
+       behind the first. No top-level run yet holds a stall of exactly the allowance.
    * - C5
      - A block dropped for running past its period left no trace at the output, so the decoder could
        not tell that a block was missing.
      - medium
      - The partition sends one closing pair (data zero, ``so_last`` high) in its place, counts it
        and sets a sticky bit.
-     - Only the partition's unit bench scenario ``drop``, in which the W words of the last block
-       come too late. No top-level run drops a block yet.
+     - ``test=entry_ring``, which holds back the set of one block until its period has passed and
+       checks the closing pair, ``DROPS`` and the sticky bit, and the partition's unit bench
+       scenario ``drop``
    * - L1
      - The plan put the partition's grid on Metal5 and TopMetal1 only. The Metal1 rails and the
        Metal5 stripes both run horizontally, so the rows between two SRAMs inside the 600 um band
@@ -158,3 +159,13 @@ run of a unit testbench under ``tests/unit``.
      - Narrow Metal4 straps, one every 12.6 um over the whole partition, carry the rails up to
        the Metal5 stripes. Inside the pin field each strap runs midway between two pins.
      - The sign-off's grid and ir checks of the partition
+   * - L2
+     - The engine keeps an entry in its queue of eight until the entry's set is finished, while
+       the specification (Scheduler to engine) counts only unresolved entries. With seven rejected
+       entries in a row the scheduler stopped fetching early (``PLAN_PTR`` read 13 entries resolved
+       where 14 to 16 were expected), and a later entry could then be skipped as stale where the
+       specification says it fires.
+     - medium
+     - Open. The RTL is frozen, so either the specification takes the RTL's rule or the RTL
+       changes with a reason from this row. ``test=rejected`` was moved off the case.
+     - None yet. The case was seen in a trial version of ``test=rejected``
