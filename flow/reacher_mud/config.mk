@@ -34,10 +34,10 @@ export CORNERS = slow fast
 # Hold into the IHP SRAMs needs 0.1 ns of margin. Setup keeps 3% of the period for the ECO.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.26
-# Sign-off reads 12% more wire capacitance at the slow corner than the flow's extraction, so
-# repair keeps 15% in hand on capacitance and slew.
-export CAP_MARGIN = 15
-export SLEW_MARGIN = 15
+# Sign-off reads 12% more wire capacitance at the slow corner than the flow's extraction. The top's
+# long wires took the whole of a 15% margin (an inverter at 300.6 fF of 300), so it keeps 25%.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 25
 
 include $(TOP_DIR)/floorplan.mk
 include $(TOP_DIR)/place.mk
