@@ -37,7 +37,7 @@ bench-part:
 # Continuous integration: every step runs, and the summary line counts them
 CI_STEPS ?= model lint ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
 	mud_part-early mud_part-floorplan-check reacher_mud-early reacher_mud-floorplan-check \
-	reacher_mud-final scan-part scan-top xcheck-part xcheck-top check-cases
+	mud_part-final reacher_mud-final scan-part scan-top xcheck-part xcheck-top check-cases
 
 ci:
 	$(SHELL) scripts/run_steps.sh $(CI_STEPS)

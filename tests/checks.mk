@@ -73,7 +73,7 @@ case-scan-top-synchronizer:
 	mkdir -p $(BAD)/$@
 	awk -v flop=u_clkrst.u_core_reset.u_sync.stage1 -v chain=0 -f tests/cases/scan/end_on_synchronizer.awk \
 		$(TOP_FINAL) $(TOP_FINAL) > $(BAD)/$@/final.v
-	@$(call expect_fail,$(MAKE) --no-print-directory scan-top CHECKS_BUILD=$(BAD)/$@ TOP_FINAL=$(BAD)/$@/final.v,first stage of a register pair)
+	@$(call expect_fail,$(MAKE) --no-print-directory scan-top CHECKS_BUILD=$(BAD)/$@ TOP_FINAL=$(BAD)/$@/final.v,first stage of a synchronizer)
 
 # The layout's own chains against a limit below their length
 case-scan-top-length:

@@ -5,6 +5,7 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)$")
+SYNCHRONIZER_FIRST = re.compile(r"(^|\.)u_sync\.stage1\b")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 
@@ -214,9 +215,12 @@ class Level:
                 found.append((name, pin))
         return found
 
-    # A flip-flop whose output, scan links aside, feeds the data input of exactly one other scan
-    # flip-flop, as the first stage of a synchronizer does
+    # The first stage of a synchronizer: every one sits in the synchronizer wrapper (instance u_sync),
+    # and its first register feeds the second alone. A pipeline register that happens to feed one
+    # register is no synchronizer, so the name decides and the structure confirms.
     def first_of_pair(self, flop):
+        if not SYNCHRONIZER_FIRST.search(flop):
+            return False
         loads = [load for load in self.loads_of(self.net(flop, "Q")) if load[1] != "SCD"]
         return len(loads) == 1 and loads[0][1] == "D" and loads[0][0] in self.scan_flops
 
@@ -399,7 +403,7 @@ def main():
             faults.append("chain %d has %d flip-flops, over %d" % (chain, result["length"], options.max_length))
         last = result["flops"][-1] if result["flops"] else None
         if last is not None and level.first_of_pair(last):
-            faults.append("chain %d ends on %s, the first stage of a register pair" % (chain, last))
+            faults.append("chain %d ends on %s, the first stage of a synchronizer" % (chain, last))
         through = "".join(", chain %d of %s (%d)" % (below, name, size) for name, below, size in result["parts"])
         print("chain %d: %d flip-flops of %s%s, %d in all, last %s" % (
             chain, len(result["flops"]), options.level, through, result["length"], last or "none"))
