@@ -176,7 +176,7 @@ reacher_mud_setting = $(shell sed -n 's/^export $(1) = //p' flow/reacher_mud/flo
 .PHONY: reacher_mud-floorplan-check
 reacher_mud-floorplan-check: $(REACHER_MUD_CHECK_DB)
 	CHECK_DB=$< CHECK_EDIT=$(REACHER_MUD_CHECK_EDIT) CHECK_DIE_WIDTH=4056.00 CHECK_STRIP_HEIGHT=374.22 \
-	CHECK_PIN_LAYER=$(call reacher_mud_setting,PIN_LAYER) CHECK_MAX_LAYER=$(call reacher_mud_setting,MAX_ROUTING_LAYER) \
+	CHECK_SRAM_GAP=$(call reacher_mud_setting,SRAM_PARTITION_GAP) CHECK_PIN_LAYER=$(call reacher_mud_setting,PIN_LAYER) CHECK_MAX_LAYER=$(call reacher_mud_setting,MAX_ROUTING_LAYER) \
 	$(PNR_EXE) -exit -no_init scripts/top_floorplan_check.tcl
 
 # Views for chip integration: abstract LEF, one Liberty file and SPEF per corner

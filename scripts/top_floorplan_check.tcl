@@ -152,7 +152,7 @@ foreach inst [$block getInsts] {
         fault "$name is in [$inst getOrient], not R0 with its pins facing south"
     }
     set gap [um [expr {[$box(u_part0) yMin] - [$sram yMax]}]]
-    if {$gap < 0 || $gap > 1.0} {
+    if {$gap < 0 || $gap > $::env(CHECK_SRAM_GAP) + 0.5} {
         fault "$name ends $gap um below the south row, not against it"
     }
     dict for {partition field} $fields {

@@ -15,6 +15,7 @@ export COLUMN_CHANNEL = 39.84
 export ROW_CHANNEL = 37.80
 export SRAM_KEEPOUT = 10
 export ESTIMATE_FIELD_GAP = 44
+export SRAM_PARTITION_GAP = 2.0
 export PIN_LAYER = Metal4
 
 # Tracks and routing layers

@@ -84,10 +84,13 @@ lassign [size_of $block $estimate_ram] estimate_width estimate_height
 lassign [size_of $block $plan_ram] plan_width plan_height
 set estimate_west [expr {0.48 * floor(([lindex $pin_fields 1 0] - $::env(ESTIMATE_FIELD_GAP) - $estimate_width) / 0.48)}]
 set plan_west [on_grid [expr {$core_east - $plan_width}] 0.005]
+# Abutted to the partition's own SRAMs, the corners broke Metal2 spacing and the well rules
+# (M2.b, NW.b1), so both stop SRAM_PARTITION_GAP short of the south row.
+set sram_top [expr {$south_row - $::env(SRAM_PARTITION_GAP)}]
 place_macro -macro_name $estimate_ram -orientation R0 -exact \
-    -location [list $estimate_west [expr {$south_row - $estimate_height}]]
+    -location [list $estimate_west [expr {$sram_top - $estimate_height}]]
 place_macro -macro_name $plan_ram -orientation R0 -exact \
-    -location [list $plan_west [expr {$south_row - $plan_height}]]
+    -location [list $plan_west [expr {$sram_top - $plan_height}]]
 foreach sram [list $estimate_ram $plan_ram] {
     set box [[$block findInst $sram] getBBox]
     foreach field $pin_fields {
