@@ -1,0 +1,32 @@
+name,figure,value
+mud_part,bench_block_cycles,1817
+mud_part,bench_power_from_ns,68199
+mud_part,bench_power_to_ns,213476
+mud_part,cell_area_um2,496570
+mud_part,core_area_um2,1.51305e+06
+mud_part,die_area_um2,1.52906e+06
+mud_part,excepted_endpoints,0
+mud_part,exceptions,6
+mud_part,hold_slack_ns,0.130655
+mud_part,period_ns,8.68
+mud_part,power_mw,31.9276
+mud_part,setup_slack_ns,0.369544
+mud_part,synth_cells,30336
+mud_part,timed_endpoints,19632
+mud_part,wire_length_um,1.95403e+06
+reacher_mud,bench_block_cycles,1817
+reacher_mud,bench_power_from_ns,68199
+reacher_mud,bench_power_to_ns,213476
+reacher_mud,cell_area_um2,678381
+reacher_mud,core_area_um2,1.42685e+06
+reacher_mud,die_area_um2,8.22557e+06
+reacher_mud,excepted_endpoints,1838
+reacher_mud,exceptions,14
+reacher_mud,hold_slack_ns,0.079115
+reacher_mud,max_delays_ns,18.68
+reacher_mud,period_ns,8.68
+reacher_mud,power_mw,164.191
+reacher_mud,setup_slack_ns,-0.221937
+reacher_mud,synth_cells,38271
+reacher_mud,timed_endpoints,32011
+reacher_mud,wire_length_um,3.2215e+06
