@@ -47,10 +47,10 @@ outputs with hold delay cells (300 fF limit). Every functional output now has an
 the partition until the partition itself passes (``inside/mud_part``), and ``levels`` waits for the
 same. Slack, clocks, equivalence, the bench on the netlist, coverage and mutants passed.
 
-==========================  ===================  ===============================
-Figure                      ``part-1``/``top-1``  After the fixes
-==========================  ===================  ===============================
-Partition SRAM output       64.9 fF of 64        see the runs table
-Partition output at the top 339 fF of 300        limit 2.4 pF (``sg13g2_buf_8``)
-Top structure, crossings    fail                 pass (``--only structure,crossings``)
-==========================  ===================  ===============================
+============================  ======================  ===============================
+Figure                        ``part-1``, ``top-1``   After the fixes
+============================  ======================  ===============================
+Partition SRAM output         64.9 fF of 64           within the limit (``part-2``)
+Partition output at the top   339 fF of 300           limit 2.4 pF (``sg13g2_buf_8``)
+Top structure, crossings      fail                    pass (``--only structure,crossings``)
+============================  ======================  ===============================
