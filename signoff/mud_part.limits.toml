@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"
+min = 1529000
+max = 1529100

@@ -75,3 +75,8 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 2304
+
+[[goal]]
+figure = "die_area_um2"
+min = 8225500
+max = 8225650
