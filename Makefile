@@ -3,10 +3,14 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
+# Stages follow their inputs' content, not their dates
+CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py)
+
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/kit.mk
 include tests/checks.mk
 include tests/timing.mk
 
