@@ -47,7 +47,8 @@ scan-top:
 BAD = $(CHECKS_BUILD)/bad
 comma = ,
 CASES = case-scan-part-cut case-scan-top-cut case-scan-top-synchronizer case-scan-top-length \
-	case-xcheck-part-floating case-xcheck-top-unreset case-floorplan-part-utilization case-floorplan-top
+	case-xcheck-part-floating case-xcheck-top-unreset case-floorplan-part-utilization case-floorplan-top \
+	kit-update-case
 expect_fail = if $(1) > $(BAD)/$@.log 2>&1; then \
 		tail -3 $(BAD)/$@.log; echo "$@: FAIL, the check passed on a bad input"; exit 1; \
 	elif ! grep -q "$(2)" $(BAD)/$@.log; then \
@@ -100,3 +101,4 @@ case-floorplan-top:
 	mkdir -p $(BAD)
 	@$(call expect_fail,$(MAKE) --no-print-directory reacher_mud-floorplan-check \
 		REACHER_MUD_CHECK_EDIT=tests/cases/floorplan/top_floorplan_bad.tcl,the column channel is)
+
