@@ -193,12 +193,20 @@ mud_part-flow-gate: $(MUD_PART_RESULTS)/3_3_place_gp.odb
 # The check takes the most advanced placed database, or FLOORPLAN_CHECK_DB.
 MUD_PART_UTIL_TARGET ?= 52
 FLOORPLAN_CHECK_DB ?= $(MUD_PART_RESULTS)/3_place.odb
-mud_part-floorplan-check: $(FLOORPLAN_CHECK_DB) $(MUD_PART_BUILD)/utilization.txt
-	CHECK_DB=$(FLOORPLAN_CHECK_DB) CHECK_UTILIZATION=$(MUD_PART_BUILD)/utilization.txt \
+mud_part_floorplan_check = CHECK_DB=$(1) CHECK_UTILIZATION=$(MUD_PART_BUILD)/utilization.txt \
 	CHECK_UTIL_TARGET=$(MUD_PART_UTIL_TARGET) CHECK_UTIL_TOLERANCE=0.5 CHECK_BAND_WIDTH=600 CHECK_CHAINS=4 CHECK_MAX_FANOUT=8 \
 	CHECK_SRAM_KEEPOUT=$(call floorplan_setting,SRAM_KEEPOUT) CHECK_PIN_LAYER=$(call floorplan_setting,PIN_LAYER) \
 	CHECK_MIN_LAYER=$(call floorplan_setting,MIN_ROUTING_LAYER) CHECK_MAX_LAYER=$(call floorplan_setting,MAX_ROUTING_LAYER) \
-	$(PNR_EXE) -exit -no_init scripts/floorplan_check.tcl
+	CHECK_INPUT_DIODE_UM=$(2) CHECK_EDIT=$(MUD_PART_CHECK_EDIT) $(PNR_EXE) -exit -no_init scripts/floorplan_check.tcl
+
+MUD_PART_CHECK_EDIT ?=
+mud_part-floorplan-check: $(FLOORPLAN_CHECK_DB) $(MUD_PART_BUILD)/utilization.txt
+	$(call mud_part_floorplan_check,$(FLOORPLAN_CHECK_DB))
+
+# The same check on the routed partition, with its input diodes, which global routing adds
+.PHONY: mud_part-route-check
+mud_part-route-check: $(MUD_PART_RESULTS)/6_final.odb $(MUD_PART_BUILD)/utilization.txt
+	$(call mud_part_floorplan_check,$<,10)
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: mud_part-equiv mud_part-ci

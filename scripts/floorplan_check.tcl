@@ -1,6 +1,9 @@
-# Floorplan and scan check of a placed partition and of the flow's settings
+# Floorplan and scan check of a placed or routed partition and of the flow's settings
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -161,6 +164,36 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Input diodes, once global routing has added them
+# The top puts no diode at our inputs, so each input net needs its own diode beside its pin.
+if {[info exists ::env(CHECK_INPUT_DIODE_UM)] && $::env(CHECK_INPUT_DIODE_UM) ne ""} {
+    set reach [expr {round($::env(CHECK_INPUT_DIODE_UM) * $dbu)}]
+    set inputs 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr inputs
+        set pin [$bterm getBBox]
+        set near 0
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                continue
+            }
+            set cell [[$iterm getInst] getBBox]
+            set dx [expr {max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax], 0)}]
+            set dy [expr {max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax], 0)}]
+            if {max($dx, $dy) <= $reach} {
+                set near 1
+            }
+        }
+        if {!$near} {
+            fault "input [$bterm getName] has no antenna diode within $::env(CHECK_INPUT_DIODE_UM) um of its pin"
+        }
+    }
+    lappend notes "input diodes checked at $inputs pins"
+}
+
 # Routing layers: signals on Metal1 to Metal5, in the flow's settings and in the database
 set layer_number {}
 foreach layer [$tech getLayers] {
@@ -186,16 +219,20 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-                incr high_wires
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    # Opcodes: 0 to 2 open a path, a junction or a short on a layer, 12 ends the wire
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode in {0 1 2} && [[$decoder getLayer] getRoutingLevel] > $top_signal} {
+            incr high_wires
         }
     }
 }
 if {$high_wires > 0} {
-    fault "$high_wires signal wire shapes above Metal5"
+    fault "$high_wires signal wire paths above Metal5"
 }
 
 # TopMetal1-free band, 600 um wide, centred on the pin field, over the full height
@@ -205,6 +242,7 @@ if {$pin_west eq ""} {
     set centre [expr {($pin_west + $pin_east) / 2}]
     set band_west [expr {$centre - round($::env(CHECK_BAND_WIDTH) / 2.0 * $dbu)}]
     set band_east [expr {$centre + round($::env(CHECK_BAND_WIDTH) / 2.0 * $dbu)}]
+    # Signal wires never reach TopMetal1 (above), so only the grid is looked at here.
     set in_band 0
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
@@ -216,15 +254,6 @@ if {$pin_west eq ""} {
                 if {$level > [dict get $layer_number TopMetal1]} {
                     fault "supply shape of [$net getName] on [[$shape getTechLayer] getName], above TopMetal1"
                 } elseif {$level == [dict get $layer_number TopMetal1] && [$shape xMin] < $band_east && [$shape xMax] > $band_west} {
-                    incr in_band
-                }
-            }
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1" \
-                        && [$shape xMin] < $band_east && [$shape xMax] > $band_west} {
                     incr in_band
                 }
             }

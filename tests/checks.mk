@@ -48,7 +48,7 @@ BAD = $(CHECKS_BUILD)/bad
 comma = ,
 CASES = case-scan-part-cut case-scan-top-cut case-scan-top-synchronizer case-scan-top-length \
 	case-xcheck-part-floating case-xcheck-top-unreset case-floorplan-part-utilization case-floorplan-top \
-	kit-update-case
+	case-floorplan-part-diode kit-update-case
 expect_fail = if $(1) > $(BAD)/$@.log 2>&1; then \
 		tail -3 $(BAD)/$@.log; echo "$@: FAIL, the check passed on a bad input"; exit 1; \
 	elif ! grep -q "$(2)" $(BAD)/$@.log; then \
@@ -102,3 +102,8 @@ case-floorplan-top:
 	@$(call expect_fail,$(MAKE) --no-print-directory reacher_mud-floorplan-check \
 		REACHER_MUD_CHECK_EDIT=tests/cases/floorplan/top_floorplan_bad.tcl,the column channel is)
 
+# The routed partition with one input diode removed and one moved 60 um away
+case-floorplan-part-diode:
+	mkdir -p $(BAD)
+	@$(call expect_fail,$(MAKE) --no-print-directory mud_part-route-check \
+		MUD_PART_CHECK_EDIT=tests/cases/floorplan/part_diode_bad.tcl,no antenna diode within)
