@@ -1,40 +1,4 @@
-include = ["signoff/mud_part.limits.toml", "signoff/mud_part.ports.toml"]
-design = "designs/mud_part.json"
+include = ["signoff/mud_part.limits.toml", "signoff/mud_part.ports.toml", "signoff/mud_part.common.toml"]
 
-[files]
-synth = "build/mud_part/synth.v"
-def = "build/mud_part/final.def"
-gds = "build/mud_part/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# The partition is tested where it stands, so the top's memories are in its bench
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mud_part.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mud_part.shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/mud_part.capture.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no clock gate and no reset bypass of its own; test_mode stays a pin so that every level has the same test interface, and the top's reset synchronizers already bypass in test mode"
+[vars]
+part = "build/mud_part"

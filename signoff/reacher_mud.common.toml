@@ -1,0 +1,79 @@
+# Top sign-off settings shared by the frozen design and the ECO; $top and $part name the builds
+
+design = "design.json"
+patience = 3
+
+[files]
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "mud_part"
+lef = "$part/views/mud_part.lef"
+gds = "$part/final.gds"
+lib = { slow = "$part/views/mud_part_slow.lib", fast = "$part/views/mud_part_fast.lib", typical = "$part/views/mud_part_typ.lib" }
+report = "$part_report"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/reacher_mud.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/reacher_mud.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/reacher_mud.capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word and the interface ignores address bits 1:0"
+
+# Resets
+# Each reset pin enters through a two-flop synchronizer in functional mode. In test mode the
+# synchronizers are bypassed and the tester holds both resets as static pins around capture.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_core_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "core reset pin, asynchronous by specification, into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_clkrst.u_reg_reset.u_sync.stage1"]
+modes = ["func"]
+reason = "register reset pin, asynchronous by specification, into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes the reset pins only with the clock stopped"
+
+# Scan
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_in reaches only scan-data pins, which scan_en = 0 holds off outside shift"
