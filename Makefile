@@ -10,7 +10,10 @@ CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py)
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include flow/kit.mk
+include tests/antenna.mk
+include flow/eco_check.mk
 include tests/checks.mk
 include tests/timing.mk
 
@@ -73,7 +76,7 @@ signoff:
 signoff-part: mud_part-final mud_part-abstract
 	signoff run signoff/mud_part.toml --record -j $(SIGNOFF_THREADS)
 
-signoff-top: reacher_mud-final handoff
+signoff-top: reacher_mud-final handoff-frozen
 	signoff run signoff/reacher_mud.toml --record -j $(SIGNOFF_THREADS)
 
 clean:

@@ -46,7 +46,7 @@ scan-top:
 # check fails on it.
 BAD = $(CHECKS_BUILD)/bad
 comma = ,
-CASES = case-scan-part-cut case-scan-top-cut case-scan-top-synchronizer case-scan-top-length \
+CASES += case-scan-part-cut case-scan-top-cut case-scan-top-synchronizer case-scan-top-length \
 	case-xcheck-part-floating case-xcheck-top-unreset case-floorplan-part-utilization case-floorplan-top \
 	case-floorplan-part-diode kit-update-case
 expect_fail = if $(1) > $(BAD)/$@.log 2>&1; then \
