@@ -42,8 +42,9 @@ set_output_delay {*}$core -min 0.0 [all_outputs]
 
 # Resets
 # The tester changes the reset pins only while the clock is stopped, as it does for any
-# asynchronous reset. Their paths to the registers' reset pins are bounded to the tester's budget
-# without clock latency, with no removal check.
+# asynchronous reset. Test mode bypasses the synchronizers, so the pins reach every register's
+# reset pin and, where a register clears synchronously, its D input. All those paths are bounded
+# to the tester's budget without clock latency, with no removal or hold check.
 set reset_inputs [get_ports {rst_n s_axi_aresetn}]
 set_max_delay -ignore_clock_latency 10.0 -from $reset_inputs
 set_false_path -hold -from $reset_inputs

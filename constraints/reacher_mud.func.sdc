@@ -74,12 +74,15 @@ set_output_delay {*}$register -max 6.1 $axi_outputs
 set_output_delay {*}$register -min 0.0 $axi_outputs
 
 # Resets
-# Both reset pins are asynchronous to clk, and in this mode each reaches only the first stage of
-# its synchronizer. Their paths are bounded to one core period without clock latency, with no hold
-# check.
 set reset_inputs [get_ports {rst_n s_axi_aresetn}]
-set_max_delay -ignore_clock_latency 8.68 -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set reset_stages [get_pins {u_clkrst.u_core_reset.u_sync.stage1*/D
+    u_clkrst.u_reg_reset.u_sync.stage1*/D}]
+# Both reset pins are asynchronous to clk, and in this mode each reaches only the first stage of
+# its synchronizer. Their paths to those stages are bounded to one core period without clock
+# latency, with no hold check. Naming the stages lets timing catch a reset that reaches any other
+# register.
+set_max_delay -ignore_clock_latency 8.68 -from $reset_inputs -to $reset_stages
+set_false_path -hold -from $reset_inputs -to $reset_stages
 
 # Scan ports
 # The scan ports keep the tester's budget of the test modes. Functional mode never shifts, so
