@@ -2,11 +2,11 @@ Reacher-MUD integration notes
 =============================
 
 Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 4,056.00 by 2,028.00 um, which holds
-four copies of the hardened partition ``mud_part``. It sits between the channelizer and the burst
-decoder, which abut its south edge, and every signal pin is on that edge. The macro uses every
-routing layer up to TopMetal2, so no chip-level wire may cross it. Its supply comes in on its
-TopMetal2 stripes. The ports are specified in Reacher-MUD interface, and the floorplan in
-Reacher-MUD specification, Top floorplan.
+four copies of the hardened partition ``mud_part`` (1,917.12 by 797.58 um) and two SRAMs of its own.
+It sits between the channelizer and the burst decoder, which abut its south edge, and every signal
+pin is on that edge. The macro uses every routing layer up to TopMetal2, so no chip-level wire may
+cross it. Its supply comes in on its TopMetal2 stripes. The ports are specified in Reacher-MUD
+interface, and the floorplan in Reacher-MUD specification, Top floorplan.
 
 Pins
 ----
@@ -45,39 +45,100 @@ view gives each pin's exact position.
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
 
+The supply pins are ``VDD`` and ``VSS`` on TopMetal2. Inside, the partitions take their supply on
+TopMetal1 from the top's TopMetal2 stripes, and the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are
+joined to ``VDD`` and ``VSS``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes two folders, ``build/handoff/frozen`` from the layouts of the frozen design
+and ``build/handoff/eco`` from the layouts after the ECO of the late kit update (``make
+handoff-frozen`` and ``make handoff-eco`` write one each). Both hold the same files, named by level.
+Tape-out takes the ECO folder. The frozen folder stays for comparison and for any work that began
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents and use
+   * - ``reacher_mud.gds``
+     - The macro with its partitions, SRAMs and cells merged, for the chip's stream-out
+   * - ``mud_part.gds``
+     - The partition alone, for checks of the partition on its own
+   * - ``reacher_mud.lef``
+     - Abstract of the macro: outline, signal and supply pins, and blockages, for chip placement
+       and routing
+   * - ``mud_part.lef``
+     - Abstract of the partition, as the top was built against it, for flat timing and for reading
+       the top's netlist with its partitions as blocks
+   * - ``reacher_mud_slow.lib``, ``_typ``, ``_fast``
+     - Timing model of the macro at each corner, for chip timing with the macro as one cell
+   * - ``mud_part_slow.lib``, ``_typ``, ``_fast``
+     - Timing model of the partition at each corner, which the top's views and flat timing use
+   * - ``reacher_mud.v``, ``mud_part.v``
+     - Verilog netlists after layout, with scan stitched, for gate-level simulation, equivalence
+       and flat timing
+   * - ``reacher_mud_slow.spef``, ``_typ``, ``_fast``
+     - Parasitics of the top at each corner, with the partitions as instances ``u_part0`` to
+       ``u_part3``
+   * - ``mud_part_slow.spef``, ``_typ``, ``_fast``
+     - Parasitics of one partition at each corner, read once for each instance
+   * - ``reacher_mud.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
+     - Constraints of the macro in each mode, stand-alone
+   * - ``mud_part.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
+     - Constraints of the partition alone in each mode, with its own 40% share of each boundary
+       path
+   * - ``MANIFEST.txt``
+     - The sha256 of every file, how it was made and its source in the build
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The SPEF of
+the slow corner carries 12% more wire capacitance than the extraction rules' nominal and the fast
+one 12% less, as sign-off extracts them. The timing models count from the ``clk`` pin and leave
+``scan_en`` free, so they hold the shift paths too. The SRAM views come from the PDK
+(``RM_IHPSG13_2P_512x32_c2_bm_bist`` in the partition, ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the top).
+
+For flat timing, link ``reacher_mud.v`` with ``mud_part.v``, read the top's SPEF, and read the
+partition's SPEF once with ``-path`` for each of ``u_part0`` to ``u_part3``. Note that the netlists
+leave out the antenna diodes, which carry no logic, while the SPEF names their pins. A timing tool
+warns on each of those pins and drops it, which loses the diode's pin capacitance (about 1.1 fF).
+Every driver is still annotated.
+
+The stand-alone SDC files are the project's constraints with the clock references of the port
+budgets written out for the layout of their folder (see Port budgets). Each is read in a fresh
+OpenROAD session on the folder's netlist, slow SPEF and libraries, and the hand-off fails on any
+warning or error of that read. They use the Tcl of OpenSTA (``get_name``, ``-filter``), so another
+timing tool may need its own names for those commands. Set ``::clock_tree_built`` to 1 before
+reading them to time the routed clock tree, since they propagate the clocks only then.
+
 Clocks
 ------
 
-The chip supplies one clock, ``clk``, at 115.2 MHz. The register clock is made inside the macro by
-gating ``clk`` on every second cycle, so the chip has nothing to generate. The chip's AXI4-Lite
-master runs on ``clk`` and uses ``s_axi_phase`` as its clock enable. It samples the slave's outputs
-and changes its own only at the ``clk`` edge that ends a cycle with ``s_axi_phase`` high. Timing
-between the two is synchronous. In test mode ``clk`` runs at 25 MHz and every register is on it.
+The chip supplies one clock, ``clk``, at 115.2 MHz (8.68 ns). The register clock ``clk_reg``, at
+57.6 MHz, is made inside the macro by a clock gate that passes every second ``clk`` pulse, so the
+chip has nothing to generate. The constraints define it on the gate's output as a clock generated
+from the ``clk`` pin with edges 1, 2 and 5, so its rising edges are ``clk`` rising edges.
 
-Resets
-------
+The chip's AXI4-Lite master runs on ``clk`` and uses ``s_axi_phase`` as its clock enable.
+``s_axi_phase`` is high in the ``clk`` cycle that ends with a rising edge of ``clk_reg``, and the
+master samples the slave's outputs and changes its own only at that edge. Timing between the two
+clocks is synchronous. ``s_axi_phase`` is timed with the other AXI4-Lite outputs against
+``clk_reg``. It keeps running through a core reset and is low while the register domain is in reset
+(Reacher-MUD interface, Resets at the ports).
 
-``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain. Both are active low and
-may be asserted asynchronously. The macro synchronizes both edges on ``clk``, so ``clk`` must run
-while either is asserted, and each reset must last at least the pulse that Reacher-MUD interface,
-Resets at the ports, asks for. That section also gives the cycles from the pins to the ports. The
-two resets may be asserted and released in any order, and each may be used alone at any time.
-
-After power-up, assert both resets with ``clk`` running and release them. Then software writes the
-``NOISE`` registers and the partitions' ``AMPL`` registers as needed, loads the plan, and writes ARM.
-The estimate source begins with a whole set once ``ce_ready`` rises. After a core reset alone,
-software reloads or checks the plan and arms again, and the estimate source restarts on a set
-boundary. After a register reset alone the core keeps running, and software rewrites the ``NOISE``
-registers.
-
-In test mode both resets act straight from their pins, and Reacher-MUD specification, Test, gives
-how the tester drives them.
+In test mode ``clk`` runs at 25 MHz (40 ns), the register clock gate is held open, and every
+register is on ``clk``. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps on every clock, with
+5% on-chip variation on cells and wires.
 
 Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the macro's registers, with an ``sg13g2_buf_4``
-driving each input and 15 fF on each output.
+driving each input and 15 fF on each output. The minimum input delay is 0.1 ns and the minimum
+output delay 0 ns on every port.
 
 .. list-table::
    :header-rows: 1
@@ -99,68 +160,197 @@ driving each input and 15 fF on each output.
      - ``clk``
      - 4.3 ns
      - 4.3 ns
-   * - ``s_axi_*``
+   * - ``s_axi_*``, ``s_axi_phase``
      - ``clk_reg``
      - 6.1 ns
      - 6.1 ns
-   * - Test ports, shift and capture
+   * - ``scan_in``, ``scan_out``, in func
+     - ``clk``
+     - 10 ns, false path
+     - 10 ns, false path
+   * - Every data port, shift and capture
      - ``clk`` at 40 ns
      - 10 ns
      - 10 ns
 
-The minimum input delay is 0.1 ns and the minimum output delay 0 ns on every port. The reset pins
-have a maximum delay of one ``clk`` period to their synchronizers and no hold check. ``clk_reg``
-is not a pin, and its edges are the ``clk`` edges that end a cycle with ``s_axi_phase`` high, so
-the chip times its AXI4-Lite paths against those edges of ``clk``.
+The reset pins have a maximum delay of one ``clk`` period to the first stages of their synchronizers
+in func mode, and of 10 ns to the registers in capture mode, without clock latency and with no hold
+check. ``test_mode`` and ``scan_en`` are held constant in each mode and are not timed.
+
+The project's constraints find the mean arrival on the layout they are read with. In the hand-off
+SDC it is written out as a reference pin, the register clock pin nearest the mean at the slow
+corner, so that ``-reference_pin`` takes that register's arrival at whichever corner is timed. The
+frozen layouts gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 14 44
+
+   * - Level
+     - Mode
+     - Clock
+     - Mean arrival (slow)
+     - Reference pin
+   * - ``reacher_mud``
+     - func
+     - ``clk``
+     - 1.873 ns
+     - ``u_collect.buffer[12][14]$_DFFE_PP_/CLK``
+   * - ``reacher_mud``
+     - func
+     - ``clk_reg``
+     - 1.869 ns
+     - ``u_regs.r_data[27]$_DFFE_PP_/CLK``
+   * - ``reacher_mud``
+     - shift, capture
+     - ``clk``
+     - 1.873 ns
+     - ``u_regs.part_read_data[0]$_DFF_P_/CLK``
+   * - ``mud_part``
+     - every mode
+     - ``clk``
+     - 0.937 ns
+     - ``u_core.early_result[0][33]$_DFF_P_/CLK``
+
+The mean arrival counts from the edge at the ``clk`` pin and includes the ``sg13g2_buf_4`` that
+drives it. As an example, a sub-band input of the frozen macro must arrive at its pin no later than
+about 3.9 + 1.873 = 5.77 ns after a ``clk`` edge reaches the ``clk`` pin at the slow corner, and a
+soft-symbol output is valid at its pin about 8.68 - 4.3 + 1.873 = 6.25 ns after the edge. For the
+AXI4-Lite group the same sums use 1.869 ns and the ``clk_reg`` period of 17.36 ns. The ECO's
+figures are TBD by the release run, and the comments in each SDC of the ECO folder give them.
+
+Inside the macro, each partition has its own budget. The top takes 60% of the period on every
+boundary path, so the partition's SDC has 5.208 ns on each of its ports (10 ns in shift and
+capture).
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the register domain. Both are active low and
+may be asserted asynchronously. The macro synchronizes both edges on ``clk`` with two flip-flops,
+so ``clk`` must run while either is asserted, and each reset must stay low for at least four
+``clk`` cycles. Reacher-MUD interface, Resets at the ports, gives the cycles from the pins to the
+ports. The two resets may be asserted and released in any order, and each may be used alone at any
+time. No port accepts a transfer while the logic behind it is in reset.
+
+After power-up, assert both resets with ``clk`` running and release them. Then software writes the
+``NOISE`` registers and the partitions' ``AMPL`` registers as needed, loads the plan, and writes ARM.
+The estimate source begins with a whole set once ``ce_ready`` rises. After a core reset alone,
+software reloads or checks the plan and arms again, and the estimate source restarts on a set
+boundary. ``clk_reg`` and ``s_axi_phase`` keep running, and core-domain accesses end with SLVERR
+while the core is in reset. After a register reset alone the core keeps running, ``clk_reg`` stops
+until the divider restarts, and software rewrites the ``NOISE`` registers.
+
+Test
+----
+
+The macro uses full scan with 16 chains. Chain n starts at ``scan_in[n]``, runs through a share of
+the top's own registers and through chain n mod 4 of partition n div 4, and ends at
+``scan_out[n]``, so a failing chain points to one partition. The chains of the frozen layout (run
+``layout-3``) hold 1,028 to 1,042 flip-flops each, and none ends on the first stage of a
+synchronizer. The SRAMs are not scan
+tested, and their BIST ports are tied off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Tester
+   * - func
+     - 0
+     - 0
+     - ``scan_in`` not driven and ``scan_out`` not sampled
+   * - shift
+     - 1
+     - 1
+     - ``clk`` at 25 MHz, both resets held high
+   * - capture
+     - 1
+     - 0
+     - ``clk`` at 25 MHz, resets changed only while the clock is stopped
+
+In test mode the reset synchronizers are bypassed, so both resets act straight from their pins
+(Reacher-MUD specification, Test).
+
+Power and IR drop
+-----------------
+
+The specification limits static IR drop to 3% of each rail in all. Because the drops of the levels
+add, it shares the limit as 2.0% inside a partition and 1.0% in the top, with ideal sources at the
+macro's TopMetal2 supply pins. The frozen layouts drop 0.118% on ``VDD`` and 0.116% on ``VSS``
+summed over both levels at the typical corner (1.2 V), and the partition alone about 0.10%. The chip
+may therefore take up to 2.88% of each rail (about 34.6 mV) between its bumps and the macro's
+supply pins and stay within 3% in all. The ECO's figures are TBD by the release run.
+
+The sustained workload draws 164.2 mW in the macro, of which 31.9 mW in each partition, at the
+typical corner.
 
 Reaching the partitions
 -----------------------
 
 No partition pin reaches the macro's edge. Software reaches each partition's registers through the
 AXI4-Lite window at 0x800 + 0x40 times the partition number (Reacher-MUD interface, Partition
-registers), and partition p carries sub-band p. Each scan chain passes through one partition chain
-(Reacher-MUD specification, Test), so a failing chain points to one partition. For flat timing of
-the chip the hand-off gives the partition's abstract beside the top's, and the top's SPEF and
-netlist refer to the partition instances ``u_part0`` to ``u_part3``.
+registers), and partition p carries sub-band p.
 
-Hand-off views
---------------
-
-The Makefile builds each view from the routed databases, once for the frozen design and once after
-the ECO.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - View
-     - Contents
-   * - GDS
-     - The macro with its partitions and SRAMs merged, ready for the chip's stream-out
-   * - LEF
-     - Outline, pins and blockages of the macro, and the partition's abstract
-   * - Liberty
-     - Timing models of the macro and the partition at the slow corner (1.08 V, 125 C) and the
-       fast corner
-   * - Netlist
-     - Verilog netlists of the macro and the partition after layout, with scan
-   * - SPEF
-     - Parasitics of each level at the slow and the fast corner
-   * - SDC
-     - Constraints of each level in the func, shift and capture modes
-
-Late kit update
----------------
+Late kit update and the ECO
+---------------------------
 
 After the first sign-off a kit update bans the four-stage delay cells (``sg13g2_dlygate4sd1_1``,
 ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``) and the drive-1 buffer and inverter
 (``sg13g2_buf_1``, ``sg13g2_inv_1``) after a foundry reliability notice, and it raises unit
 capacitance on Metal1 to Metal5 by 12% after a dielectric revision. A script writes the updated kit
-views outside the checkout. The ECO runs on the routed databases of both levels and leaves the
-RTL and the frozen scripts unchanged. It swaps every banned instance for an allowed cell of the same
-function, repairs timing under the new capacitance, keeps outlines, macros, pins and grid as they
-were, and changes under 5% of the instances of each level besides the swaps. The frozen design
-leaves room for this with a placement density below 70% after repair and about 3% of the period as
-setup slack at the slow corner.
-The ECO has its own sign-off under the same limits, and its views replace the frozen ones for
-tape-out.
+views outside the checkout. The ECO runs on the routed databases of both levels and leaves the RTL
+and the frozen scripts unchanged. It swaps every banned instance for an allowed cell of the same
+function, repairs timing under the new capacitance, and keeps outlines, macros, pins and the grid as
+they were. Besides the swaps it changes under 5% of the instances of each level. The frozen design
+leaves room for this with about 3% of the period as setup slack at the slow corner.
+
+The partition's abstract is the same in both folders, because its outline, pins and grid do not
+move. Everything else is rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - View
+     - After the ECO
+     - What changed
+   * - ``mud_part.lef``
+     - unchanged
+     - nothing, the ECO folder holds a copy
+   * - ``mud_part_*.lib``, ``mud_part_*.spef``
+     - rebuilt
+     - cell swaps and repair, 12% more capacitance on Metal1 to Metal5 (TBD by the release run)
+   * - ``mud_part.gds``, ``mud_part.v``
+     - rebuilt
+     - TBD swapped and TBD other changed instances
+   * - ``reacher_mud.gds``, ``reacher_mud.v``
+     - rebuilt
+     - TBD swapped and TBD other changed instances, the partition's new layout merged in
+   * - ``reacher_mud.lef``
+     - rebuilt
+     - pins and outline as before (TBD by the release run)
+   * - ``reacher_mud_*.lib``, ``reacher_mud_*.spef``
+     - rebuilt
+     - new timing of both levels (TBD by the release run)
+   * - SDC of every mode
+     - rewritten
+     - the same budgets, with reference pins and mean arrivals of the ECO layouts
+
+The ECO's setup and hold slack, IR drop and sign-off result at each level are TBD by the release
+run.
+
+What was not checked
+--------------------
+
+* The frozen design is not signed off. The top missed setup by 0.222 ns on two endpoints of the
+  weight engine and had two nets with partial parasitics in its last sign-off run, as the Status
+  section of the Reacher-MUD README lists.
+* IR drop was solved with ideal sources on the supply pins of each level, not with the chip's bumps
+  and package.
+* The stricter antenna deck, which counts drivers joined only through a higher metal, was not run
+  on the top's GDS. The diodes at every partition pin stand in for it, and its result is pending.
+* The hand-off SDC files were read clean in OpenROAD only, with the slow corner's libraries.

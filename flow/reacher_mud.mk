@@ -209,35 +209,6 @@ $(REACHER_MUD_VIEWS)/reacher_mud.lef: $(REACHER_MUD_VIEWS)/reacher_mud_slow.lib
 
 .PRECIOUS: $(REACHER_MUD_VIEWS)/reacher_mud_%.lib
 
-# Hand-off: GDS, abstract, Liberty and SPEF per corner, netlist and the constraints of each mode
-HANDOFF = build/handoff
-HANDOFF_FILES = reacher_mud.gds reacher_mud.lef reacher_mud.v \
-	$(foreach corner,slow typ fast,reacher_mud_$(corner).lib reacher_mud_$(corner).spef) \
-	$(foreach mode,func shift capture,reacher_mud.$(mode).sdc)
-
-handoff_copy = mkdir -p $(@D) && cp $< $@
-
-$(HANDOFF)/reacher_mud.gds: $(REACHER_MUD_BUILD)/final.gds
-	$(handoff_copy)
-
-$(HANDOFF)/reacher_mud.v: $(REACHER_MUD_BUILD)/final.v
-	$(handoff_copy)
-
-$(HANDOFF)/reacher_mud.lef: $(REACHER_MUD_VIEWS)/reacher_mud.lef
-	$(handoff_copy)
-
-$(HANDOFF)/reacher_mud_%.lib: $(REACHER_MUD_VIEWS)/reacher_mud_%.lib
-	$(handoff_copy)
-
-$(HANDOFF)/reacher_mud_%.spef: $(REACHER_MUD_VIEWS)/reacher_mud_%.lib
-	mkdir -p $(@D) && cp $(REACHER_MUD_VIEWS)/$(@F) $@
-
-$(HANDOFF)/reacher_mud.%.sdc: constraints/reacher_mud.%.sdc
-	$(handoff_copy)
-
-.PHONY: handoff
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
-
 # Pictures in the documents (committed, written by these rules)
 doc/images/reacher_mud.png: $(REACHER_MUD_BUILD)/final.def flow/common/layout_image.tcl
 	mkdir -p $(@D)
