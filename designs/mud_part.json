@@ -70,6 +70,7 @@
       "+test=overrun",
       "+test=early_set",
       "+test=rejected",
+      "+test=rejected_run",
       "+test=entry_ring",
       "+test=short_burst",
       "+test=late_set"

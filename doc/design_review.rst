@@ -4,10 +4,11 @@ Reacher-MUD design review
 The plan of Reacher-MUD was reviewed before any design work by readers who had only the requirements
 and the plan. They worked concrete cases through it and reported each fault together with the case
 that shows it. Rows R1 to R9 come from that review. Rows C1 to C5 come from a second review of the
-revised plan. Row L1 is a fault of the plan that the partition's layout flow showed. Each row gives
-the fix now in the Reacher-MUD specification and the runs or checks that cover it, and says so where
-no run covers a case yet. A ``test=`` name is a run of the top-level testbench, and a scenario is a
-run of a unit testbench under ``tests/unit``.
+revised plan. Row L1 is a fault of the plan that the partition's layout flow showed, and row L2 a
+difference between the specification and the RTL that a trial run of the top-level testbench
+showed. Each row gives the fix now in the Reacher-MUD specification and the runs or checks that
+cover it, and says so where no run covers a case yet. A ``test=`` name is a run of the top-level
+testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +167,12 @@ run of a unit testbench under ``tests/unit``.
        where 14 to 16 were expected), and a later entry could then be skipped as stale where the
        specification says it fires.
      - medium
-     - Open. The RTL is frozen, so either the specification takes the RTL's rule or the RTL
-       changes with a reason from this row. ``test=rejected`` was moved off the case.
-     - None yet. The case was seen in a trial version of ``test=rejected``
+     - The specification takes the RTL's rule, and the RTL is unchanged. An entry stays in the
+       engine until it is resolved and its set is finished, so a pass through stale or rejected
+       entries waits for their sets, where counting only unresolved entries would leave the engine
+       to remember any number of sets to come. The interface now states when a held entry is
+       skipped as stale and what the host sees, and shows that a plan without plan errors or
+       stale entries never loses a burst this way. The reference model applies the rule.
+     - ``test=rejected_run``, with seven rejected entries behind a fired entry twice, which checks
+       ``PLAN_PTR`` while the engine is full, the stale skip of the entry on the same boundary and
+       the bursts two blocks later. The model check (``make model``) on the same plan

@@ -451,9 +451,10 @@ sample adds one. The first sample of block b therefore has the counter value b *
 counter wraps after 65,536 blocks (1.31 s).
 
 After an ARM the scheduler fetches entries in index order into a queue of up to four, and wraps to
-entry 0 after an entry with end set, or after entry 255. It also stops fetching while the engine
-holds eight entries that are not yet resolved. The head of the queue is resolved as follows, at most
-one entry a cycle (Reacher-MUD specification, Scheduler, gives the cycles in which it waits):
+entry 0 after an entry with end set, or after entry 255. It also stops fetching while the weight
+engine holds eight entries, as described at the end of this section. The head of the queue is
+resolved as follows, at most one entry a cycle (Reacher-MUD specification, Scheduler, gives the
+cycles in which it waits):
 
 * If the boundary equals the start of the next block, {counter[23:8] + 1, 8'h00}, the entry fires.
   Its partition gets ``burst_start`` with the first sample of that block.
@@ -479,6 +480,35 @@ A short ring can fetch an entry again before its boundary, and the entry then fi
 plan, software either writes DISARM or leaves an entry with a boundary far in the future at the
 head of the queue. The scenarios of the reference model end every plan with an entry at block
 0x4000 for this reason.
+
+The weight engine keeps every fetched entry, rejected ones included, until the entry is resolved
+and its set is finished, and the entries leave it in fetch order. A set is finished when it has been
+discarded, or when the last weight word of its burst has been sent. That happens after the burst
+start, and before the burst's first block has been processed if the partition counts no wait in
+``WAITS``. The engine holds eight entries, so if we number the entries in fetch order since the
+ARM, entry n is fetched only after entry n - 8 and every entry before it have left. While the engine
+is full the scheduler holds the next entry, already read from the plan memory, and the fetch index in
+``PLAN_PTR`` stands one past it. Every entry in the engine owes the source one set, so the limit
+also paces a pass through stale or rejected entries to the arrival of their sets.
+
+For an entry that is not rejected, let b be the block of the latest burst that takes its weights
+from an entry eight or more places before it. The entry is then resolved as follows:
+
+* A boundary at block b or earlier has passed when the entry is fetched, so the entry is skipped as
+  stale.
+* A boundary at block b + 1 fires or is skipped, depending on when the weights of the burst at block
+  b were sent. The outcome is free.
+* A boundary at block b + 2 or later is resolved by the rules above, provided the partition of block
+  b counted no wait in ``WAITS``.
+
+In a plan whose entries are in time order, with one entry per partition and boundary, bursts of at
+least two blocks, and no rejected or stale entries, nine entries in a row span at least four
+blocks, so the engine never holds an entry back past its boundary. A plan error can. Take entry 0 at
+block 2 for partition 0, entries 1 to 7 rejected, and entry 8 at block 2 for partition 1. During
+block 1 ``PLAN_PTR`` reads 8 entries resolved and fetch index 9. Entry 8 is fetched once partition
+0 has been sent the weights of its burst at block 2, and it is skipped as stale. ``STATUS.stale_skip``
+is set, ``PLAN_PTR[15:8]`` counts the entry, its set is discarded and counted in ``SETS[15:8]``, and
+partition 1 gets no ``burst_start``, so it goes on as before. An entry behind it at block 4 fires.
 
 Where requests meet
 -------------------

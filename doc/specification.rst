@@ -403,8 +403,12 @@ estimate set with its entry.
      - 1
      - scheduler and engine are armed, and the engine takes sets only while it is high
 
-The engine holds at most eight unresolved entries and lowers ``ent_fetch_ready`` beyond that. A
-DISARM or a core reset clears the queues on both sides.
+The engine lowers ``ent_fetch_ready`` while it holds eight entries, and the scheduler then keeps the
+entry that it has read. Reacher-MUD interface, Plan entries, says how long an entry stays in the
+engine and what that means for a plan. The limit counts every entry whose set is not finished, not
+only the unresolved ones, because each of them owes the source a set, and a pass through stale or
+rejected entries resolves an entry every few cycles, far faster than sets arrive. A DISARM or a core
+reset clears the queues on both sides.
 
 Weight engine
 -------------

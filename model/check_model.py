@@ -162,6 +162,20 @@ def check_scheduler():
                 ("rejected", None), ("stale", None), ("fired", 5), ("pending", None)]
     check("scheduler outcomes", outcomes == expected, "%d entries" % len(plan))
 
+    # Seven rejected entries behind a fired one fill the engine's eight places
+    rejected = [entry(3, n % 4) | 0x80 for n in range(7)]
+    plan = [entry(2, 0)] + rejected + [entry(2, 1), entry(4, 0)] + rejected + [entry(6, 0), entry(0x4000, 0, end=True)]
+    outcomes = [(r["outcome"], r["start"]) for r in system.schedule(plan, 8)]
+    expected = [("fired", 2)] + [("rejected", None)] * 7 + [("stale", None), ("fired", 4)] + \
+               [("rejected", None)] * 7 + [("fired", 6), ("pending", None)]
+    check("engine full of rejections", outcomes == expected, "%d entries" % len(plan))
+    try:
+        system.schedule([entry(2, 0)] + rejected + [entry(3, 1), entry(0x4000, 0, end=True)], 8)
+        refused = False
+    except ValueError:
+        refused = True
+    check("plan left to timing refused", refused, "entry 8 one block after entry 0")
+
     streams = [(0, [(0, 10 * band + n) for n in range(band + 1)]) for band in range(4)]
     merged = system.collect(streams)
     in_order = system.split_bands(merged) == [pairs for _, pairs in streams]

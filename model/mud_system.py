@@ -6,6 +6,7 @@ import mud_arith as arith
 
 PARTITIONS = 4
 COUNTER_BITS = 24
+ENGINE_ENTRIES = 8
 
 
 def make_entry(block, partition, end=False):
@@ -34,6 +35,11 @@ def schedule(plan, blocks, arm_block=0, passes=1):
     next block's start fires at that marker, a passed one is stale, and a later one holds the head
     until the counter reaches it. Returns one record per entry in fetch order, with its set index,
     its outcome (fired, stale, rejected or pending) and the block its burst starts in.
+
+    The weight engine holds eight entries until their sets are finished, so an entry is fetched
+    only once every fired entry eight or more places before it has started its burst and sent its
+    weights. We take the fetch in the block of that burst start. An entry on the block after it
+    fires or is skipped depending on when the weights went out, and such a plan is refused.
     """
     records = []
     for ring in range(passes):
@@ -45,10 +51,20 @@ def schedule(plan, blocks, arm_block=0, passes=1):
                 break
 
     current = arm_block
-    for record in records:
+    held_until = None
+    for position, record in enumerate(records):
+        if position >= ENGINE_ENTRIES and records[position - ENGINE_ENTRIES]["outcome"] == "fired":
+            held_until = records[position - ENGINE_ENTRIES]["start"]
         if record["rejected"]:
             record["outcome"] = "rejected"
             continue
+
+        # Fetch held back by the engine
+        if held_until is not None:
+            current = max(current, held_until)
+            if signed24(record["boundary"] - counter_at(held_until + 1, 0)) == 0:
+                raise ValueError("entry %d: its outcome depends on when the weights of the burst at block %d go out"
+                                 % (position, held_until))
         while True:
             next_start = counter_at(current + 1, 0)
             difference = signed24(record["boundary"] - next_start)

@@ -2,7 +2,7 @@
 module mud_tb_estimate_source
   import mud_tb_pkg::*;
 #(
-  parameter int DEPTH = 4096
+  parameter int DEPTH = 8192
 ) (
   input  logic        clk,
   output logic [63:0] ce_data,

@@ -37,6 +37,9 @@ package mud_tb_pkg;
   localparam int SET_ENTRIES = 256;
   localparam int STALL_ALLOWANCE = 350;
 
+  // Plan entries that the weight engine holds at most
+  localparam int ENGINE_ENTRIES = 8;
+
   // Largest spacing of two pairs of one block at the soft-symbol port, in cycles with so_ready
   // high. A readout group of two pairs waits at most eight cycles for the banks, behind at most two
   // weight groups and a sample group, and then passes the read pipeline, the output queue and the

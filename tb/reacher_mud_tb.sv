@@ -442,12 +442,17 @@ module reacher_mud_tb;
 
   // Entries resolved while the counter is in block b (-1 before the first marker): every entry
   // ahead of the first one that waits for a later boundary. A rejected entry may count as soon as
-  // it is fetched.
-  function automatic int resolved_by(int block);
+  // it is fetched. With ring_wait set, an entry also waits for every fired entry eight or more
+  // places before it to send its weights, which is certain only two blocks after its burst start.
+  function automatic int resolved_by(int block, bit ring_wait);
     int count;
+    bit held;
     count = 0;
     for (int k = 0; k < plan_count; k++) begin
-      if (outcome_of(k) == PENDING || (outcome_of(k) == FIRED && start_of(k) > block + 1))
+      held = 1'b0;
+      for (int m = 0; ring_wait && m <= k - ENGINE_ENTRIES; m++)
+        held |= outcome_of(m) == FIRED && start_of(m) + 2 > block;
+      if (held || outcome_of(k) == PENDING || (outcome_of(k) == FIRED && start_of(k) > block + 1))
         break;
       count++;
     end
@@ -496,9 +501,9 @@ module reacher_mud_tb;
     if (axi.read_ok) begin
       block_before = (sent_before >= 2) ? (sent_before - 2) / BLOCK_SAMPLES : -1;
       block_after = (sent_after >= 1) ? (sent_after - 1) / BLOCK_SAMPLES : -1;
-      low = resolved_by(block_before);
-      high = resolved_by(block_after);
-      high += rejected_ahead(high, 8);
+      low = resolved_by(block_before, 1'b1);
+      high = resolved_by(block_after, 1'b0);
+      high += rejected_ahead(high, ENGINE_ENTRIES);
       if (int'(data[15:8]) < low || int'(data[15:8]) > high || data[31:16] != 0)
         fail($sformatf("PLAN_PTR 0x%08h: %0d entries resolved, expected %0d to %0d", data, data[15:8], low, high));
     end
@@ -642,7 +647,7 @@ module reacher_mud_tb;
       fail($sformatf("SETS 0x%08h, expected %0d taken whole and %0d discarded", data, whole, discarded));
     axi.read(ADDR_PLAN_PTR, data);
     if (int'(data[15:8]) < plan_count - pending_count
-        || int'(data[15:8]) > plan_count - pending_count + rejected_ahead(plan_count - pending_count, 8) || data[31:16] != 0)
+        || int'(data[15:8]) > plan_count - pending_count + rejected_ahead(plan_count - pending_count, ENGINE_ENTRIES) || data[31:16] != 0)
       fail($sformatf("PLAN_PTR 0x%08h, expected %0d entries resolved and rejected entries of the next pass", data,
                      plan_count - pending_count));
     axi.read_expect(ADDR_CTRL, 32'h0, '1, "CTRL reads as zero");
@@ -804,6 +809,7 @@ module reacher_mud_tb;
       "overrun": run_overrun();
       "early_set": run_early_set();
       "rejected": run_rejected();
+      "rejected_run": run_rejected_run();
       "entry_ring": run_entry_ring();
       "short_burst": run_short_burst();
       "late_set": run_late_set();
@@ -1006,6 +1012,54 @@ module reacher_mud_tb;
     symbols.ready_longest_low = 16;
     estimates.gap_percent = 10;
     play(37);
+    check_registers();
+    check_partitions(largest_cycles);
+    check_symbol_timing(largest_cycles, widest_first, widest_last);
+    clear_status();
+  endtask
+
+  // Two runs of seven rejected entries, each behind an entry of sub-band 0 that fires. The engine
+  // holds the entry at block 2 until its weights have gone out, so the entry of partition 1 on the
+  // same boundary, eight places behind it, is fetched after the marker and skipped as stale. The
+  // entries at blocks 4 and 6, two blocks after the fired entries eight places before them, fire.
+  task automatic run_rejected_run();
+    int largest_cycles;
+    int widest_first;
+    int widest_last;
+    power_up_reset();
+    load_scenario("band0_two_block");
+    for (int k = 0; k < 7; k++)
+      insert_entry(1, 32'h0000_0380 | (32'(k % 4) << 24), REJECTED, 16'hFFFF, 0);
+    insert_entry(8, 32'h0100_0200, STALE, 16'hFFFF, 0);
+    for (int k = 0; k < 7; k++)
+      insert_entry(10, 32'h0800_0500 | (32'(k % 4) << 24), REJECTED, 16'hFFFF, 0);
+    if (plan[0] != 32'h0000_0200 || plan[9] != 32'h0000_0400 || plan[17] != 32'h0000_0600 || plan_count != 20)
+      fail($sformatf("band0_two_block: entries 0, 9 and 17 are 0x%08h, 0x%08h and 0x%08h of %0d, not partition 0 at blocks 2, 4 and 6",
+                     plan[0], plan[9], plan[17], plan_count));
+    configure();
+    arm();
+    symbols.ready_low_percent = 10;
+    symbols.ready_longest_low = 16;
+    estimates.gap_percent = 10;
+    start_streams(37);
+
+    // Block 1: entry 0 has fired, the engine holds it and the seven rejected entries, and the
+    // scheduler holds entry 8, read from the plan
+    wait_for_sample(1, 128);
+    hold_traffic();
+    axi.read_expect(ADDR_PLAN_PTR, 32'h0000_0809, '1, "PLAN_PTR in block 1, with the engine full");
+    axi.read_expect(ADDR_STATUS, 32'h3, '1, "STATUS in block 1 (armed, plan_error)");
+    resume_traffic();
+
+    // End of block 3: entry 8 has been skipped, entry 9 has fired, and the second run holds
+    // entry 17 back until the weights of block 4 have gone out
+    wait_for_sample(3, 240);
+    hold_traffic();
+    axi.read_expect(ADDR_PLAN_PTR, 32'h0000_1112, '1, "PLAN_PTR at the end of block 3");
+    axi.read_expect(ADDR_STATUS, 32'h7, '1, "STATUS at the end of block 3 (armed, plan_error, stale_skip)");
+    resume_traffic();
+
+    finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     check_registers();
     check_partitions(largest_cycles);
     check_symbol_timing(largest_cycles, widest_first, widest_last);
