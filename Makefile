@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/kit.mk
+include flow/eco.mk
 include tests/antenna.mk
 include flow/eco_check.mk
 include tests/checks.mk
@@ -64,20 +65,47 @@ mud_part-early: mud_part-views
 reacher_mud-early: reacher_mud-views
 	signoff run signoff/reacher_mud.toml --early build/reacher_mud/placed.def --out build/signoff/reacher_mud.early
 
-# Sign-off: every level rebuilt to GDS, the sign-off command on each, then the project's own
-# checks of what the command does not measure. Every step runs, and the summary line counts them.
-SIGNOFF_THREADS ?= 8
-SIGNOFF_STEPS ?= signoff-part signoff-top mud_part-floorplan-check reacher_mud-floorplan-check \
-	scan-part scan-top xcheck-part xcheck-top timing
+# Sign-off: every level rebuilt to GDS, the sign-off command on each, the ECO of the late kit
+# update on both levels and its sign-off, then the project's own checks of what the command does not
+# measure. Every step runs, and the summary line counts them. Steps joined by '+' run side by side:
+# the top's sign-off reads the partition's report, and the ECO's the frozen partition's layout.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_STEPS ?= mud_part-layout signoff-part+reacher_mud-final \
+	signoff-top+signoff-eco+antenna-part antenna-top+antenna-part-eco+antenna-top-eco+timing+timing-eco \
+	mud_part-floorplan-check reacher_mud-floorplan-check mud_part-route-check \
+	scan-part scan-top scan-part-eco scan-top-eco xcheck-part xcheck-top xcheck-part-eco xcheck-top-eco \
+	eco-check-part eco-check-top banned-cells-part banned-cells-top
 signoff:
 	STEPS_LABEL=signoff $(SHELL) scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-.PHONY: signoff-part signoff-top
-signoff-part: mud_part-final mud_part-abstract
+.PHONY: mud_part-layout signoff-part signoff-top signoff-eco signoff-part-eco signoff-top-eco
+mud_part-layout: mud_part-final mud_part-abstract
+
+signoff-part: mud_part-layout
 	signoff run signoff/mud_part.toml --record -j $(SIGNOFF_THREADS)
 
 signoff-top: reacher_mud-final handoff-frozen
 	signoff run signoff/reacher_mud.toml --record -j $(SIGNOFF_THREADS)
+
+# ECO: the partition first, then the top against the partition's new views
+signoff-eco:
+	$(MAKE) --no-print-directory signoff-part-eco
+	$(MAKE) --no-print-directory signoff-top-eco
+
+signoff-part-eco: eco-mud_part $(ECO_BUILD)/mud_part/frozen.def
+	signoff run signoff/mud_part_eco.toml --record -j $(SIGNOFF_THREADS)
+
+signoff-top-eco: eco-reacher_mud handoff-eco $(ECO_BUILD)/reacher_mud/frozen.def
+	signoff run signoff/reacher_mud_eco.toml --record -j $(SIGNOFF_THREADS)
+
+# The frozen layouts that the ECO sign-off compares with
+$(ECO_BUILD)/mud_part/frozen.def: $(MUD_PART_BUILD)/final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/reacher_mud/frozen.def: $(REACHER_MUD_BUILD)/final.def
+	mkdir -p $(@D)
+	cp $< $@
 
 clean:
 	rm -rf build/*

@@ -18,6 +18,11 @@ REACHER_MUD_RESULTS = $(REACHER_MUD_WORK)/results/ihp-sg13g2/reacher_mud/base
 REACHER_MUD_LOGS = $(REACHER_MUD_WORK)/logs/ihp-sg13g2/reacher_mud/base
 REACHER_MUD_REPORTS = $(REACHER_MUD_WORK)/reports/ihp-sg13g2/reacher_mud/base
 
+# The closing round (flow/eco.mk) times the routed top on sign-off's extraction and mends it there.
+# Its database is the top's final one.
+REACHER_MUD_ROUND = $(REACHER_MUD_BUILD)/round
+REACHER_MUD_ROUND_RESULTS = $(REACHER_MUD_ROUND)/flow/results/ihp-sg13g2/reacher_mud/round
+
 # Stages run one at a time, each from the database of the stage before.
 REACHER_MUD_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/reacher_mud/config.mk PROJECT_ROOT=$(CURDIR) \
@@ -115,14 +120,14 @@ $(REACHER_MUD_RESULTS)/6_final.odb $(REACHER_MUD_RESULTS)/6_final.def $(REACHER_
 $(REACHER_MUD_RESULTS)/6_final.gds: $(REACHER_MUD_RESULTS)/6_final.def $(REACHER_MUD_PART_GDS)
 	$(REACHER_MUD_ORFS) do-gds
 
-# Hand-off files
-$(REACHER_MUD_BUILD)/final.def: $(REACHER_MUD_RESULTS)/6_final.def
+# Final files, from the closing round
+$(REACHER_MUD_BUILD)/final.def: $(REACHER_MUD_ROUND_RESULTS)/6_final.def
 	cp $< $@
 
-$(REACHER_MUD_BUILD)/final.v: $(REACHER_MUD_RESULTS)/6_final.v
+$(REACHER_MUD_BUILD)/final.v: $(REACHER_MUD_ROUND_RESULTS)/6_final.v
 	cp $< $@
 
-$(REACHER_MUD_BUILD)/final.gds: $(REACHER_MUD_RESULTS)/6_final.gds
+$(REACHER_MUD_BUILD)/final.gds: $(REACHER_MUD_ROUND_RESULTS)/6_final.gds
 	cp $< $@
 
 .PHONY: reacher_mud-route reacher_mud-final
@@ -196,7 +201,7 @@ $(REACHER_MUD_VIEWS)/reacher_mud.views.sdc: constraints/reacher_mud.func.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(REACHER_MUD_VIEWS)/reacher_mud_%.lib: $(REACHER_MUD_RESULTS)/6_final.odb $(REACHER_MUD_VIEWS)/reacher_mud.views.sdc \
+$(REACHER_MUD_VIEWS)/reacher_mud_%.lib: $(REACHER_MUD_ROUND_RESULTS)/6_final.odb $(REACHER_MUD_VIEWS)/reacher_mud.views.sdc \
 		flow/common/timing_views.tcl $(REACHER_MUD_PART_INPUTS)
 	VIEW_CORNER=$* VIEW_LIBS="$(top_view_libs_$*)" VIEW_DB=$< VIEW_SDC=$(REACHER_MUD_VIEWS)/reacher_mud.views.sdc \
 	VIEW_RC_RULES=$(KIT_DIR)/rcx_patterns.rules VIEW_RC_SCALE=$(view_rc_$*) VIEW_LIB=$@ \

@@ -15,3 +15,11 @@ case-antenna-plate:
 	mkdir -p $(ANTENNA_BUILD)/$@
 	$(PYTHON_EXE) tests/cases/antenna/long_plate.py $(ANTENNA_BUILD)/$@/long_plate.gds
 	@$(call expect_fail,scripts/antenna_strict.sh $(ANTENNA_BUILD)/$@/long_plate.gds long_plate $(ANTENNA_BUILD)/$@,Ant.b_Metal1: 1)
+
+# The ECO's layouts
+.PHONY: antenna-part-eco antenna-top-eco
+antenna-part-eco: $(ECO_BUILD)/mud_part/final.gds
+	scripts/antenna_strict.sh $< mud_part $(ANTENNA_BUILD)/mud_part_eco
+
+antenna-top-eco: $(ECO_BUILD)/reacher_mud/final.gds
+	scripts/antenna_strict.sh $< reacher_mud $(ANTENNA_BUILD)/reacher_mud_eco

@@ -124,3 +124,21 @@ case-handoff-sdc-port:
 case-handoff-sdc-helper:
 	mkdir -p $(BAD)/$@
 	@$(call expect_fail,$(call handoff_sdc_case,mud_part.helper.sdc),names /opt/signoff)
+
+# The same checks on the ECO's netlists
+.PHONY: scan-part-eco scan-top-eco xcheck-part-eco xcheck-top-eco
+ECO_PART_FINAL = $(ECO_BUILD)/mud_part/final.v
+ECO_TOP_FINAL = $(ECO_BUILD)/reacher_mud/final.v
+
+scan-part-eco:
+	$(MAKE) --no-print-directory scan-part CHECKS_BUILD=$(CHECKS_BUILD)/eco PART_FINAL=$(ECO_PART_FINAL)
+
+scan-top-eco:
+	$(MAKE) --no-print-directory scan-top CHECKS_BUILD=$(CHECKS_BUILD)/eco TOP_FINAL=$(ECO_TOP_FINAL) \
+		PART_FINAL=$(ECO_PART_FINAL)
+
+xcheck-part-eco:
+	tools/xcheck.sh reset $(CHECKS_BUILD)/eco/xcheck mud_part $(ECO_PART_FINAL)
+
+xcheck-top-eco:
+	tools/xcheck.sh reset $(CHECKS_BUILD)/eco/xcheck reacher_mud $(ECO_TOP_FINAL) $(ECO_PART_FINAL)

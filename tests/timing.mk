@@ -8,7 +8,7 @@ TIMING_MODES ?= func shift capture
 TIMING_CORNERS ?= slow fast
 TIMING_PARTITIONS ?= u_part0 u_part1 u_part2 u_part3
 TIMING_PART_DB ?= $(MUD_PART_RESULTS)/6_final.odb
-TIMING_TOP_DB ?= $(REACHER_MUD_RESULTS)/6_final.odb
+TIMING_TOP_DB ?= $(REACHER_MUD_ROUND_RESULTS)/6_final.odb
 SIGNOFF_BUILD ?= build/signoff
 
 # Flat timing passes when setup and hold slack are at least this (ns) in every mode at both
@@ -23,9 +23,13 @@ ifeq ($(filter own signoff,$(TIMING_PARASITICS)),)
 $(error TIMING_PARASITICS must be own or signoff, not $(TIMING_PARASITICS))
 endif
 
-timing_libs_slow = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Cell views and extraction rules: the installed kit's, or the updated kit's for the ECO
+TIMING_CELLS_slow ?= $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TIMING_CELLS_fast ?= $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TIMING_RULES ?= $(KIT_DIR)/rcx_patterns.rules
+timing_libs_slow = $(TIMING_CELLS_slow) \
 	$(foreach sram,$(TOP_SRAMS) $(PART_SRAM),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
-timing_libs_fast = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+timing_libs_fast = $(TIMING_CELLS_fast) \
 	$(foreach sram,$(TOP_SRAMS) $(PART_SRAM),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib)
 timing_signoff_corner_slow = slow_1p08V_125C
 timing_signoff_corner_fast = fast_1p32V_m40C
@@ -57,7 +61,7 @@ timing: timing-flat timing-clocks timing-ir
 # extracts afresh, which takes seconds.
 timing_extract_run = log=$(TIMING_WORK)/$(1).$(or $(2),netlist).log; \
 	EXTRACT_DB=$(timing_db_$(1)) \
-	$(if $(2),EXTRACT_SPEF=$(call timing_spef,$(1),$(2)) EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	$(if $(2),EXTRACT_SPEF=$(call timing_spef,$(1),$(2)) EXTRACT_RULES=$(TIMING_RULES) \
 		EXTRACT_SCALE=$(view_rc_$(2)),EXTRACT_NETLIST=$(call timing_netlist,$(1))) \
 	$(timing_session) scripts/extract_level.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	grep -h "^Extraction:" $$log;
@@ -105,6 +109,16 @@ timing_ir_env = IR_PART_DIR=$(1) IR_TOP_DIR=$(2) IR_PARTITIONS="$(TIMING_PARTITI
 timing-ir:
 	mkdir -p $(TIMING_BUILD)
 	$(call timing_ir_env,$(TIMING_IR_PART),$(TIMING_IR_TOP),$(TIMING_BUILD)/ir.txt) tclsh scripts/ir_sum.tcl
+
+# The same checks on the ECO's layouts, under the updated kit
+.PHONY: timing-eco
+timing-eco:
+	$(MAKE) --no-print-directory timing TIMING_BUILD=build/checks/timing-eco \
+		TIMING_WORK=$(CURDIR)/build/checks/timing-eco/work \
+		TIMING_PART_DB=$(part_eco_results)/6_final.odb TIMING_TOP_DB=$(top_eco_results)/6_final.odb \
+		TIMING_CELLS_slow=$(KIT_UPDATE_LIB_slow) TIMING_CELLS_fast=$(KIT_UPDATE_LIB_fast) \
+		TIMING_RULES=$(KIT_UPDATE_RULES) TIMING_IR_PART=$(SIGNOFF_BUILD)/mud_part_eco \
+		TIMING_IR_TOP=$(SIGNOFF_BUILD)/reacher_mud_eco
 
 # Bad inputs
 # Each check runs on its case from tests/cases/timing and must fail with the expected reason.
