@@ -13,7 +13,7 @@ antenna-top: $(REACHER_MUD_BUILD)/final.gds
 CASES += case-antenna-plate
 case-antenna-plate:
 	mkdir -p $(ANTENNA_BUILD)/$@
-	$(PYTHON_EXE) tests/cases/antenna/long_plate.py $(ANTENNA_BUILD)/$@/long_plate.gds
+	$(PYTHON) tests/cases/antenna/long_plate.py $(ANTENNA_BUILD)/$@/long_plate.gds
 	@$(call expect_fail,scripts/antenna_strict.sh $(ANTENNA_BUILD)/$@/long_plate.gds long_plate $(ANTENNA_BUILD)/$@,Ant.b_Metal1: 1)
 
 # The ECO's layouts

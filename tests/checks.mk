@@ -109,7 +109,7 @@ case-floorplan-part-diode:
 		MUD_PART_CHECK_EDIT=tests/cases/floorplan/part_diode_bad.tcl,no antenna diode within)
 
 # Hand-off constraints that must not read clean: a port that does not exist, and the sign-off
-# helper still sourced. Both run on the frozen hand-off folder as it stands.
+# helper still sourced. Both run on the partition's files of the frozen hand-off folder.
 HANDOFF_CASE_FOLDER ?= $(HANDOFF)/frozen
 handoff_sdc_case = $(call handoff_env,$(HANDOFF_CASE_FOLDER),mud_part) HANDOFF_SDC=tests/cases/handoff_sdc/$(1) \
 	HANDOFF_CHECK_OUT=$(BAD)/$@/check $(HANDOFF_SESSION) scripts/handoff_sdc_check.tcl
@@ -117,11 +117,11 @@ handoff_sdc_case = $(call handoff_env,$(HANDOFF_CASE_FOLDER),mud_part) HANDOFF_S
 .PHONY: case-handoff-sdc-port case-handoff-sdc-helper
 check-cases: case-handoff-sdc-port case-handoff-sdc-helper
 
-case-handoff-sdc-port:
+case-handoff-sdc-port: $(call handoff_inputs,$(HANDOFF_CASE_FOLDER),mud_part)
 	mkdir -p $(BAD)/$@
 	@$(call expect_fail,$(call handoff_sdc_case,mud_part.missing_port.sdc),port 'smp_strobe' not found)
 
-case-handoff-sdc-helper:
+case-handoff-sdc-helper: $(call handoff_inputs,$(HANDOFF_CASE_FOLDER),mud_part)
 	mkdir -p $(BAD)/$@
 	@$(call expect_fail,$(call handoff_sdc_case,mud_part.helper.sdc),names /opt/signoff)
 
