@@ -12,7 +12,7 @@ antenna-top: $(REACHER_MUD_BUILD)/final.gds
 # One gate under a large Metal1 plate with no diode
 CASES += case-antenna-plate
 case-antenna-plate:
-	mkdir -p $(ANTENNA_BUILD)/$@
+	mkdir -p $(BAD) $(ANTENNA_BUILD)/$@
 	$(PYTHON) tests/cases/antenna/long_plate.py $(ANTENNA_BUILD)/$@/long_plate.gds
 	@$(call expect_fail,scripts/antenna_strict.sh $(ANTENNA_BUILD)/$@/long_plate.gds long_plate $(ANTENNA_BUILD)/$@,Ant.b_Metal1: 1)
 
