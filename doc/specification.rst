@@ -730,5 +730,24 @@ strip it can lose about 12 of the band's 182 tracks to them, which still leaves 
 Static IR drop is limited to 3% on each rail in all. Because the drops of the two levels add, the
 limit is shared as 2.0% inside a partition and 1.0% in the top.
 
-The frozen design leaves room for the ECO of the late kit update, as set out in Reacher-MUD
-integration notes, Late kit update.
+Late kit update
+---------------
+
+After first sign-off the kit loses ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_1`` and ``sg13g2_inv_1``, and the unit capacitance of Metal1
+to Metal5 rises by 12%. The update is applied to a copy of the kit at build time
+(``scripts/kit_update.tcl``), and an ECO on the signed-off routed databases absorbs it, the
+partition first and then the top against the partition's new timing views. The ECO keeps outlines,
+macros, pins and grid, and changes fewer than 5% of each level's instances besides the banned cells.
+
+Each buffer or inverter of drive 1 becomes its drive-2 twin in place, 0.48 um wider. A delay cell
+becomes a chain of ``sg13g2_buf_2`` with about its delay at the fast corner, where hold is closed:
+two for ``dlygate4sd1``, three for ``sd2`` and six for ``sd3``. Repair then runs on the updated
+parasitics. The frozen design leaves room for this in two ways. Its setup slack at the slow corner
+is kept near 3% of the period (0.26 ns), which the 12% of wire capacitance eats into, and its
+standard-cell density stays well below 70% after repair. Density here is the figure that the
+partition floorplan starts at 52%, cell area over the core less the SRAMs. The partition ends
+routing near 54%, and the swaps add about 1.5 points at either level. Bins next to the partition's
+SRAMs, where hold chains gather, fill up first, so the ECO lets only new and resized cells move.
+
+The ECO's steps and its results are given in Reacher-MUD integration notes, Late kit update.
