@@ -109,5 +109,16 @@ $(ECO_BUILD)/mud_part/frozen.def: $(MUD_PART_BUILD)/final.def
 $(ECO_BUILD)/reacher_mud/frozen.def: $(REACHER_MUD_BUILD)/final.def
 	$(eco_synth_copy)
 
+# Release bars of every level, on the layouts that make signoff built (nothing may be open)
+.PHONY: release
+release:
+	status=0; \
+	for name in mud_part reacher_mud mud_part_eco reacher_mud_eco; do \
+		signoff run signoff/$$name.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$$name.release \
+			> build/signoff/$$name.release.log 2>&1 || status=1; \
+		tail -1 build/signoff/$$name.release.log; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf build/*

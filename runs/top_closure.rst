@@ -92,10 +92,16 @@ Excepted endpoints               1,838              not run          1,810
 Heavy nets
 ----------
 
-Of the 916 nets above 150 fF in ``top-3``, 496 are driven by the repair's repeaters on the long
-wires to the partitions, 107 by partition outputs and 99 by slew buffers. The rest are register
+Of the 916 nets above 150 fF in ``top-3``, 496 were driven by the repair's repeaters on the long
+wires to the partitions, 107 by partition outputs and 99 by slew buffers. The rest were register
 outputs of the distributor, collector and weight engine that fan out widely or run to the
-partitions. The heaviest of these are ``u_sched.burst_near[3]`` (423 fF, 1.43 ns) and the
-``u_dist.middle_q`` bits (up to 427 fF, 1.53 ns). Only ``u_weights.u_stream.mode[1]``, 0.90 ns into
-a weak NAND, put a register on a failing path: both failing endpoints of ``top-3`` start there. The full list of the final layout, with driver, wire capacitance in each extraction,
-load and slew, is ``runs/top_heavy_nets.txt``, written by ``make reacher_mud-nets``.
+partitions, the heaviest ``u_sched.burst_near[3]`` (423 fF, 1.43 ns) and the ``u_dist.middle_q``
+bits (up to 427 fF, 1.53 ns). Only ``u_weights.u_stream.mode[1]``, 0.90 ns into a weak NAND, put a
+register on a failing path: both failing endpoints of ``top-3`` start there.
+
+The final top has 908 such nets: 460 behind repeaters, 130 behind slew buffers and 103 from
+partition outputs. The heaviest register output is ``u_dist.middle_q[23]`` (444 fF, 1.57 ns), the
+worst slew 1.77 ns, and sign-off's slew, capacitance and setup checks pass on all of them.
+``u_weights.u_stream.mode[1]`` is down to 16 fF and 0.13 ns. The full list, with driver, wire
+capacitance in each extraction, load and slew at the slow corner, is ``runs/top_heavy_nets.txt``,
+written by ``make reacher_mud-nets``.
