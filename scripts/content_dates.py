@@ -34,6 +34,8 @@ for path in filter(None, listing.decode().split("\0")):
         record[path] = [digest, os.stat(path).st_mtime]
 
 os.makedirs(os.path.dirname(record_path), exist_ok=True)
-with open(record_path + ".new", "w") as handle:
+# Makes that run side by side each write a copy of their own, and the last one stays.
+scratch = "%s.%d" % (record_path, os.getpid())
+with open(scratch, "w") as handle:
     json.dump(record, handle)
-os.replace(record_path + ".new", record_path)
+os.replace(scratch, record_path)
