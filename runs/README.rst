@@ -155,6 +155,105 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      -
      -
      - 0.118% VDD, 0.116% VSS
+   * - antenna-1
+     - both
+     - stricter antenna deck
+     - 1b42358, 33aa15a, 8ed76f7
+     - -
+     - -
+     - -
+     - 0 items
+     - GDS of part-2, top-3, top-4
+   * - top-4
+     - reacher_mud
+     - sign-off, parasitics, slack, electrical
+     - 8ed76f7
+     - +0.501
+     - 0
+     - +0.078
+     - not run
+     - 1 pin over its capacitance limit
+   * - top-5
+     - reacher_mud
+     - sign-off, parasitics, slack, electrical, exceptions
+     - c2920e6
+     - +0.472
+     - 0
+     - +0.084
+     - not run
+     - die 8.226 mm2
+   * - round-1
+     - reacher_mud
+     - closing round on the database of top-3, own report
+     - 9b646e6
+     - +0.359
+     - 0
+     - +0.092
+     - route 0
+     - 89 cells changed
+   * - kit-1
+     - both
+     - sign-off of the frozen layouts under the updated kit, size, parasitics, slack, electrical
+     - ffcfa63
+     - no bound
+     - 0
+     - no bound
+     - not run
+     - size and port buffers fail, as expected
+   * - release-1
+     - mud_part
+     - sign-off, SIGNOFF PASS (29)
+     - ffcfa63
+     - +0.370
+     - 0
+     - +0.131
+     - DRC 0
+     - die 1.529 mm2, 53.9%
+   * - release-1
+     - reacher_mud
+     - sign-off, SIGNOFF PASS (30)
+     - ffcfa63
+     - +0.472
+     - 0
+     - +0.084
+     - DRC 0
+     - die 8.226 mm2
+   * - release-1
+     - mud_part_eco
+     - ECO sign-off, SIGNOFF PASS (30)
+     - ffcfa63
+     - +0.295
+     - 0
+     - +0.121
+     - DRC 0
+     - die 1.529 mm2, 55.4%
+   * - release-1
+     - reacher_mud_eco
+     - ECO sign-off, SIGNOFF PASS (31)
+     - ffcfa63
+     - +0.417
+     - 0
+     - +0.081
+     - DRC 0
+     - die 8.226 mm2
+   * - release-1
+     - both, flat
+     - own flat timing, frozen / ECO
+     - ffcfa63
+     - +0.302 / +0.209
+     - 0
+     - +0.070 / +0.063
+     - -
+     - -
+   * - release-1
+     - both, summed
+     - own IR sum, frozen / ECO
+     - ffcfa63
+     - -
+     - -
+     - -
+     - -
+     - VDD 0.118% / 0.119%, VSS 0.116% / 0.120%
 
 The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
 endpoints. ``flat-3`` ran on the top of ``top-2`` with each level's own extracted parasitics, and
@@ -167,3 +266,9 @@ Records
 * ``agu_bank_writes.rst``: the mutant check failing with no mutant on, and the bank decode fix
 * ``first_signoff.rst``: the first whole sign-off runs of both levels (``part-1``, ``top-1``)
 * ``second_signoff.rst``: the runs after those fixes (``part-2``, ``top-2``, ``top-3``)
+* ``top_closure.rst``: the top's partial parasitics and setup miss, the extractions compared, the
+  closing round (``top-4``, ``top-5``, ``round-1``, ``antenna-1``)
+* ``top_exceptions.rst``: every timing exception of the top and the endpoints under it
+* ``late_kit_update.rst``: the kit update, the ECO's starting point (``kit-1``), the ECO and its
+  sign-off (``release-1``)
+* ``release.rst``: the clean ``make signoff`` of release 1.0 (``release-1``) and the release bars

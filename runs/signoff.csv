@@ -14,19 +14,50 @@ mud_part,setup_slack_ns,0.369544
 mud_part,synth_cells,30336
 mud_part,timed_endpoints,19632
 mud_part,wire_length_um,1.95403e+06
+mud_part_eco,bench_block_cycles,1817
+mud_part_eco,bench_power_from_ns,68199
+mud_part_eco,bench_power_to_ns,213476
+mud_part_eco,cell_area_um2,510206
+mud_part_eco,core_area_um2,1.51305e+06
+mud_part_eco,die_area_um2,1.52906e+06
+mud_part_eco,excepted_endpoints,0
+mud_part_eco,exceptions,6
+mud_part_eco,hold_slack_ns,0.121124
+mud_part_eco,period_ns,8.68
+mud_part_eco,power_mw,32.716
+mud_part_eco,setup_slack_ns,0.294702
+mud_part_eco,synth_cells,30336
+mud_part_eco,timed_endpoints,19632
+mud_part_eco,wire_length_um,1.96954e+06
 reacher_mud,bench_block_cycles,1817
 reacher_mud,bench_power_from_ns,68199
 reacher_mud,bench_power_to_ns,213476
-reacher_mud,cell_area_um2,678381
+reacher_mud,cell_area_um2,676601
 reacher_mud,core_area_um2,1.42685e+06
 reacher_mud,die_area_um2,8.22557e+06
-reacher_mud,excepted_endpoints,1838
+reacher_mud,excepted_endpoints,1810
 reacher_mud,exceptions,14
-reacher_mud,hold_slack_ns,0.079115
+reacher_mud,hold_slack_ns,0.083919
 reacher_mud,max_delays_ns,18.68
 reacher_mud,period_ns,8.68
-reacher_mud,power_mw,164.191
-reacher_mud,setup_slack_ns,-0.221937
-reacher_mud,synth_cells,38271
-reacher_mud,timed_endpoints,32011
-reacher_mud,wire_length_um,3.2215e+06
+reacher_mud,power_mw,165.622
+reacher_mud,setup_slack_ns,0.471863
+reacher_mud,synth_cells,38308
+reacher_mud,timed_endpoints,31997
+reacher_mud,wire_length_um,3.22929e+06
+reacher_mud_eco,bench_block_cycles,1817
+reacher_mud_eco,bench_power_from_ns,68199
+reacher_mud_eco,bench_power_to_ns,213476
+reacher_mud_eco,cell_area_um2,699562
+reacher_mud_eco,core_area_um2,1.42685e+06
+reacher_mud_eco,die_area_um2,8.22557e+06
+reacher_mud_eco,excepted_endpoints,1810
+reacher_mud_eco,exceptions,14
+reacher_mud_eco,hold_slack_ns,0.081238
+reacher_mud_eco,max_delays_ns,18.68
+reacher_mud_eco,period_ns,8.68
+reacher_mud_eco,power_mw,169.473
+reacher_mud_eco,setup_slack_ns,0.416559
+reacher_mud_eco,synth_cells,38308
+reacher_mud_eco,timed_endpoints,31997
+reacher_mud_eco,wire_length_um,3.23968e+06
