@@ -180,44 +180,49 @@ check. ``test_mode`` and ``scan_en`` are held constant in each mode and are not 
 The project's constraints find the mean arrival on the layout they are read with. In the hand-off
 SDC it is written out as a reference pin, the register clock pin nearest the mean at the slow
 corner, so that ``-reference_pin`` takes that register's arrival at whichever corner is timed. The
-frozen layouts gave the figures below.
+layouts of run ``release-1`` gave the figures below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 12 14 44
+   :widths: 14 14 10 10 10 42
 
    * - Level
      - Mode
      - Clock
-     - Mean arrival (slow)
-     - Reference pin
+     - Frozen
+     - ECO
+     - Reference pin in the ECO folder
    * - ``reacher_mud``
      - func
      - ``clk``
-     - 1.873 ns
-     - ``u_collect.buffer[12][14]$_DFFE_PP_/CLK``
+     - 2.121 ns
+     - 2.204 ns
+     - ``u_weights.u_pair.odd_copy[60]$_DFFE_PP_/CLK``
    * - ``reacher_mud``
      - func
      - ``clk_reg``
-     - 1.869 ns
-     - ``u_regs.r_data[27]$_DFFE_PP_/CLK``
+     - 2.099 ns
+     - 2.179 ns
+     - ``u_regs.core_data[17]$_DFFE_PP_/CLK``
    * - ``reacher_mud``
      - shift, capture
      - ``clk``
-     - 1.873 ns
-     - ``u_regs.part_read_data[0]$_DFF_P_/CLK``
+     - 2.120 ns
+     - 2.203 ns
+     - ``u_weights.u_pair.w11[3]$_DFFE_PP_/CLK``
    * - ``mud_part``
      - every mode
      - ``clk``
      - 0.937 ns
-     - ``u_core.early_result[0][33]$_DFF_P_/CLK``
+     - 0.982 ns
+     - ``u_core.cross_a[2]$_DFF_P_/CLK``
 
 The mean arrival counts from the edge at the ``clk`` pin and includes the ``sg13g2_buf_4`` that
-drives it. As an example, a sub-band input of the frozen macro must arrive at its pin no later than
-about 3.9 + 1.873 = 5.77 ns after a ``clk`` edge reaches the ``clk`` pin at the slow corner, and a
-soft-symbol output is valid at its pin about 8.68 - 4.3 + 1.873 = 6.25 ns after the edge. For the
-AXI4-Lite group the same sums use 1.869 ns and the ``clk_reg`` period of 17.36 ns. The ECO's
-figures are TBD by the release run, and the comments in each SDC of the ECO folder give them.
+drives it. As an example, a sub-band input of the ECO macro must arrive at its pin no later than
+about 3.9 + 2.204 = 6.10 ns after a ``clk`` edge reaches the ``clk`` pin at the slow corner, and a
+soft-symbol output is valid at its pin about 8.68 - 4.3 + 2.204 = 6.58 ns after the edge. For the
+AXI4-Lite group the same sums use 2.179 ns and the ``clk_reg`` period of 17.36 ns. The ECO's
+arrivals are 0.08 ns later than the frozen ones, because its clock tree drives 12% more wire.
 
 Inside the macro, each partition has its own budget. The top takes 60% of the period on every
 boundary path, so the partition's SDC has 5.208 ns on each of its ports (10 ns in shift and
@@ -280,13 +285,13 @@ Power and IR drop
 
 The specification limits static IR drop to 3% of each rail in all. Because the drops of the levels
 add, it shares the limit as 2.0% inside a partition and 1.0% in the top, with ideal sources at the
-macro's TopMetal2 supply pins. The frozen layouts drop 0.118% on ``VDD`` and 0.116% on ``VSS``
-summed over both levels at the typical corner (1.2 V), and the partition alone about 0.10%. The chip
-may therefore take up to 2.88% of each rail (about 34.6 mV) between its bumps and the macro's
-supply pins and stay within 3% in all. The ECO's figures are TBD by the release run.
+macro's TopMetal2 supply pins. Summed over both levels at the typical corner (1.2 V), the ECO's layouts
+drop 0.119% on ``VDD`` and 0.120% on ``VSS`` (run ``release-1``), the partition alone about 0.10%. The chip may therefore take
+up to 2.88% (about 34.5 mV) of each rail between its bumps and the macro's supply pins and stay within 3% in
+all.
 
-The sustained workload draws 164.2 mW in the macro, of which 31.9 mW in each partition, at the
-typical corner.
+The sustained workload draws 169.5 mW in the ECO macro, of which 32.7 mW in each partition, at the
+typical corner (165.6 and 31.9 mW frozen).
 
 Reaching the partitions
 -----------------------
@@ -323,34 +328,36 @@ move. Everything else is rebuilt.
      - nothing, the ECO folder holds a copy
    * - ``mud_part_*.lib``, ``mud_part_*.spef``
      - rebuilt
-     - cell swaps and repair, 12% more capacitance on Metal1 to Metal5 (TBD by the release run)
+     - the swaps and repair, 12% more capacitance on Metal1 to Metal5, clock insertion 0.833 ns
+       slow (0.798 ns frozen)
    * - ``mud_part.gds``, ``mud_part.v``
      - rebuilt
-     - TBD swapped and TBD other changed instances
+     - 5,044 cells swapped, 648 chain buffers added, 23 other cells changed
    * - ``reacher_mud.gds``, ``reacher_mud.v``
      - rebuilt
-     - TBD swapped and TBD other changed instances, the partition's new layout merged in
+     - 9,406 cells swapped, 593 chain buffers added, 201 other cells changed, the partition's new
+       layout merged in
    * - ``reacher_mud.lef``
      - rebuilt
-     - pins and outline as before (TBD by the release run)
+     - the same pins and outline
    * - ``reacher_mud_*.lib``, ``reacher_mud_*.spef``
      - rebuilt
-     - new timing of both levels (TBD by the release run)
+     - new timing of both levels
    * - SDC of every mode
      - rewritten
      - the same budgets, with reference pins and mean arrivals of the ECO layouts
 
-The ECO's setup and hold slack, IR drop and sign-off result at each level are TBD by the release
-run.
+Run ``release-1`` signed off both levels after the ECO under the updated kit with the same limits:
+setup +0.295 ns partition and +0.417 ns top at the slow corner, hold +0.121 and +0.081 ns at the
+fast corner, no DRC violation, LVS clean, and no banned instance left (``runs/late_kit_update.rst``).
 
 What was not checked
 --------------------
 
-* The frozen design is not signed off. The top missed setup by 0.222 ns on two endpoints of the
-  weight engine and had two nets with partial parasitics in its last sign-off run, as the Status
-  section of the Reacher-MUD README lists.
 * IR drop was solved with ideal sources on the supply pins of each level, not with the chip's bumps
   and package.
-* The stricter antenna deck, which counts drivers joined only through a higher metal, was not run
-  on the top's GDS. The diodes at every partition pin stand in for it, and its result is pending.
 * The hand-off SDC files were read clean in OpenROAD only, with the slow corner's libraries.
+* The hand-off netlists leave out the antenna diodes, which the SPEF names, so a timing session
+  warns about those names and each diode's 1.1 fF of pin capacitance is missing from the netlist's
+  view. The GDS holds the diodes.
+* The ECO's layouts were signed off under the updated kit only.
