@@ -269,8 +269,8 @@ eco-reacher_mud: $(foreach kind,def v gds,$(ECO_TOP)/final.$(kind)) $(ECO_TOP_VI
 eco: eco-mud_part eco-reacher_mud
 
 # Capacitance of the top's heavy nets in the flow's extraction, ours and sign-off's
-# The flow's extraction is laypnr's with the LEF's resistance, as the routed repair reads it, scaled
-# to the slow corner. Sign-off's SPEF is read if its run has left one.
+# The flow's extraction is the layout tool's own, with the LEF's resistance, as the routed repair
+# reads it, scaled to the slow corner. Sign-off's SPEF is read if its run has left one.
 NET_LIMIT ?= 150
 NET_PINS ?= u_weights.u_stream.mode[1]$$_DFFE_PN0P_/Q
 SIGNOFF_TOP_SPEF ?= build/signoff/reacher_mud/parasitics/slow_1p08V_125C.spef

@@ -33,11 +33,11 @@ without its partition-input diodes (``top-4``, 20 minutes).
 Setup at the slow corner
 ------------------------
 
-The flow's routed repair had read the ``top-3`` layout at +0.30 ns. Timing that layout in laypnr on
-three sets of parasitics shows where the 0.5 ns went:
+The flow's routed repair had read the ``top-3`` layout at +0.30 ns. Timing that layout in the layout
+tool on three sets of parasitics shows where the 0.5 ns went:
 
 =======================================  =======================
-laypnr timing on                         Setup, slow, func (ns)
+Timing on                                Setup, slow, func (ns)
 =======================================  =======================
 sign-off's SPEF                          -0.223
 its own extraction, nominal              +0.226
