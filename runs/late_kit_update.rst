@@ -112,4 +112,8 @@ Power, workload                 32.7 mW                 169.5 mW
 Placed cells                    35,573                  45,359
 ==============================  ======================  ======================
 
+Besides sign-off's frozen check, the frozen and ECO DEFs of run ``release-1`` were compared section
+by section by checksum: the special nets (the grid), the pins, the die area and the placements of
+the SRAMs and partitions are the same at both levels.
+
 Not checked: the ECO's layouts under the installed kit, which the update replaces.
