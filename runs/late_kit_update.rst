@@ -54,6 +54,34 @@ the installed kit's tables for the banned cells, gives the real start: setup +0.
 corner and hold +0.151 ns at the fast one in the partition (+0.370 and +0.131 ns under the
 installed kit), and +0.116 and +0.089 ns at the top (+0.472 and +0.084 ns).
 
+Room for the swaps
+------------------
+
+``make banned-cells-part`` and ``banned-cells-top`` measured the frozen layouts before the ECO.
+Each drive-1 cell grows by 0.48 um, and a delay cell (3.84 or 4.32 um) becomes two, three or six
+``sg13g2_buf_2`` of 2.40 um. Density is cell area, fill and decap aside, over the free rows, in
+bins of 20 by 18.9 um that hold a banned cell, and over the whole level as the floorplan check
+defines utilization (cells over the core less the SRAMs).
+
+=====================================  ======================  ======================
+Figure, now / after the swaps          mud_part                reacher_mud
+=====================================  ======================  ======================
+Added row width                        3,577 um                5,594 um
+Added area                             13,523 um2              21,147 um2
+Bins holding banned cells              1,667                   2,712
+Bin density, mean                      59.8% / 62.1%           58.4% / 60.6%
+Bin density, 95th percentile           79.4% / 82.8%           77.8% / 82.2%
+Bin density, maximum                   94.2% / 157.4%          100.0% / 114.4%
+Bins over 100% after the swaps         10                      26
+Utilization (floorplan check's)        53.9% / 55.4%           55.1% / 56.9%
+=====================================  ======================  ======================
+
+Both levels stay far below the 70% that the plan keeps for the ECO. The 71.7% reported for the
+partition before was the flow's design-area figure, which counts the SRAMs on both sides (72.6%
+here), not the density of the rows. The few bins that would overflow sit beside the partition's
+SRAMs, where hold chains gather, so the ECO lets swapped cells move
+there while every other cell stays locked.
+
 ECO
 ---
 
