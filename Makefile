@@ -10,9 +10,9 @@ CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py)
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/handoff.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tests/antenna.mk
 include flow/eco_check.mk
 include tests/checks.mk

@@ -80,7 +80,12 @@ on it.
      - Timing model of the partition at each corner, which the top's views and flat timing use
    * - ``reacher_mud.v``, ``mud_part.v``
      - Verilog netlists after layout, with scan stitched, for gate-level simulation, equivalence
-       and flat timing
+       and flat timing. They hold every instance that has a signal pin, antenna diodes included,
+       so they name every instance and pin of the SPEF. Fill cells are left out.
+   * - ``reacher_mud.lvs.v``, ``mud_part.lvs.v``
+     - Verilog netlists for LVS, with every instance of the GDS, fill cells and diodes included,
+       and every supply pin connected to ``VDD`` or ``VSS``. In the top's netlist the partitions
+       are instances of ``mud_part``, whose own LVS netlist is the second file.
    * - ``reacher_mud_slow.spef``, ``_typ``, ``_fast``
      - Parasitics of the top at each corner, with the partitions as instances ``u_part0`` to
        ``u_part3``
@@ -102,10 +107,11 @@ one 12% less, as sign-off extracts them. The timing models count from the ``clk`
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` in the top).
 
 For flat timing, link ``reacher_mud.v`` with ``mud_part.v``, read the top's SPEF, and read the
-partition's SPEF once with ``-path`` for each of ``u_part0`` to ``u_part3``. Note that the netlists
-leave out the antenna diodes, which carry no logic, while the SPEF names their pins. A timing tool
-warns on each of those pins and drops it, which loses the diode's pin capacitance (about 1.1 fF).
-Every driver is still annotated.
+partition's SPEF once with ``-path`` for each of ``u_part0`` to ``u_part3``. The hand-off reads each
+level's netlist with its slow SPEF and fails on any instance or pin of the SPEF that the netlist
+lacks, and on any driver left without parasitics. It also holds each LVS netlist to the GDS of its
+folder: every cell that the GDS places is an instance of the netlist, master for master, and every
+supply pin is on ``VDD`` or ``VSS``.
 
 The stand-alone SDC files are the project's constraints with the clock references of the port
 budgets written out for the layout of their folder (see Port budgets). Each is read in a fresh
@@ -357,7 +363,6 @@ What was not checked
 * IR drop was solved with ideal sources on the supply pins of each level, not with the chip's bumps
   and package.
 * The hand-off SDC files were read clean in OpenROAD only, with the slow corner's libraries.
-* The hand-off netlists leave out the antenna diodes, which the SPEF names, so a timing session
-  warns about those names and each diode's 1.1 fF of pin capacitance is missing from the netlist's
-  view. The GDS holds the diodes.
+* The LVS netlists were compared with the GDS by instance count per master and by their supply
+  connections. No LVS was run with them, since sign-off extracts its own netlist from the layout.
 * The ECO's layouts were signed off under the updated kit only.

@@ -1,4 +1,4 @@
-# Hand-off to chip integration, of the frozen design and of the ECO (needs flow/flow.mk)
+# Hand-off to chip integration, of the frozen design and of the ECO (needs flow/flow.mk and flow/eco.mk)
 
 HANDOFF ?= build/handoff
 HANDOFF_LOGS ?= $(HANDOFF)/logs
@@ -7,6 +7,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SESSION = openroad -exit -no_init -threads $(HANDOFF_THREADS)
+HANDOFF_DB_SESSION = $(PNR_EXE) -exit -no_init -threads 1
 
 # Timing session of one level at the slow corner: $(1) hand-off folder, $(2) level
 # The top takes the partition's abstract and timing view from the same folder.
@@ -21,29 +22,49 @@ handoff_env = HANDOFF_LEVEL=$(2) HANDOFF_LEFS="$(call handoff_lefs_$(2),$(1))" H
 	HANDOFF_NETLIST=$(1)/$(2).v HANDOFF_SPEF=$(1)/$(2)_slow.spef
 
 handoff_copy = mkdir -p $(@D) && cp $< $@
+
+# LVS netlist against the GDS of the same folder: $(1) folder, $(2) level, $(3) netlist
+handoff_lvs_check = $(PYTHON) scripts/lvs_netlist_check.py --netlist $(3) --gds $(1)/$(2).gds --top $(2) \
+	$(addprefix --lef ,$(call handoff_lefs_$(2),$(1)))
 handoff_label_frozen = frozen
 handoff_label_eco = ECO
 handoff_source = $(patsubst $(CURDIR)/%,%,$(1))
 
-# Files of one level: $(1) set, $(2) level, $(3) the level's build folder
+# Files of one level: $(1) set, $(2) level, $(3) the level's build folder, $(4) its final database
 # Each SPEF is written with the Liberty file of its corner. Each SDC is the mode's constraints with
 # the clock references of the port budgets measured on this folder's netlist and slow parasitics,
-# then read again on its own.
+# then read again on its own. Both netlists are written from the final database: the timing netlist
+# holds every instance with a signal pin, antenna diodes included, and the LVS netlist every
+# instance with its supply pins.
 define handoff_level
-handoff_files_$(1) += $(2).gds $(2).v $(2).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) \
+handoff_files_$(1) += $(2).gds $(2).v $(2).lvs.v $(2).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib $(2)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc)
-handoff_sources_$(1) += $(2).gds=copied=$(call handoff_source,$(3))/final.gds $(2).v=copied=$(call handoff_source,$(3))/final.v \
+handoff_sources_$(1) += $(2).gds=copied=$(call handoff_source,$(3))/final.gds \
+	$(2).v=written=$(call handoff_source,$(4)) $(2).lvs.v=written=$(call handoff_source,$(4)) \
 	$(2).lef=copied=$(call handoff_source,$(3))/views/$(2).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(2)_$(corner).lib=copied=$(call handoff_source,$(3))/views/$(2)_$(corner).lib \
 		$(2)_$(corner).spef=copied=$(call handoff_source,$(3))/views/$(2)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(2).$(mode).sdc=measured=constraints/$(2).$(mode).sdc)
-handoff_checks_$(1) += $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(1)/$(2).$(mode).check)
+handoff_checks_$(1) += $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(1)/$(2).$(mode).check) \
+	$(HANDOFF_LOGS)/$(1)/$(2).lvs.check
 
 $(HANDOFF)/$(1)/$(2).gds: $(3)/final.gds
 	$$(handoff_copy)
 
-$(HANDOFF)/$(1)/$(2).v: $(3)/final.v
-	$$(handoff_copy)
+$(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2).lvs.v &: $(4) scripts/handoff_netlist.tcl
+	mkdir -p $(HANDOFF_LOGS)/$(1)
+	HANDOFF_DB=$(4) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(2).v HANDOFF_LVS_NETLIST=$(HANDOFF)/$(1)/$(2).lvs.v \
+	$$(HANDOFF_DB_SESSION) scripts/handoff_netlist.tcl > $(HANDOFF_LOGS)/$(1)/$(2).netlist.log 2>&1 \
+		|| { tail -5 $(HANDOFF_LOGS)/$(1)/$(2).netlist.log; rm -f $(HANDOFF)/$(1)/$(2).v $(HANDOFF)/$(1)/$(2).lvs.v; exit 1; }
+	grep -h "^Hand-off netlist" $(HANDOFF_LOGS)/$(1)/$(2).netlist.log
+
+$(HANDOFF_LOGS)/$(1)/$(2).lvs.check: $(HANDOFF)/$(1)/$(2).lvs.v $(HANDOFF)/$(1)/$(2).gds scripts/lvs_netlist_check.py \
+		$(filter $(HANDOFF)/$(1)/%,$(call handoff_lefs_$(2),$(HANDOFF)/$(1)))
+	mkdir -p $$(@D)
+	$$(call handoff_lvs_check,$(HANDOFF)/$(1),$(2),$(HANDOFF)/$(1)/$(2).lvs.v) > $$(basename $$@).log 2>&1; \
+	cat $$(basename $$@).log
+	grep -h "^LVS netlist.*: PASS" $$(basename $$@).log > $$@ || { rm -f $$@; exit 1; }
 
 $(HANDOFF)/$(1)/$(2).lef: $(3)/views/$(2).lef
 	$$(handoff_copy)
@@ -71,10 +92,11 @@ $(HANDOFF_LOGS)/$(1)/$(2).%.check: $(HANDOFF)/$(1)/$(2).%.sdc scripts/handoff_sd
 	grep -h "^Hand-off SDC check.*: PASS" $$(basename $$@).log > $$@ || { rm -f $$@; exit 1; }
 endef
 
-# One hand-off folder: $(1) set, $(2) partition build folder, $(3) top build folder
+# One hand-off folder: $(1) set, $(2) and $(3) build folders of partition and top, $(4) and $(5) their
+# final databases
 define handoff_set
-$(call handoff_level,$(1),mud_part,$(2))
-$(call handoff_level,$(1),reacher_mud,$(3))
+$(call handoff_level,$(1),mud_part,$(2),$(4))
+$(call handoff_level,$(1),reacher_mud,$(3),$(5))
 
 $(HANDOFF)/$(1)/MANIFEST.txt: $$(addprefix $(HANDOFF)/$(1)/,$$(handoff_files_$(1)))
 
@@ -84,16 +106,19 @@ endef
 
 # Manifest: checksum, file, how it was made and from what
 $(HANDOFF)/%/MANIFEST.txt:
-	{ echo "# sha256, file, how made (copied, or measured: the constraints written out by"; \
-	  echo "# scripts/handoff_sdc.tcl on this folder's netlist and slow SPEF), source"; \
+	{ echo "# sha256, file, how made (copied; written: the netlists by scripts/handoff_netlist.tcl from the"; \
+	  echo "# final database; measured: the constraints written out by scripts/handoff_sdc.tcl on this"; \
+	  echo "# folder's netlist and slow SPEF), source"; \
 	  cd $(@D) && for entry in $(handoff_sources_$*); do \
 		file=$${entry%%=*}; rest=$${entry#*=}; \
 		printf '%s  %s  %s  %s\n' $$(sha256sum $$file | cut -c1-64) $$file $${rest%%=*} $${rest#*=} || exit 1; \
 	done; } > $@.tmp
 	mv $@.tmp $@
 
-$(eval $(call handoff_set,frozen,$(MUD_PART_BUILD),$(REACHER_MUD_BUILD)))
-$(eval $(call handoff_set,eco,$(ECO_BUILD)/mud_part,$(ECO_BUILD)/reacher_mud))
+handoff_part_db = $(MUD_PART_RESULTS)/6_final.odb
+handoff_top_db = $(REACHER_MUD_ROUND_RESULTS)/6_final.odb
+$(eval $(call handoff_set,frozen,$(MUD_PART_BUILD),$(REACHER_MUD_BUILD),$(handoff_part_db),$(handoff_top_db)))
+$(eval $(call handoff_set,eco,$(ECO_BUILD)/mud_part,$(ECO_BUILD)/reacher_mud,$(part_eco_results)/6_final.odb,$(top_eco_results)/6_final.odb))
 
 .PHONY: handoff
 handoff: handoff-frozen handoff-eco

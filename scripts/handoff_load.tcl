@@ -24,28 +24,19 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_LEVEL)
 
 # Parasitics
-# The netlist leaves out the antenna diodes, which carry no logic, but the parasitics name their
-# pins. The reader warns on each of those and drops the pin, so these warnings are counted and any
-# other stops the run. Past 1,000 warnings of one kind the reader prints no more, so every driver
-# must also be annotated afterwards. with_output_to_variable runs its body in a frame of its own,
-# so the outcome is kept in globals.
+# The netlist must name every instance and pin that the parasitics name, antenna diodes included,
+# so any warning of the reader stops the run, and every driver must be annotated afterwards.
+# with_output_to_variable runs its body in a frame of its own, so the outcome is kept in globals.
 with_output_to_variable text {
     set ::failed [catch {read_spef $::env(HANDOFF_SPEF)} ::message]
 }
 if {$::failed} {
     fail "read_spef $::env(HANDOFF_SPEF): $::message"
 }
-set diode_warnings 0
 foreach line [split $text \n] {
-    if {![regexp -nocase {warning|error} $line]} {
-        continue
+    if {[regexp -nocase {warning|error} $line]} {
+        fail "read_spef: $line"
     }
-    if {[regexp {^\[WARNING STA-[0-9]+\] .* (instance|net) (ANTENNA|port_diode_|part_diode_|load_diode_)\S* not found\.$} $line]
-            || [regexp {^\[WARNING STA-(1648|1650)\] message limit \([0-9]+\) reached} $line]} {
-        incr diode_warnings
-        continue
-    }
-    fail "read_spef: $line"
 }
 with_output_to_variable annotation {
     report_parasitic_annotation
@@ -57,4 +48,4 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 if {$unannotated || $partial} {
     fail "$unannotated drivers without parasitics and $partial in part"
 }
-puts "Parasitics: [file tail $::env(HANDOFF_SPEF)], every driver annotated, $diode_warnings printed warnings on antenna diodes outside the netlist"
+puts "Parasitics: [file tail $::env(HANDOFF_SPEF)], every instance and pin found, every driver annotated"

@@ -125,6 +125,22 @@ case-handoff-sdc-helper: $(call handoff_inputs,$(HANDOFF_CASE_FOLDER),mud_part)
 	mkdir -p $(BAD)/$@
 	@$(call expect_fail,$(call handoff_sdc_case,mud_part.helper.sdc),names /opt/signoff)
 
+# Hand-off netlists that must not pass: the flow's netlist without antenna diodes against the
+# parasitics, and the timing netlist, which has no supply pins or fill cells, against the GDS
+.PHONY: case-handoff-spef-names case-handoff-lvs-netlist
+check-cases: case-handoff-spef-names case-handoff-lvs-netlist
+
+case-handoff-spef-names: $(call handoff_inputs,$(HANDOFF_CASE_FOLDER),mud_part) $(HANDOFF_CASE_FOLDER)/mud_part.func.sdc \
+		$(MUD_PART_BUILD)/final.v
+	mkdir -p $(BAD)/$@
+	@$(call expect_fail,$(call handoff_env,$(HANDOFF_CASE_FOLDER),mud_part) HANDOFF_NETLIST=$(MUD_PART_BUILD)/final.v \
+		HANDOFF_SDC=$(HANDOFF_CASE_FOLDER)/mud_part.func.sdc HANDOFF_CHECK_OUT=$(BAD)/$@/check \
+		$(HANDOFF_SESSION) scripts/handoff_sdc_check.tcl,instance port_diode_.* not found)
+
+case-handoff-lvs-netlist: $(HANDOFF_CASE_FOLDER)/mud_part.v $(HANDOFF_CASE_FOLDER)/mud_part.gds
+	mkdir -p $(BAD)
+	@$(call expect_fail,$(call handoff_lvs_check,$(HANDOFF_CASE_FOLDER),mud_part,$(HANDOFF_CASE_FOLDER)/mud_part.v),supply pin VSS on nothing)
+
 # The same checks on the ECO's netlists
 .PHONY: scan-part-eco scan-top-eco xcheck-part-eco xcheck-top-eco
 ECO_PART_FINAL = $(ECO_BUILD)/mud_part/final.v
