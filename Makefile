@@ -110,13 +110,23 @@ $(ECO_BUILD)/reacher_mud/frozen.def: $(REACHER_MUD_BUILD)/final.def
 	$(eco_synth_copy)
 
 # Release bars of every level, on the layouts that make signoff built (nothing may be open)
+# The four runs go side by side, each in its own folder.
+RELEASE_THREADS ?= 4
+RELEASE_CONFIGS = mud_part reacher_mud mud_part_eco reacher_mud_eco
 .PHONY: release
 release:
+	mkdir -p build/signoff
 	status=0; \
-	for name in mud_part reacher_mud mud_part_eco reacher_mud_eco; do \
-		signoff run signoff/$$name.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/$$name.release \
-			> build/signoff/$$name.release.log 2>&1 || status=1; \
+	for name in $(RELEASE_CONFIGS); do \
+		signoff run signoff/$$name.toml --release -j $(RELEASE_THREADS) --out build/signoff/$$name.release \
+			> build/signoff/$$name.release.log 2>&1 & \
+	done; \
+	for name in $(RELEASE_CONFIGS); do \
+		wait -n || status=1; \
+	done; \
+	for name in $(RELEASE_CONFIGS); do \
 		tail -1 build/signoff/$$name.release.log; \
+		tail -1 build/signoff/$$name.release.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	exit $$status
 
