@@ -54,7 +54,7 @@ timing_session = $(PNR_EXE) -exit -no_init -threads $(TIMING_THREADS)
 
 .PHONY: timing timing-extract timing-flat timing-clocks timing-ir timing-cases
 
-timing: timing-flat timing-clocks timing-ir
+timing: timing-flat timing-clocks timing-ir timing-clock-tree
 
 # Netlists and parasitics of both levels
 # The databases are no prerequisites, so that make never starts the flow from here. Each run
@@ -118,7 +118,39 @@ timing-eco:
 		TIMING_PART_DB=$(part_eco_results)/6_final.odb TIMING_TOP_DB=$(top_eco_results)/6_final.odb \
 		TIMING_CELLS_slow=$(KIT_UPDATE_LIB_slow) TIMING_CELLS_fast=$(KIT_UPDATE_LIB_fast) \
 		TIMING_RULES=$(KIT_UPDATE_RULES) TIMING_IR_PART=$(SIGNOFF_BUILD)/mud_part_eco \
-		TIMING_IR_TOP=$(SIGNOFF_BUILD)/reacher_mud_eco
+		TIMING_IR_TOP=$(SIGNOFF_BUILD)/reacher_mud_eco TIMING_TREE_PART_VIEW=$(ECO_PART_VIEWS)/mud_part_slow.lib
+
+# Clock tree of each level at the slow corner: transitions, cells, the register clock gate and the
+# worst data transitions. Each level is read from its final database with its own slow parasitics,
+# and the top sees its partitions through their timing view.
+TIMING_TREE_PART_VIEW ?= $(REACHER_MUD_PART_VIEWS)/mud_part_slow.lib
+timing_tree_libs_mud_part = $(SRAM_VIEWS)/lib/$(PART_SRAM)_slow_1p08V_125C.lib
+timing_tree_libs_reacher_mud = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(TIMING_TREE_PART_VIEW)
+timing_tree_env = TREE_LEVEL=$(1) TREE_DB=$(timing_db_$(1)) TREE_CELLS=$(TIMING_CELLS_slow) \
+	TREE_LIBS="$(timing_tree_libs_$(1))" TREE_SPEF=$(call timing_spef,$(1),slow) \
+	TREE_SDC=constraints/$(1).func.sdc
+timing_tree_run = out=$(TIMING_BUILD)/clock_tree/$(1); \
+	$(call timing_tree_env,$(1)) TREE_OUT=$$out.txt \
+	$(timing_session) scripts/clock_tree_report.tcl > $$out.log 2>&1 || status=1; \
+	grep -h -E "^Clock tree $(1): (FAIL|done|transition at every sink|transition at tree loads|data transition 1:)" \
+		$$out.log || { echo "Clock tree $(1): FAIL (no verdict in $$out.log)"; status=1; };
+
+.PHONY: timing-clock-tree timing-clock-tree-eco
+timing-clock-tree: timing-extract
+	mkdir -p $(TIMING_BUILD)/clock_tree
+	status=0; \
+	$(foreach level,mud_part reacher_mud,$(call timing_tree_run,$(level))) \
+	exit $$status
+
+# The ECO's layouts under the updated kit, as timing-eco takes them
+TIMING_ECO_BUILD ?= build/checks/timing-eco
+TIMING_ECO_WORK ?= $(CURDIR)/build/checks/timing-eco/work
+timing-clock-tree-eco:
+	$(MAKE) --no-print-directory timing-clock-tree TIMING_BUILD=$(TIMING_ECO_BUILD) TIMING_WORK=$(TIMING_ECO_WORK) \
+		TIMING_PART_DB=$(part_eco_results)/6_final.odb TIMING_TOP_DB=$(top_eco_results)/6_final.odb \
+		TIMING_CELLS_slow=$(KIT_UPDATE_LIB_slow) TIMING_CELLS_fast=$(KIT_UPDATE_LIB_fast) \
+		TIMING_RULES=$(KIT_UPDATE_RULES) TIMING_TREE_PART_VIEW=$(ECO_PART_VIEWS)/mud_part_slow.lib
 
 # Bad inputs
 # Each check runs on its case from tests/cases/timing and must fail with the expected reason.
@@ -143,4 +175,6 @@ timing-cases: timing-extract
 		$(TIMING_BUILD)/cases/ir-over.txt) tclsh scripts/ir_sum.tcl,VDD drops .* over) \
 	$(call timing_case,ir-missing,$(call timing_ir_env,$(timing_cases)/ir_over/mud_part,$(timing_cases)/ir_over/none,\
 		$(TIMING_BUILD)/cases/ir-missing.txt) tclsh scripts/ir_sum.tcl,missing report) \
+	$(call timing_case,tree-unclocked,$(call timing_tree_env,reacher_mud) TREE_SDC=$(timing_cases)/reacher_mud.unclocked.sdc \
+		TREE_OUT=$(TIMING_BUILD)/cases/tree-unclocked.txt $(timing_session) scripts/clock_tree_report.tcl,no clock clk in) \
 	exit $$status
