@@ -139,6 +139,55 @@ In test mode ``clk`` runs at 25 MHz (40 ns), the register clock gate is held ope
 register is on ``clk``. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps on every clock, with
 5% on-chip variation on cells and wires.
 
+Clock tree
+----------
+
+Each level's tree starts at its ``clk`` pin. The partition's has five stages of buffers and
+inverters to its registers and SRAMs. The macro's has ten stages of buffers to its own registers
+and SRAMs, and taps the partitions' clock pins after four or five. The register clock gate that
+makes ``clk_reg`` (``u_clkrst.u_gate.u_cell``, an ``sg13g2_slgcp_1``) sits at stage 7 of the
+macro's tree, driven by a leaf ``sg13g2_buf_16``, and reaches its 211 registers through two more
+stages, 0.02 ns before the mean of the ``clk`` registers. The layouts of run ``release-1`` gave
+these figures at the slow corner, with ``clk`` driven by an ``sg13g2_buf_4`` (run ``clock-1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - Transition at the macro's ``clk`` pin
+     - 0.167 ns
+     - 0.183 ns
+   * - Transition at the register and SRAM clock pins, worst / mean
+     - 0.119 / 0.054 ns
+     - 0.100 / 0.056 ns
+   * - Transition on the tree's nets, worst / mean
+     - 0.174 / 0.059 ns
+     - 0.193 / 0.061 ns
+   * - Transition at the partitions' clock pins
+     - 0.050 to 0.089 ns
+     - 0.052 to 0.092 ns
+   * - Partition, sinks worst / mean
+     - 0.089 / 0.068 ns
+     - 0.095 / 0.071 ns
+   * - Tree cells, macro (``buf_16``, ``buf_8``, ``buf_4``, other)
+     - 13, 642, 94, 1 ``buf_1``
+     - 13, 642, 94, 1 ``buf_2``
+   * - Tree cells, partition (buffers, inverters)
+     - 491, 88
+     - 491, 88
+   * - Worst data transition, macro / partition
+     - 1.847 / 1.855 ns
+     - 1.841 / 1.836 ns
+
+The library allows 2.507 ns on data and 0.595 ns at the SRAM pins, and every pin meets its limit.
+About a hundred data nets a level switch slower than 1.263 ns, the last step of the library's
+delay tables, because drive-1 and drive-2 cells drive long wires there. Their delays rest on the
+coarsest step of the tables and no crosstalk analysis was run on them, so the next release holds
+them to 1.263 ns (``runs/clock_tree.rst``).
+
 Port budgets
 ------------
 

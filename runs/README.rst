@@ -254,6 +254,15 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - -
      - -
      - VDD 0.118% / 0.119%, VSS 0.116% / 0.120%
+   * - clock-1
+     - both, each level
+     - own clock tree report of the ``release-1`` layouts, frozen / ECO
+     - 7589347
+     - -
+     - -
+     - -
+     - -
+     - sinks at most 0.119 / 0.100 ns, data at most 1.855 / 1.841 ns
 
 The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
 endpoints. ``flat-3`` ran on the top of ``top-2`` with each level's own extracted parasitics, and
@@ -272,3 +281,5 @@ Records
 * ``late_kit_update.rst``: the kit update, the ECO's starting point (``kit-1``), the ECO and its
   sign-off (``release-1``)
 * ``release.rst``: the clean ``make signoff`` of release 1.0 (``release-1``) and the release bars
+* ``clock_tree.rst``: clock and data transitions, tree cells and the register clock gate of the
+  ``release-1`` layouts (``clock-1``)
