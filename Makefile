@@ -17,6 +17,7 @@ include tests/antenna.mk
 include flow/eco_check.mk
 include tests/checks.mk
 include tests/timing.mk
+include flow/model_check.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 

@@ -244,11 +244,11 @@ $(ECO_PART_VIEWS)/mud_part_%.lib: $(part_eco_results)/6_final.odb $(ECO_PART_VIE
 eco-mud_part: $(foreach kind,def v gds,$(ECO_PART)/final.$(kind)) $(ECO_PART_VIEWS)/mud_part.lef \
 	$(foreach corner,slow typ fast,$(ECO_PART_VIEWS)/mud_part_$(corner).lib)
 
-# Top views under the updated kit
-$(ECO_TOP_VIEWS)/reacher_mud.views.sdc: constraints/reacher_mud.func.sdc
+# Top views under the updated kit, from the same constraints as the frozen top's views
+$(ECO_TOP_VIEWS)/reacher_mud.views.sdc: constraints/reacher_mud.func.sdc flow/eco.mk
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-	! grep -q set_driving_cell $@
+	grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -from $$scan_inputs$$' $< > $@
+	! grep -q -e set_driving_cell -e 'set_false_path -from $$scan_inputs' $@
 
 $(ECO_TOP_VIEWS)/reacher_mud_%.lib: $(top_eco_results)/6_final.odb $(ECO_TOP_VIEWS)/reacher_mud.views.sdc \
 		flow/common/timing_views.tcl $(top_eco_inputs)

@@ -120,5 +120,9 @@ handoff_top_db = $(REACHER_MUD_ROUND_RESULTS)/6_final.odb
 $(eval $(call handoff_set,frozen,$(MUD_PART_BUILD),$(REACHER_MUD_BUILD),$(handoff_part_db),$(handoff_top_db)))
 $(eval $(call handoff_set,eco,$(ECO_BUILD)/mud_part,$(ECO_BUILD)/reacher_mud,$(part_eco_results)/6_final.odb,$(top_eco_results)/6_final.odb))
 
+# The timing models against flat timing of their folder (flow/model_check.mk)
+handoff-models-frozen: handoff-frozen
+handoff-models-eco: handoff-eco
+
 .PHONY: handoff
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-models

@@ -186,7 +186,9 @@ reacher_mud-floorplan-check: $(REACHER_MUD_CHECK_DB)
 
 # Views for chip integration: abstract LEF, one Liberty file and SPEF per corner
 # As for the partition, each corner is written in a session of its own from constraints without
-# the driving cell. The partitions enter as their own timing views of the same corner.
+# the driving cell. The partitions enter as their own timing views of the same corner. The func
+# mode's false path from scan_in is left out too: the model writer drops every arc of a -from
+# false path, and the views must time the scan inputs in shift.
 REACHER_MUD_VIEWS = $(REACHER_MUD_BUILD)/views
 top_srams_lib = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_$(1).lib)
 top_view_libs_slow = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(call top_srams_lib,slow_1p08V_125C) \
@@ -196,10 +198,10 @@ top_view_libs_typ = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(call top_s
 top_view_libs_fast = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(call top_srams_lib,fast_1p32V_m55C) \
 	$(REACHER_MUD_PART_VIEWS)/mud_part_fast.lib
 
-$(REACHER_MUD_VIEWS)/reacher_mud.views.sdc: constraints/reacher_mud.func.sdc
+$(REACHER_MUD_VIEWS)/reacher_mud.views.sdc: constraints/reacher_mud.func.sdc flow/reacher_mud.mk
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-	! grep -q set_driving_cell $@
+	grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -from $$scan_inputs$$' $< > $@
+	! grep -q -e set_driving_cell -e 'set_false_path -from $$scan_inputs' $@
 
 $(REACHER_MUD_VIEWS)/reacher_mud_%.lib: $(REACHER_MUD_ROUND_RESULTS)/6_final.odb $(REACHER_MUD_VIEWS)/reacher_mud.views.sdc \
 		flow/common/timing_views.tcl $(REACHER_MUD_PART_INPUTS)

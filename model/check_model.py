@@ -219,7 +219,7 @@ def check_cases(committed):
             return
         readme = os.path.join(committed, "README.rst")
         # The project's own checks keep their hand-written bad inputs beside the generated files
-        hand_written = tuple(folder + os.sep for folder in ("antenna", "eco_check", "floorplan", "handoff_sdc", "kit_update", "scan", "timing", "xcheck"))
+        hand_written = tuple(folder + os.sep for folder in ("antenna", "eco_check", "floorplan", "handoff_sdc", "kit_update", "model_check", "scan", "timing", "xcheck"))
         differences = [name for name in compare_folders(committed, fresh)
                        if name != "README.rst" and not name.startswith(hand_written)]
         check("tests/cases up to date", not differences and os.path.exists(readme),
