@@ -120,6 +120,76 @@ warning or error of that read. They use the Tcl of OpenSTA (``get_name``, ``-fil
 timing tool may need its own names for those commands. Set ``::clock_tree_built`` to 1 before
 reading them to time the routed clock tree, since they propagate the clocks only then.
 
+Timing models against the layout
+--------------------------------
+
+``make handoff`` also checks each Liberty view against the layout it was written from. For every
+port group it times the level twice at each corner from the same port budgets, once as one cell
+from its view and once flat from the folder's netlists and SPEF, and it writes both slacks and
+their difference to ``timing_model_check.txt`` in the folder. The budgets' reference pins are
+replaced by their measured clock arrivals, so both ways count from the same numbers. The check
+fails when a view promises more than 0.03 ns of slack beyond the layout's in any group, corner or
+check. That bound keeps most of the 0.05 ns hold uncertainty for the chip's own errors.
+
+The layouts of run ``release-1`` gave the differences below (view minus flat, worst over the
+three corners and both folders, positive where the view is optimistic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Level
+     - Group
+     - Setup (ns)
+     - Hold (ns)
+   * - ``reacher_mud``
+     - ``sb0_*``, ``sb1_*``
+     - -0.039 to -0.014
+     - -0.017 to -0.011
+   * - ``reacher_mud``
+     - ``sb2_*``
+     - +0.006 to +0.011
+     - -0.014 to -0.007
+   * - ``reacher_mud``
+     - ``sb3_*``
+     - -0.087 to -0.037
+     - +0.005 to +0.024
+   * - ``reacher_mud``
+     - ``ce_*``
+     - -0.018 to +0.011
+     - -0.016 to +0.015
+   * - ``reacher_mud``
+     - ``so_*``
+     - -0.021 to +0.013
+     - -0.015 to +0.015
+   * - ``reacher_mud``
+     - ``s_axi_*``, ``s_axi_phase``
+     - -0.019 to +0.012
+     - -0.011 to +0.015
+   * - ``reacher_mud``
+     - ``scan_in``, ``scan_out``, shift
+     - -0.025 to -0.010
+     - +0.005 to +0.022
+   * - ``mud_part``
+     - every group, func and shift
+     - -0.044 to +0.007
+     - -0.008 to +0.008
+
+Most of the difference comes from the boundary nets. A view holds each one as the pin's lumped
+capacitance, so the driver outside sees no wire resistance, and a long net reads slower at its
+pin than it is. The 0.18 pF ``sb3_q[6]`` net, for example, costs its ``sg13g2_buf_4`` 0.179 ns
+through the view and 0.116 ns flat, which makes ``sb3_*`` hold up to 0.024 ns optimistic and setup
+up to 0.087 ns pessimistic. The ``clk`` net does the same by about 12 ps, which shows as a steady
++0.010 to +0.015 ns on output hold at the top. The views can therefore be trusted to within
+0.03 ns on every group, pessimistic by up to 0.09 ns on long input nets.
+
+Note two points for chip timing with the views. The views carry only ``clk``, so the AXI4-Lite
+outputs other than ``s_axi_phase``, which change only at ``clk_reg`` edges, need a multicycle path
+of two ``clk`` cycles for setup with hold at the launch edge, as the chip's master samples them.
+Also, the hand-off SDC, read on the netlists with its reference pins, gives output paths up to
+0.14 ns of common clock path credit at the slow corner, which timing with the views cannot give.
+The views' figures are the ones to budget with.
+
 Clocks
 ------
 
@@ -412,6 +482,8 @@ What was not checked
 * IR drop was solved with ideal sources on the supply pins of each level, not with the chip's bumps
   and package.
 * The hand-off SDC files were read clean in OpenROAD only, with the slow corner's libraries.
+* The timing models were checked against flat timing in func and shift mode, not in capture mode,
+  and not on the reset pins, whose budgets name the synchronizers' first stages inside the macro.
 * The LVS netlists were compared with the GDS by instance count per master and by their supply
   connections. No LVS was run with them, since sign-off extracts its own netlist from the layout.
 * The ECO's layouts were signed off under the updated kit only.
