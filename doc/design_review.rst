@@ -36,12 +36,15 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
        could not hold four sets.
      - high
      - The second weighting became (x_u - b_uo S_o) / b_uu, so the partition keeps only W and B.
-       The engine converts early sets before the boundary and streams late ones, at six cycles a
-       bin pair as built (four in the plan). Bursts last at least two blocks and sets come two
-       block periods ahead.
-     - ``test=four_on_one`` with gaps on ``ce_valid``, against the model, and the engine's unit
-       bench, whose first group of entries is this frame. No run yet measures the frame's margin
-       against the last pair's deadline.
+       The engine converts early sets before the boundary and sends late ones in one pass, at six
+       cycles a bin pair as built (four in the plan). Bursts last at least two blocks and sets come
+       two block periods ahead. As built, the frame's last W group is in place up to 251 cycles
+       after the last partition needs it (Reacher-MUD specification, Weight engine), so the fault
+       is still open and stands in ``signoff/pending``.
+     - ``test=four_on_one`` under the tightest rules (sets two block periods ahead, gaps on
+       ``ce_valid``), against the model. It measures the margin at the ports, prints the worst
+       as ``frame_margin_cycles`` and fails while it is negative. The engine's unit bench, whose
+       first group of entries is this frame.
    * - R3
      - A north partition's 172 signals had to cross the south partition in a 419 um TopMetal1
        corridor, where 1.64 um width and spacing allow about 128 wires.

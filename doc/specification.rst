@@ -461,11 +461,56 @@ gets exactly one set. A set cut by DISARM is treated the same way. These cases a
 described in Reacher-MUD interface, Registers.
 
 The ordinary MF-TDMA frame changes all four partitions on one marker. Two sets are converted before
-the boundary, and the other two are loaded and converted once the first two halves have been sent.
-The plan estimated at four cycles a bin pair that this ends about 2,560 cycles after the boundary,
-against about 2,800 by which the last partition needs its last pair. The engine as built takes six
-cycles a pair, and the reference model does not yet time the engine, so this margin is still an
-estimate. The product's rules, two blocks a burst and sets two block periods ahead, follow from it.
+the boundary and streamed after it. The other two are loaded into the halves that the streams free,
+and each is then sent in one pass, one after the other. A partition needs the W group of bin pair
+127 by the cycle in which the first weighting of the burst's first block reads that pair. The block
+is processed from four cycles after the next marker at the top's pins, and when no weight or readout
+group takes a cycle, its first weighting reads bin pair 127 460 cycles later. Every partition of the
+frame therefore has the same deadline, 2,768 cycles after the boundary (2,304 + 4 + 460).
+
+``test=four_on_one`` measures the frame at the ports under the product's tightest rules: bursts of
+two blocks, each set offered two block periods ahead of its burst, and gaps on ``ce_valid``. Halves
+free in set order, so the last set of a boundary is the last one in place. Once the set behind it
+has been loaded, both halves are busy and ``ce_ready`` stays low until the last set's half frees. It
+then rises six cycles after that set's W group of bin pair 127 went into the banks. The four, 460
+and six cycles were read from a trial simulation with monitors inside the design, which the
+testbench itself does not reach. The run prints the worst margin over the boundaries as
+``frame_margin_cycles`` and fails when it is negative.
+
+.. list-table:: The frame in ``test=four_on_one``
+   :header-rows: 1
+   :widths: 16 18 40 26
+
+   * - Boundary
+     - Last partition
+     - Last W group in place, cycles after the boundary
+     - Margin, cycles
+   * - Block 2
+     - 3
+     - 2,673
+     - 95
+   * - Block 4
+     - 3
+     - 2,958
+     - -190
+   * - Block 6
+     - 0
+     - 3,019
+     - -251
+
+The engine as built misses the deadline by up to 251 cycles. The plan, at four cycles a bin pair,
+expected the frame to end about 2,560 cycles after the boundary. Block 2 is the plan's first
+boundary, where no block of an old burst holds the streams back. At a later boundary each W stream
+follows the old burst's last block through its first weighting, so the first half is free only about
+810 cycles after the boundary. The third set's load then takes 540 to 590 cycles, because the source
+is held off in every second cycle and leaves gaps, and the two sets sent in one pass take 806 cycles
+each. The last partition writes its own weight groups while its block is processed, and these
+stolen cycles delay its first weighting, so the table's margin is a lower bound for it. In the run
+partition 0 waited at block 6, which ``WAITS`` counts, and the block still ended within its period
+(1,892 cycles). The partition's wait keeps the weights from mixing, so the miss costs processing
+time and not correctness, but the product's rules, two blocks a burst and sets two block periods
+ahead, came from the plan's estimate and do not cover the engine as built. A faster engine, or
+conversion of a late set while it loads, is needed to close it.
 
 The engine's noise values follow the ``NOISE`` registers (Reacher-MUD interface, Registers).
 

@@ -23,6 +23,7 @@ module mud_tb_estimate_source
   int          sets_taken;
   int          entries_taken;
   longint      set_taken_cycle [0:63];
+  longint      release_cycle [0:63];
   logic [15:0] gap_lfsr;
   bit          drop_now;
   bit          offer_pending;
@@ -54,8 +55,10 @@ module mud_tb_estimate_source
     short_entry = 0;
     long_set = -1;
     long_extra = 0;
-    for (int k = 0; k < 64; k++)
+    for (int k = 0; k < 64; k++) begin
       set_taken_cycle[k] = 0;
+      release_cycle[k] = 0;
+    end
   end
 
   task automatic load(input string folder, input int sets);
@@ -124,6 +127,11 @@ module mud_tb_estimate_source
     return int'(gap_lfsr[6:0]) < gap_percent * 128 / 100;
   endfunction
 
+  // A set starts no earlier than the rising edge in its release_cycle
+  function automatic bit set_released();
+    return next_entry != 0 || cycle + 1 >= release_cycle[next_set % 64];
+  endfunction
+
   // Entry driven at a falling edge, taken at the next rising edge if ce_ready is high
   always @(negedge clk) begin
     logic        valid_next;
@@ -139,7 +147,7 @@ module mud_tb_estimate_source
       drop_now = 1'b0;
     end
     else if (!offer_pending) begin
-      if (next_set < end_set && next_set < set_count && !gap_now()) begin
+      if (next_set < end_set && next_set < set_count && set_released() && !gap_now()) begin
         data_next = entries[next_set * SET_ENTRIES + (next_entry % SET_ENTRIES)];
         last_next = next_entry == set_length(next_set) - 1;
         valid_next = 1'b1;
