@@ -39,8 +39,8 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
        The engine converts early sets before the boundary and sends late ones in one pass, at six
        cycles a bin pair as built (four in the plan). Bursts last at least two blocks and sets come
        two block periods ahead. As built, the frame's last W group is in place up to 251 cycles
-       after the last partition needs it (Reacher-MUD specification, Weight engine), so the fault
-       is still open and stands in ``signoff/pending``.
+       after the last partition needs it (run ``release-2``; Reacher-MUD specification, Weight
+       engine), so the fault is still open and stands in ``signoff/pending``.
      - ``test=four_on_one`` under the tightest rules (sets two block periods ahead, gaps on
        ``ce_valid``), against the model. It measures the margin at the ports, prints the worst
        as ``frame_margin_cycles`` and fails while it is negative. The engine's unit bench, whose

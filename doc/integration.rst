@@ -131,8 +131,9 @@ replaced by their measured clock arrivals, so both ways count from the same numb
 fails when a view promises more than 0.03 ns of slack beyond the layout's in any group, corner or
 check. That bound keeps most of the 0.05 ns hold uncertainty for the chip's own errors.
 
-The layouts of run ``release-1`` gave the differences below (view minus flat, worst over the
-three corners and both folders, positive where the view is optimistic).
+The layouts of run ``release-2`` gave the differences below (view minus flat, worst over the
+three corners and both folders, positive where the view is optimistic). ``runs/release_1_0_1.rst``
+gives them per corner.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +218,9 @@ inverters to its registers and SRAMs. The macro's has ten stages of buffers to i
 and SRAMs, and taps the partitions' clock pins after four or five. The register clock gate that
 makes ``clk_reg`` (``u_clkrst.u_gate.u_cell``, an ``sg13g2_slgcp_1``) sits at stage 7 of the
 macro's tree, driven by a leaf ``sg13g2_buf_16``, and reaches its 211 registers through two more
-stages, 0.02 ns before the mean of the ``clk`` registers. The layouts of run ``release-1`` gave
-these figures at the slow corner, with ``clk`` driven by an ``sg13g2_buf_4`` (run ``clock-1``).
+stages, 0.02 ns before the mean of the ``clk`` registers. The layouts of run ``release-2`` gave
+these figures at the slow corner, with ``clk`` driven by an ``sg13g2_buf_4``, the same as run
+``clock-1`` on the layouts of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +478,19 @@ Run ``release-1`` signed off both levels after the ECO under the updated kit wit
 setup +0.295 ns partition and +0.417 ns top at the slow corner, hold +0.121 and +0.081 ns at the
 fast corner, no DRC violation, LVS clean, and no banned instance left (``runs/late_kit_update.rst``).
 
+Known functional miss
+---------------------
+
+Release 1.0.1 is open on one functional miss, which the system's burst plan should allow for. In
+the ordinary MF-TDMA frame all four partitions change burst on one marker. Under the product's
+tightest rules (bursts of two blocks, each estimate set offered two block periods ahead of its
+burst) the weight engine puts the frame's last W group in place up to 251 cycles after the last
+partition's first weighting needs it (``test=four_on_one`` of run ``release-2``; Reacher-MUD
+specification, Weight engine). The partition then waits for the missing words and counts the
+block in ``WAITS``, so the weights never mix, and in that run the block still ended in 1,892 of its
+2,304 cycles. A host that reads a nonzero ``WAITS`` sees this case. No run has yet measured how
+much earlier a set must come, or how the changes must be staggered, to close the margin.
+
 What was not checked
 --------------------
 
@@ -487,3 +502,6 @@ What was not checked
 * The LVS netlists were compared with the GDS by instance count per master and by their supply
   connections. No LVS was run with them, since sign-off extracts its own netlist from the layout.
 * The ECO's layouts were signed off under the updated kit only.
+* At release 1.0.1 the sign-off command judged neither coverage nor mutants, since
+  ``test=four_on_one`` fails on the frame margin. Both were last met in run ``release-1`` on the
+  same RTL.

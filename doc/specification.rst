@@ -477,7 +477,7 @@ and six cycles were read from a trial simulation with monitors inside the design
 testbench itself does not reach. The run prints the worst margin over the boundaries as
 ``frame_margin_cycles`` and fails when it is negative.
 
-.. list-table:: The frame in ``test=four_on_one``
+.. list-table:: The frame in ``test=four_on_one`` (run ``release-2``)
    :header-rows: 1
    :widths: 16 18 40 26
 

@@ -263,8 +263,63 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - -
      - -
      - sinks at most 0.119 / 0.100 ns, data at most 1.855 / 1.841 ns
+   * - release-2
+     - mud_part
+     - sign-off, SIGNOFF OPEN (25)
+     - 07dc1ed
+     - +0.370
+     - 0
+     - +0.131
+     - DRC 0
+     - die 1.529 mm2, 53.9%
+   * - release-2
+     - reacher_mud
+     - sign-off, SIGNOFF OPEN (25)
+     - 07dc1ed
+     - +0.472
+     - 0
+     - +0.084
+     - DRC 0
+     - die 8.226 mm2
+   * - release-2
+     - mud_part_eco
+     - ECO sign-off, SIGNOFF OPEN (26)
+     - 07dc1ed
+     - +0.295
+     - 0
+     - +0.121
+     - DRC 0
+     - die 1.529 mm2, 55.4%
+   * - release-2
+     - reacher_mud_eco
+     - ECO sign-off, SIGNOFF OPEN (26)
+     - 07dc1ed
+     - +0.417
+     - 0
+     - +0.081
+     - DRC 0
+     - die 8.226 mm2
+   * - release-2
+     - both, flat
+     - own flat timing, frozen / ECO
+     - 07dc1ed
+     - +0.302 / +0.209
+     - 0
+     - +0.070 / +0.063
+     - -
+     - -
+   * - release-2
+     - both, hand-off
+     - own timing model check, frozen and ECO
+     - 07dc1ed
+     - view minus flat -0.087 to +0.013
+     - -
+     - view minus flat -0.017 to +0.024
+     - -
+     - -
 
-The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
+The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
+(``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
 endpoints. ``flat-3`` ran on the top of ``top-2`` with each level's own extracted parasitics, and
 ``ir-3`` sums the top's drop at each partition's supply pins and the partition's own worst drop
 from the sign-off runs ``part-2`` and ``top-3``.
@@ -283,3 +338,5 @@ Records
 * ``release.rst``: the clean ``make signoff`` of release 1.0 (``release-1``) and the release bars
 * ``clock_tree.rst``: clock and data transitions, tree cells and the register clock gate of the
   ``release-1`` layouts (``clock-1``)
+* ``release_1_0_1.rst``: the clean ``make signoff`` of release 1.0.1 (``release-2``), its frame
+  margin, hand-off checks and timing model figures per corner, and the release bars
