@@ -40,6 +40,7 @@ module mud_regs (
     input  wire [7:0]   sets_accepted,
     input  wire [7:0]   sets_discarded,
     input  wire         ce_framing_error,
+    input  wire [3:0]   zero_weights,
 
     // Scheduler
     output wire         arm,
@@ -355,6 +356,7 @@ module mud_regs (
     reg         arm_q;
     reg         disarm_q;
     reg  [3:1]  sticky;
+    reg  [3:0]  zero_sticky;
     reg  [15:0] noise_core [0:3];
 
     wire abort = core_block | reg_block;
@@ -371,7 +373,7 @@ module mud_regs (
     wire op_plan     = (operation_address[9:8] == 2'b01);
     wire [1:0] op_partition = operation_address[5:4];
 
-    wire [31:0] status_value = {27'd0, 1'b0, sticky, armed};
+    wire [31:0] status_value = {20'd0, zero_sticky, 3'd0, 1'b0, sticky, armed};
 
     reg  [31:0] simple_read_data;
 
@@ -497,12 +499,14 @@ module mud_regs (
             arm_q    <= 1'b0;
             disarm_q <= 1'b0;
             sticky   <= 3'b000;
+            zero_sticky <= 4'b0000;
         end else begin
             arm_q    <= write_ctrl & operation_data[0] & ~operation_data[1];
             disarm_q <= write_ctrl & operation_data[1];
             sticky[1] <= plan_error | (sticky[1] & ~(write_status & operation_data[1]));
             sticky[2] <= stale_skip | (sticky[2] & ~(write_status & operation_data[2]));
             sticky[3] <= ce_framing_error | (sticky[3] & ~(write_status & operation_data[3]));
+            zero_sticky <= zero_weights | (zero_sticky & ~({4{write_status}} & operation_data[11:8]));
         end
     end
 

@@ -1,9 +1,10 @@
-// Weight engine: estimate sets in, W and B per bin pair out on the weight bus.
+// Weight engine: estimate sets in, W and B per bin pair out on a weight port per partition.
 // Sets from ce_* are stored in the two halves of the estimate memory and paired with their plan
-// entries (Interface A). A loaded half is converted once its entry fires (B to the partition, W
-// written back over H) and streamed once its burst starts, or computed and sent in one pass when
-// the burst has already started. After a disarm the fired entries still get their sets, as zero
-// words where a set is not whole.
+// entries. A loaded half is converted once its entry fires (B to the partition, W written back
+// over H) and streamed once its burst starts, or computed and sent in one pass when the burst
+// started after the load. A set whose burst has started before it arrives passes through the pair
+// pipeline without the memory, beside a stream to another partition. After a disarm the fired
+// entries still get their sets, as zero words where a set is not whole.
 module mud_weights (
   input wire clk,
   input wire rst_n,
@@ -27,10 +28,11 @@ module mud_weights (
   input wire [3:0] burst_fire,
   input wire armed,
 
-  output wire [31:0] wgt_data,
-  output wire [9:0] wgt_addr,
-  output wire [3:0] wgt_valid,
+  output reg [127:0] wgt_data,
+  output reg [39:0] wgt_addr,
+  output reg [3:0] wgt_valid,
   input wire [3:0] wgt_ready,
+  output reg [3:0] zero_weights,
 
   output wire [7:0] sets_accepted,
   output wire [7:0] sets_discarded,
@@ -99,6 +101,14 @@ module mud_weights (
   wire [1:0] job_part;
   wire job_zero;
   wire job_done;
+  wire pass_start;
+  wire [1:0] pass_part;
+  wire pass_cut;
+  wire pass_push;
+  wire [63:0] pass_data;
+  wire pass_active;
+  wire pass_done;
+  wire [2:0] pass_queue;
 
   mud_weights_sets u_sets (
     .clk(clk),
@@ -130,6 +140,14 @@ module mud_weights (
     .job_part(job_part),
     .job_zero(job_zero),
     .job_done(job_done),
+    .pass_start(pass_start),
+    .pass_part(pass_part),
+    .pass_cut(pass_cut),
+    .pass_push(pass_push),
+    .pass_data(pass_data),
+    .pass_active(pass_active),
+    .pass_done(pass_done),
+    .pass_queue(pass_queue),
     .sets_accepted(sets_accepted),
     .sets_discarded(sets_discarded),
     .ce_framing_error(ce_framing_error)
@@ -141,10 +159,14 @@ module mud_weights (
   wire [8:0] access_address;
   wire [63:0] access_data;
   wire [63:0] ram_read_data;
-  wire pair_advance;
-  wire pair_start;
-  wire [15:0] pair_noise;
-  wire [63:0] pair_entry;
+  wire stream_advance;
+  wire stream_start;
+  wire [15:0] stream_noise;
+  wire [63:0] stream_entry;
+  wire stream_send;
+  wire [1:0] stream_part;
+  wire [31:0] stream_word;
+  wire [9:0] stream_address;
   wire take_even;
   wire take_odd;
   wire w_strobe;
@@ -182,10 +204,10 @@ module mud_weights (
     .access_grant(~load_write),
     .read_data(ram_read_data),
     .port_wanted(port_wanted),
-    .pair_advance(pair_advance),
-    .pair_start(pair_start),
-    .pair_noise(pair_noise),
-    .pair_entry(pair_entry),
+    .pair_advance(stream_advance),
+    .pair_start(stream_start),
+    .pair_noise(stream_noise),
+    .pair_entry(stream_entry),
     .take_even(take_even),
     .take_odd(take_odd),
     .w_strobe(w_strobe),
@@ -202,11 +224,66 @@ module mud_weights (
     .w11(w11),
     .b01(b01),
     .gains(gains),
-    .wgt_data(wgt_data),
-    .wgt_addr(wgt_addr),
-    .wgt_valid(wgt_valid),
+    .send(stream_send),
+    .part(stream_part),
+    .send_word(stream_word),
+    .send_address(stream_address),
     .wgt_ready(wgt_ready)
   );
+
+  // Pass-through
+  wire pass_advance;
+  wire pass_pair_start;
+  wire [15:0] pass_noise;
+  wire [63:0] pass_entry;
+  wire pass_send;
+  wire [1:0] pass_send_part;
+  wire [31:0] pass_word;
+  wire [9:0] pass_address;
+
+  mud_weights_pass u_pass (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(pass_start),
+    .start_part(pass_part),
+    .cut(pass_cut),
+    .push(pass_push),
+    .push_data(pass_data),
+    .active(pass_active),
+    .done(pass_done),
+    .part(pass_send_part),
+    .queue_next(pass_queue),
+    .noise0(noise0),
+    .noise1(noise1),
+    .noise2(noise2),
+    .noise3(noise3),
+    .pair_advance(pass_advance),
+    .pair_start(pass_pair_start),
+    .pair_noise(pass_noise),
+    .pair_entry(pass_entry),
+    .take_even(take_even),
+    .take_odd(take_odd),
+    .w_strobe(w_strobe),
+    .w_index(w_index),
+    .b_strobe(b_strobe),
+    .b_index(b_index),
+    .w00(w00),
+    .w01(w01),
+    .w10(w10),
+    .w11(w11),
+    .b01(b01),
+    .gains(gains),
+    .send(pass_send),
+    .send_word(pass_word),
+    .send_address(pass_address),
+    .wgt_ready(wgt_ready)
+  );
+
+  // The pipeline serves one job at a time, the pass-through or a memory job that computes
+  wire pair_advance = pass_active ? pass_advance : stream_advance;
+  wire pair_start = pass_active ? pass_pair_start : stream_start;
+  wire [15:0] pair_noise = pass_active ? pass_noise : stream_noise;
+  wire [63:0] pair_entry = pass_active ? pass_entry : stream_entry;
 
   mud_weights_pair u_pair (
     .clk(clk),
@@ -232,6 +309,33 @@ module mud_weights (
     .b01(b01),
     .gains(gains)
   );
+
+  // Weight ports. The two jobs never send to one partition at a time.
+  integer p;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wgt_valid <= 4'b0000;
+      zero_weights <= 4'b0000;
+    end else begin
+      for (p = 0; p < 4; p = p + 1) begin
+        wgt_valid[p] <= (stream_send & (stream_part == p[1:0])) | (pass_send & (pass_send_part == p[1:0]));
+        zero_weights[p] <= (job_start & job_zero & (job_part == p[1:0])) | (pass_cut & (pass_part == p[1:0]));
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (p = 0; p < 4; p = p + 1) begin
+      if (pass_send & (pass_send_part == p[1:0])) begin
+        wgt_data[32 * p +: 32] <= pass_word;
+        wgt_addr[10 * p +: 10] <= pass_address;
+      end else if (stream_send & (stream_part == p[1:0])) begin
+        wgt_data[32 * p +: 32] <= stream_word;
+        wgt_addr[10 * p +: 10] <= stream_address;
+      end
+    end
+  end
 
   // Memory port, registered next to the macro: loads, then write-backs, then reads
   reg ram_read;

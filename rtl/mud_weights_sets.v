@@ -2,9 +2,11 @@
 // Entries from ce_* are registered, framed into sets of 256 and written into a free half of the
 // estimate memory, or dropped when their plan entry is rejected or skipped. A loaded half waits
 // for its entry to fire, is converted (B sent, W written back) or sent late, and is streamed once
-// its burst has started, one job at a time and the older half first. A set that is not whole
-// (framing error, or cut or missing at a disarm) takes a half as a zero set, whose jobs send zero
-// words.
+// its burst has started, one memory job at a time and the older half first. A set whose burst has
+// started before its first entry arrives passes through to the pair pipeline instead, beside a
+// stream job of another partition. A set that is not whole (framing error, or cut or missing at a
+// disarm) takes a half as a zero set, whose jobs send zero words, or, passing through, has its
+// missing words sent as zeros.
 module mud_weights_sets (
   input wire clk,
   input wire rst_n,
@@ -40,6 +42,15 @@ module mud_weights_sets (
   output reg job_zero,
   input wire job_done,
 
+  output wire pass_start,
+  output wire [1:0] pass_part,
+  output wire pass_cut,
+  output wire pass_push,
+  output wire [63:0] pass_data,
+  input wire pass_active,
+  input wire pass_done,
+  input wire [2:0] pass_queue,
+
   output reg [7:0] sets_accepted,
   output reg [7:0] sets_discarded,
   output reg ce_framing_error
@@ -54,6 +65,7 @@ module mud_weights_sets (
   localparam MODE_CONVERT = 2'd0;
   localparam MODE_LATE = 2'd1;
   localparam MODE_STREAM = 2'd2;
+  localparam QUEUE_DEPTH = 4'd4;
 
   // Input registers
   reg [63:0] capture_data;
@@ -112,19 +124,33 @@ module mud_weights_sets (
 
   wire pick = (half_free[0] & half_free[1]) ? ~last_half : ~half_free[0];
 
+  // Partitions that still have a set in a half
+  wire [1:0] half_part0 = slot_part[2 * half_slot[0] +: 2];
+  wire [1:0] half_part1 = slot_part[2 * half_slot[1] +: 2];
+  wire [3:0] part_held = ({4{~half_free[0]}} & (4'b0001 << half_part0)) | ({4{~half_free[1]}} & (4'b0001 << half_part1));
+
   // Open set
   reg set_open;
   reg set_store;
+  reg set_pass;
   reg set_half;
   reg [2:0] set_slot;
   reg [7:0] set_count;
   reg set_resync;
 
+  // A set whose burst has started passes through once the pipeline and its partition are free.
+  // The memory jobs that use the pipeline go first, since their sets are older.
   wire next_drop = slot_resolved[next_slot] & ~slot_fired[next_slot];
-  wire can_open = next_known & ~next_orphan & (|half_free);
+  wire next_started = slot_started[next_slot];
+  wire [1:0] next_part = slot_part[2 * next_slot +: 2];
+  wire pipeline_free;
+  wire can_pass = next_started & pipeline_free & ~part_held[next_part];
+  wire can_load = ~next_started & (next_drop | (|half_free));
+  wire can_open = next_known & ~next_orphan & (can_pass | can_load);
   wire accept = armed & word_valid & (set_open | can_open);
   wire opening = accept & ~set_open;
-  wire store = opening ? ~next_drop : set_store;
+  wire pass_now = opening ? next_started : set_pass;
+  wire store = opening ? ~next_drop & ~next_started : set_store;
   wire half_now = opening ? pick : set_half;
   wire [2:0] slot_now = opening ? next_slot : set_slot;
   wire [7:0] count_now = opening ? 8'd0 : set_count;
@@ -138,8 +164,8 @@ module mud_weights_sets (
   wire close = good_close | framing_error;
   wire resync_end = accept & resync_now & word_last;
   wire skipped_now = slot_resolved[slot_now] & ~slot_fired[slot_now];
-  wire close_drop = close & (~store | framing_error | skipped_now);
-  wire close_free = close & (~store | skipped_now);
+  wire close_drop = close & (framing_error | (~pass_now & (~store | skipped_now)));
+  wire close_free = close & ~pass_now & (~store | skipped_now);
   wire close_zero = framing_error & store & ~skipped_now;
 
   // Slots fetched before a disarm get no data. A fired one is claimed with a free half as a zero
@@ -150,11 +176,13 @@ module mud_weights_sets (
   // A disarm cuts the open set. It becomes a zero set when its entry has fired.
   wire cut = disarm & set_open & ~set_resync;
   wire cut_zero = cut & set_store & slot_fired[set_slot];
-  wire cut_drop = cut & ~cut_zero;
+  wire cut_drop = cut & ~cut_zero & ~set_pass;
 
   wire allocate = (opening & store) | orphan_zero;
 
   wire set_open_next = (set_open | opening) & ~(close & ~long_error) & ~resync_end;
+  wire passing_next = set_open_next & pass_now;
+  wire queue_tight = ({1'b0, pass_queue} + {3'd0, ce_ready}) >= QUEUE_DEPTH;
   wire hold_next = hold_valid ? ~accept : capture_take & ~accept;
 
   always @(posedge clk) begin
@@ -169,6 +197,7 @@ module mud_weights_sets (
       hold_valid <= 1'b0;
       set_open <= 1'b0;
       set_store <= 1'b0;
+      set_pass <= 1'b0;
       set_half <= 1'b0;
       set_slot <= 3'd0;
       set_count <= 8'd0;
@@ -184,6 +213,7 @@ module mud_weights_sets (
       set_open <= set_open_next;
       if (opening) begin
         set_store <= store;
+        set_pass <= next_started;
         set_half <= pick;
         set_slot <= next_slot;
       end
@@ -198,13 +228,34 @@ module mud_weights_sets (
       end
 
       // The source is held off every second cycle while a job uses the memory, so that loads
-      // and the job share the single port.
-      ce_ready <= armed_now & ~hold_next & (set_open_next | (can_open & ~opening)) & ~(port_wanted & ce_ready);
+      // and the job share the single port. A set passing through only needs room in the queue
+      // for the words that the present and the next ce_ready may bring.
+      ce_ready <= armed_now & ~hold_next & (set_open_next | (can_open & ~opening)) & ~(port_wanted & ce_ready & ~passing_next) & ~(passing_next & queue_tight);
     end
   end
 
   assign claim = opening | orphan_claim;
   assign load_write = accept & store & ~resync_now;
+
+  // Pass-through
+  reg [2:0] pass_slot;
+  reg [1:0] passing_part;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_slot <= 3'd0;
+      passing_part <= 2'd0;
+    end else if (pass_start) begin
+      pass_slot <= next_slot;
+      passing_part <= next_part;
+    end
+  end
+
+  assign pass_start = opening & next_started;
+  assign pass_part = pass_start ? next_part : passing_part;
+  assign pass_cut = (framing_error & pass_now) | (cut & set_pass);
+  assign pass_push = accept & pass_now & ~resync_now;
+  assign pass_data = word_data;
   assign load_address = {half_now, count_now};
   assign load_data = word_data;
 
@@ -215,11 +266,17 @@ module mud_weights_sets (
   assign eligible[0] = (half_state[0] == FULL & half_fired[0]) | (half_state[0] == CONV & half_started[0]);
   assign eligible[1] = (half_state[1] == FULL & half_fired[1]) | (half_state[1] == CONV & half_started[1]);
 
-  // Fired sets keep going after a disarm
-  wire dispatch = ~job_active & (|eligible);
-  wire dispatch_half = eligible[older_half] ? older_half : ~older_half;
+  // Fired sets keep going after a disarm. A job that computes waits while a set passes through.
+  wire [1:0] computable;
+  assign computable[0] = eligible[0] & ((half_state[0] == CONV) | ~pass_active);
+  assign computable[1] = eligible[1] & ((half_state[1] == CONV) | ~pass_active);
+
+  wire dispatch = ~job_active & (|computable);
+  wire dispatch_half = computable[older_half] ? older_half : ~older_half;
   wire [1:0] dispatch_mode = (half_state[dispatch_half] == CONV) ? MODE_STREAM :
                              half_started[dispatch_half] ? MODE_LATE : MODE_CONVERT;
+
+  assign pipeline_free = ~pass_active & ~(job_active & (job_mode != MODE_STREAM)) & ~(dispatch & (dispatch_mode != MODE_STREAM));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,7 +389,16 @@ module mud_weights_sets (
     end
   end
 
-  assign finish = finish_mask[0] | finish_mask[1] | drop_mask;
+  reg [7:0] pass_mask;
+
+  always @* begin
+    pass_mask = 8'd0;
+    if (pass_done) begin
+      pass_mask[pass_slot] = 1'b1;
+    end
+  end
+
+  assign finish = finish_mask[0] | finish_mask[1] | drop_mask | pass_mask;
 
   // Counters, cleared by the arm
   wire [1:0] discard_count = {1'b0, close_drop | cut} + {1'b0, half_discard[0]} + {1'b0, half_discard[1]};

@@ -1,9 +1,10 @@
-// Job executor of the weight engine.
+// Memory job executor of the weight engine.
 // It reads a half of the estimate memory in entry order into a two-entry buffer and either feeds
-// the pair pipeline (convert or late job) or streams the stored W words to the bus (stream job).
-// The pipeline runs in lockstep and emits each result in a fixed cycle of its slot, so it is held
-// whenever an entry is missing, the bus allowance is absent or a write-back's window closes before
-// the word has gone. A job of a zero set runs the same way and sends zero words.
+// the pair pipeline (convert or late job) or streams the stored W words to the job's partition
+// (stream job). The pipeline runs in lockstep and emits each result in a fixed cycle of its slot,
+// so it is held whenever an entry is missing, the partition's allowance is absent or a write-back's
+// window closes before the word has gone. A job of a zero set runs the same way and sends zero
+// words.
 module mud_weights_stream (
   input wire clk,
   input wire rst_n,
@@ -48,9 +49,10 @@ module mud_weights_stream (
   input wire [31:0] b01,
   input wire [31:0] gains,
 
-  output reg [31:0] wgt_data,
-  output reg [9:0] wgt_addr,
-  output reg [3:0] wgt_valid,
+  output wire send,
+  output reg [1:0] part,
+  output wire [31:0] send_word,
+  output reg [9:0] send_address,
   input wire [3:0] wgt_ready
 );
 
@@ -61,7 +63,6 @@ module mud_weights_stream (
   reg active;
   reg [1:0] mode;
   reg half;
-  reg [1:0] part;
   reg zero;
   reg [8:0] read_index;
   reg [7:0] pairs_started;
@@ -73,9 +74,9 @@ module mud_weights_stream (
   wire streaming = mode == MODE_STREAM;
   wire converting = mode == MODE_CONVERT;
 
-  // Both ends of the weight bus are registered, so wgt_ready is an allowance: a cycle with
+  // Both ends of a weight port are registered, so wgt_ready is an allowance: a cycle with
   // wgt_ready high lets us send that partition one word two cycles later, and every word sent is
-  // taken. A partition that holds a word off lowers wgt_ready, and the whole bus waits for it.
+  // taken. A partition that holds a word off lowers wgt_ready, and its job waits for it.
   reg [3:0] ready_seen;
 
   always @(posedge clk or negedge rst_n) begin
@@ -272,9 +273,10 @@ module mud_weights_stream (
 
   // Bus words
   wire compute_send = pair_advance & bus_needed;
-  wire send = stream_send | compute_send;
   reg [31:0] send_data;
-  reg [9:0] send_address;
+
+  assign send = stream_send | compute_send;
+  assign send_word = zero ? 32'd0 : send_data;
 
   always @* begin
     if (streaming) begin
@@ -291,21 +293,6 @@ module mud_weights_stream (
         default: send_data = w11;
       endcase
       send_address = {1'b0, w_pair, w_index};
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wgt_valid <= 4'b0000;
-    end else begin
-      wgt_valid <= send ? (4'b0001 << part) : 4'b0000;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (send) begin
-      wgt_data <= zero ? 32'd0 : send_data;
-      wgt_addr <= send_address;
     end
   end
 

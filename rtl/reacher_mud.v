@@ -95,14 +95,15 @@ module reacher_mud (
     wire [3:0]  burst_fire;
     wire        armed;
 
-    // Weight engine status and bus
-    wire [7:0]  sets_accepted;
-    wire [7:0]  sets_discarded;
-    wire        ce_framing_error;
-    wire [31:0] wgt_data;
-    wire [9:0]  wgt_addr;
-    wire [3:0]  wgt_valid;
-    wire [3:0]  wgt_ready;
+    // Weight engine status and ports
+    wire [7:0]   sets_accepted;
+    wire [7:0]   sets_discarded;
+    wire         ce_framing_error;
+    wire [3:0]   zero_weights;
+    wire [127:0] wgt_data;
+    wire [39:0]  wgt_addr;
+    wire [3:0]   wgt_valid;
+    wire [3:0]   wgt_ready;
 
     // Samples and symbols
     wire        marker_valid;
@@ -165,6 +166,7 @@ module reacher_mud (
         .sets_accepted    (sets_accepted),
         .sets_discarded   (sets_discarded),
         .ce_framing_error (ce_framing_error),
+        .zero_weights     (zero_weights),
         .arm              (arm),
         .disarm           (disarm),
         .armed            (armed),
@@ -229,6 +231,7 @@ module reacher_mud (
         .wgt_addr         (wgt_addr),
         .wgt_valid        (wgt_valid),
         .wgt_ready        (wgt_ready),
+        .zero_weights     (zero_weights),
         .sets_accepted    (sets_accepted),
         .sets_discarded   (sets_discarded),
         .ce_framing_error (ce_framing_error),
@@ -296,8 +299,8 @@ module reacher_mud (
         .smp_valid   (smp_valid[0]),
         .smp_block   (smp_block[0]),
         .burst_start (burst_start[0]),
-        .wgt_data    (wgt_data),
-        .wgt_addr    (wgt_addr),
+        .wgt_data    (wgt_data[31:0]),
+        .wgt_addr    (wgt_addr[9:0]),
         .wgt_valid   (wgt_valid[0]),
         .wgt_ready   (wgt_ready[0]),
         .sym_data    (sym_data[47:0]),
@@ -322,8 +325,8 @@ module reacher_mud (
         .smp_valid   (smp_valid[1]),
         .smp_block   (smp_block[1]),
         .burst_start (burst_start[1]),
-        .wgt_data    (wgt_data),
-        .wgt_addr    (wgt_addr),
+        .wgt_data    (wgt_data[63:32]),
+        .wgt_addr    (wgt_addr[19:10]),
         .wgt_valid   (wgt_valid[1]),
         .wgt_ready   (wgt_ready[1]),
         .sym_data    (sym_data[95:48]),
@@ -348,8 +351,8 @@ module reacher_mud (
         .smp_valid   (smp_valid[2]),
         .smp_block   (smp_block[2]),
         .burst_start (burst_start[2]),
-        .wgt_data    (wgt_data),
-        .wgt_addr    (wgt_addr),
+        .wgt_data    (wgt_data[95:64]),
+        .wgt_addr    (wgt_addr[29:20]),
         .wgt_valid   (wgt_valid[2]),
         .wgt_ready   (wgt_ready[2]),
         .sym_data    (sym_data[143:96]),
@@ -374,8 +377,8 @@ module reacher_mud (
         .smp_valid   (smp_valid[3]),
         .smp_block   (smp_block[3]),
         .burst_start (burst_start[3]),
-        .wgt_data    (wgt_data),
-        .wgt_addr    (wgt_addr),
+        .wgt_data    (wgt_data[127:96]),
+        .wgt_addr    (wgt_addr[39:30]),
         .wgt_valid   (wgt_valid[3]),
         .wgt_ready   (wgt_ready[3]),
         .sym_data    (sym_data[191:144]),
