@@ -115,9 +115,10 @@ module mud_weights_stream (
   reg even_written;
   reg odd_written;
 
-  wire even_wanted = converting & wb_even_open & ~even_written;
-  wire odd_wanted = converting & wb_odd_open & ~odd_written;
-  wire write_late = converting & ((wb_even_last & ~even_written) | (wb_odd_last & ~odd_written));
+  // The pipeline also serves pass-through jobs, so its windows count only while a job of ours runs.
+  wire even_wanted = active & converting & wb_even_open & ~even_written;
+  wire odd_wanted = active & converting & wb_odd_open & ~odd_written;
+  wire write_late = active & converting & ((wb_even_last & ~even_written) | (wb_odd_last & ~odd_written));
 
   // Pair pipeline control
   wire pairs_left = ~pairs_started[7];
@@ -156,7 +157,7 @@ module mud_weights_stream (
   assign access_write = write_request;
   assign access_address = write_request ? {half, w_pair, write_odd} : {half, read_index[7:0]};
   assign access_data = write_odd ? {w11, w10} : {w01, w00};
-  assign port_wanted = reads_left | (converting & (wb_even_open | wb_odd_open));
+  assign port_wanted = reads_left | (active & converting & (wb_even_open | wb_odd_open));
 
   // A window's flag clears as the pipeline leaves its last cycle
   always @(posedge clk or negedge rst_n) begin
