@@ -4,6 +4,7 @@ rtl/mud_weights.v
 rtl/mud_weights_entries.v
 rtl/mud_weights_sets.v
 rtl/mud_weights_stream.v
+rtl/mud_weights_pass.v
 rtl/mud_weights_pair.v
 rtl/mud_weights_recip.v
 rtl/mud_sram_est.v
