@@ -9,10 +9,11 @@ module tb_mud_weights;
   localparam longint BLOCK_CYCLES = 2304;
   localparam longint FRAME_DEADLINE = 2768;
   localparam longint TIMEOUT = 400000;
+  localparam int GAP_PERCENT = 20;
 
-  // A disarm or a framing error reaches the bus through the input registers, the edge detection
-  // and the output register, so real words may still appear for a few cycles after the cut
-  localparam longint CUT_LATENCY = 8;
+  // The engine sees a disarm or a framing error one cycle late, through its input register, so
+  // a real word may still reach the pin in the cycle after the cut, but no later
+  localparam longint CUT_LATENCY = 1;
 
   // Entry fates as the scheduler resolves them. DROP is left unresolved until a disarm.
   localparam int FIRE = 0;
@@ -156,14 +157,13 @@ module tb_mud_weights;
   // Run state
   int arm_count = 0;
   bit arm_abandoned [MAX_ARMS];
-  int arm_framing [MAX_ARMS];
   int bursts [4];
   int zero_pulses [4];
+  longint pulse_cycles [4][$];
   int framing_pulses = 0;
   int multi_port_cycles = 0;
   bit fetch_hold = 1'b0;
   int resolve_next = 0;
-  int gap_percent = 20;
   int stall_plan [int];
   bit ideal = 1'b0;
   longint hold_from [4] = '{0, 0, 0, 0};
@@ -219,7 +219,7 @@ module tb_mud_weights;
     return e;
   endfunction
 
-  // Entries that get a set of weights, and those whose set is real
+  // Entries that get a set of weights
   function automatic bit delivers(int e);
     return entry_fate[e] == FIRE && !entry_void[e];
   endfunction
@@ -250,6 +250,8 @@ module tb_mud_weights;
     return 1'b1;
   endfunction
 
+  // The engine takes a set's first entry and the burst start through registers of its own, so a
+  // first entry taken within three cycles after the burst start may go either way
   function automatic int set_class(int e);
     if (first_take[e] < 0 || burst_cycle[e] < 0 || first_take[e] < burst_cycle[e]) return LOADED;
     if (first_take[e] > burst_cycle[e] + 3) return PASSED;
@@ -259,6 +261,11 @@ module tb_mud_weights;
   // A set that must have passed through, or was seen to (its first W word before its last entry)
   function automatic bit passed_through(int e);
     return set_class(e) == PASSED || (whole[e] && first_w[e] >= 0 && first_w[e] < last_take[e]);
+  endfunction
+
+  function automatic string whole_note(int e);
+    if (whole[e]) return "";
+    return ", not whole";
   endfunction
 
   function automatic string class_name(int e);
@@ -319,7 +326,7 @@ module tb_mud_weights;
   // edge that follows. A disarm or a core reset ends the arm's offer.
   task automatic offer(input logic [63:0] data, input logic last, output bit accepted);
     @(negedge clk);
-    while ($urandom_range(0, 99) < gap_percent) begin
+    while ($urandom_range(0, 99) < GAP_PERCENT) begin
       ce_valid = 1'b0;
       @(negedge clk);
     end
@@ -346,10 +353,7 @@ module tb_mud_weights;
       last_take[e] = cycle;
       taken[e]++;
       if (i == 255 && last) whole[e] = 1'b1;
-      if ((last && i < 255) || (i == 255 && !last)) begin
-        cut_cycle[e] = cycle;
-        arm_framing[entry_arm[e]]++;
-      end
+      if ((last && i < 255) || (i == 255 && !last)) cut_cycle[e] = cycle;
     end
     @(negedge clk);
     ce_valid = 1'b0;
@@ -418,7 +422,8 @@ module tb_mud_weights;
     end
     if (resolve_next != e || entry_fate[e] == REJECT) $fatal(1, "scenario resolves entry %0d out of order", e);
     while (!fetched[e]) @(negedge clk);
-    if (entry_fate[e] == FIRE && entry_frame[e] == GOOD && noise[entry_part[e]] != noise_memory[entry_set[e]]) begin
+    // A cut set that passes through sends real words before its cut, so it takes its noise too
+    if (entry_fate[e] == FIRE && entry_frame[e] != NONE && noise[entry_part[e]] != noise_memory[entry_set[e]]) begin
       wait_noise_free(e);
       noise[entry_part[e]] = noise_memory[entry_set[e]];
     end
@@ -466,7 +471,6 @@ module tb_mud_weights;
     @(negedge clk);
     armed = 1'b1;
     arm_count++;
-    arm_framing[arm_count - 1] = 0;
     $display("cycle %0d: arm %0d", cycle, arm_count - 1);
   endtask
 
@@ -555,7 +559,10 @@ module tb_mud_weights;
       if (ce_framing_error) framing_pulses++;
       if ($countones(wgt_valid) > 1) multi_port_cycles++;
       for (int p = 0; p < 4; p++) begin
-        if (zero_weights[p]) zero_pulses[p]++;
+        if (zero_weights[p]) begin
+          zero_pulses[p]++;
+          pulse_cycles[p].push_back(cycle);
+        end
         if (wgt_valid[p]) begin
           address = int'(wgt_addr[10 * p +: 10]);
           data = wgt_data[32 * p +: 32];
@@ -667,6 +674,7 @@ module tb_mud_weights;
     for (int p = 0; p < 4; p++) begin
       bursts[p] = 0;
       zero_pulses[p] = 0;
+      pulse_cycles[p].delete();
       had_burst[p] = 1'b0;
       b_complete[p] = -1;
       hold_until[p] = 0;
@@ -687,13 +695,36 @@ module tb_mud_weights;
     rst_n = 1'b1;
     armed = 1'b1;
     arm_count++;
-    arm_framing[arm_count - 1] = 0;
     ce_data = set_memory[256 * entry_set[first]];
     ce_last = 1'b0;
     ce_valid = 1'b1;
     check(ce_ready === 1'b0, "ce_ready high in the first cycle after the reset");
     $display("cycle %0d: reset ends, arm %0d", cycle, arm_count - 1);
   endtask
+
+  // zero_weights pulses while a partition is being sent zero words, from the fire or the cut of a
+  // set that is not whole to its last word
+  function automatic bit in_zero_window(int e, longint at);
+    longint from = fire_cycle[e];
+    longint to = last_w[e] > last_b[e] ? last_w[e] : last_b[e];
+    if (cut_cycle[e] >= 0 && cut_cycle[e] < from) from = cut_cycle[e];
+    return delivers(e) && !whole[e] && from >= 0 && at >= from && at <= to;
+  endfunction
+
+  function automatic int zero_set_at(int p, longint at);
+    for (int e = 0; e < entry_count; e++) begin
+      if (!entry_void[e] && entry_part[e] == p && in_zero_window(e, at)) return e;
+    end
+    return -1;
+  endfunction
+
+  function automatic int pulse_count(int e);
+    int n = 0;
+    foreach (pulse_cycles[entry_part[e]][i]) begin
+      if (in_zero_window(e, pulse_cycles[entry_part[e]][i])) n++;
+    end
+    return n;
+  endfunction
 
   // Final checks of each set against the vectors and the contract
   int expected_zero [4];
@@ -720,6 +751,7 @@ module tb_mud_weights;
       end else begin
         expected_zero[entry_part[e]]++;
         zero_sets++;
+        check(pulse_count(e) > 0, $sformatf("entry %0d: zero words without a zero_weights pulse", e));
         check(last_w_word[e] == 32'd0 && last_b_word[e] == 32'd0,
               $sformatf("entry %0d: set not whole, but its last W or B word is real", e));
         if (set_class(e) == LOADED) begin
@@ -756,15 +788,24 @@ module tb_mud_weights;
       check_entry(e);
       if (report > 0 && delivers(e)) begin
         $display("  entry %0d partition %0d set %0d, %s%s: last B %0d cycles after the fire, last W %0d after the burst start",
-                 e, entry_part[e], entry_set[e], class_name(e), whole[e] ? "" : ", not whole",
+                 e, entry_part[e], entry_set[e], class_name(e), whole_note(e),
                  last_b[e] - fire_cycle[e], last_w[e] - burst_cycle[e]);
+        if (!whole[e]) begin
+          $display("    %0d entries taken, cut in cycle %0d, %0d words replaced with zero from address %0d in cycle %0d, last real word in cycle %0d, %0d zero_weights pulses",
+                   taken[e], cut_cycle[e], zeroed_count[e], zeroed_address[e], zeroed_cycle[e], last_real[e], pulse_count(e));
+        end
       end
     end
     for (int p = 0; p < 4; p++) begin
       check(deliveries[p] == bursts[p],
             $sformatf("partition %0d: %0d burst starts and %0d sets", p, bursts[p], deliveries[p]));
-      check(zero_pulses[p] == expected_zero[p],
-            $sformatf("partition %0d: %0d zero_weights pulses, expected %0d", p, zero_pulses[p], expected_zero[p]));
+      check(zero_pulses[p] >= expected_zero[p],
+            $sformatf("partition %0d: %0d zero_weights pulses for %0d sets with zero words", p, zero_pulses[p],
+                      expected_zero[p]));
+      foreach (pulse_cycles[p][i]) begin
+        check(zero_set_at(p, pulse_cycles[p][i]) >= 0,
+              $sformatf("partition %0d: zero_weights pulse in cycle %0d, but no set with zero words", p, pulse_cycles[p][i]));
+      end
     end
     check(framing_pulses == expected_framing, $sformatf("%0d framing errors, expected %0d", framing_pulses, expected_framing));
     $display("cycle %0d: %0d sets passed through, %0d sets completed or replaced with zero words, %0d cycles with words on several ports",
@@ -1113,7 +1154,7 @@ module tb_mud_weights;
     hold(0, cycle, 3000);
     burst(4'b0001);
     offer_later(r);
-    wait_taken(r, 60);
+    wait_taken(r, 4);
     settle(100);
     check(w_count[r] == 0 && b_count[r] == 0, "words to a held partition");
     disarm();
@@ -1278,14 +1319,14 @@ module tb_mud_weights;
     step = "reset: in a zero completion";
     f = add(3, 5, FIRE, CUT, 80, 0);
     resolve(f);
-    hold(3, cycle, 2000);
     burst(4'b1000);
     offer_later(f);
     wait_taken(f, 80);
+    hold(3, cycle, 2000);
     settle(50);
     disarm();
     settle(200);
-    check(w_count[f] == 0, "words to a held partition");
+    check(w_count[f] > 0 && w_count[f] < 512, "no zero completion running at the reset");
     reset_assert(3);
     g = add(3, 8, FIRE);
     h = add(0, 2, FIRE, GOOD, -1, 0);
@@ -1303,8 +1344,9 @@ module tb_mud_weights;
 
   // Run
   task automatic finish_run();
-    $display("tb_mud_weights test=%s%s: %0d checks, %0d errors, %0d cycles", test_name, ideal ? " ideal" : "",
-             checks, errors, cycle);
+    string run_name = test_name;
+    if (ideal) run_name = {test_name, " ideal"};
+    $display("tb_mud_weights test=%s: %0d checks, %0d errors, %0d cycles", run_name, checks, errors, cycle);
     if (errors != 0) begin
       $display("BENCH FAIL");
       $fatal(1, "test %s failed", test_name);
