@@ -21,7 +21,7 @@ include flow/model_check.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all model cases lint bench bench-part ci signoff clean
+.PHONY: all model cases lint bench bench-part bench-weights ci signoff clean
 
 all: model lint
 
@@ -42,6 +42,10 @@ bench:
 
 bench-part:
 	signoff run signoff/mud_part.toml --only lock,design,bench --out build/signoff/mud_part.bench
+
+# Unit bench of the weight engine, every scenario
+bench-weights:
+	$(MAKE) --no-print-directory -C tests/unit/weights
 
 # Continuous integration: every step runs, and the summary line counts them
 CI_STEPS ?= model lint ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
