@@ -48,7 +48,7 @@ bench-weights:
 	$(MAKE) --no-print-directory -C tests/unit/weights
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS ?= model lint ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
+CI_STEPS ?= model lint bench-weights ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
 	mud_part-early mud_part-floorplan-check reacher_mud-early reacher_mud-floorplan-check \
 	mud_part-final reacher_mud-final scan-part scan-top xcheck-part xcheck-top check-cases
 
