@@ -340,7 +340,7 @@ operand of up to 17 bits included).
 Weight words
 ------------
 
-The engine sends the words of a set on the weight bus at the addresses of the partition's map.
+The engine sends the words of a set on the partition's weight port, at the addresses of its map.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +543,7 @@ Changes
   first published. The arithmetic itself is unchanged.
 * The width of G00 and G11 in the weight engine table now reads 33 bits unsigned (it said 34, which
   was safe but wider than needed).
-* The weight bus is an allowance, not a same-cycle handshake (Reacher-MUD interface, Weight bus):
+* A weight port is an allowance, not a same-cycle handshake (Reacher-MUD interface, Weight ports):
   a cycle with ``wgt_ready`` high at the partition's pin lets the engine send one word, which is at
   the pin two cycles later or not at all, and the partition takes every word that arrives. A
   partition that only takes a word while its own ``wgt_ready`` is high loses words.

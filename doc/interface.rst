@@ -201,6 +201,18 @@ of the estimate memory are busy. It may also be low at other times, for example 
 entry that the next set belongs to has been fetched, or in every second cycle while the engine reads
 the estimate memory or writes W back into it.
 
+A set whose burst has already started when its first entry is taken passes through. The engine
+converts its entries as they arrive and sends W and B to the partition in one pass, and it takes at
+most one entry every three cycles on average (two in each six-cycle slot), holding the source off
+only while its queue of four is full. Such a set does not wait for a free half.
+
+The ordinary MF-TDMA frame, in which all four partitions change burst on one marker, needs the
+source to offer entries at an average of at least one every three cycles, from the boundary on until
+the next frame's early sets are in. At exactly that rate the last W group of the frame is in place
+896 cycles before its deadline at a boundary behind an old burst, and the next frame's early sets are
+converted 229 cycles before their boundary. At one entry every four cycles every frame slips by about
+330 cycles (Reacher-MUD specification, Weight engine).
+
 Two rules of the product keep every burst on its own weights: a burst lasts at least two blocks, and
 each set is offered at least two block periods before its burst starts. A plan or a source that
 breaks them still never gets weights that mix two sets, because a partition that reaches a bin pair
@@ -208,8 +220,12 @@ whose new weights are not written yet waits for them. The wait is counted in the
 ``WAITS`` register, and a block that waits past its period is dropped (see Soft-symbol output).
 
 When the set of an entry that fires is not whole, because of a framing error or a DISARM, the
-engine sends a set of zero words in its place. The burst then gives zero symbols, and every burst
-start still gets exactly one set.
+engine sends zero words in its place, and every burst start still gets exactly one set. A set that
+was loaded into a half is replaced by a whole set of zero words. A set that was passing through has
+already sent part of its words, and the engine sends zero words for exactly the words not yet sent,
+so the partition receives 512 W and 256 B words for that burst. Either way the set counts as
+discarded, the partition's bit of ``STATUS.zero_weights`` is set, and the burst that takes those
+words has invalid weights. The partition's next burst gets its own set as usual.
 
 Soft-symbol output
 ------------------
@@ -300,7 +316,7 @@ one of the core domain.
      - C
      - RO, W1C
      - [0] armed (RO), [1] plan_error, [2] stale_skip, [3] ce_framing_error (1 to 3 W1C),
-       [4] wgt_addr_error (reads 0). Reset 0.
+       [4] wgt_addr_error (reads 0), [11:8] zero_weights, one bit a partition (W1C). Reset 0.
    * - 0x00C
      - ``COUNTER``
      - C
@@ -338,16 +354,21 @@ Writing 1 to ARM arms the scheduler and the weight engine. The scheduler restart
 0, and ``PLAN_PTR`` and ``SETS`` restart from zero. ARM while already armed has no effect. Writing 1
 to DISARM disarms both and does not clear ``PLAN_PTR`` or ``SETS``. Entries that have already
 fired still start their bursts at the next marker, and the engine still sends their weights in full
-(zero words in place of a set that is not whole). Nothing else fires after the write. Both sides
+(zero words in place of a set that is not whole). A set that is passing through when DISARM is
+written is completed with zero words for the words not yet sent, and a set that has already been
+received in full passes through unchanged. Nothing else fires after the write. Both sides
 drop their queues of other entries, and the engine drops their sets, together with a set that is
 partly received. ``ce_ready`` stays low until the next ARM, and the source must then restart on a
 set boundary. A write with both bits set disarms.
 
-The ``STATUS`` bits 1 to 3 are sticky and are cleared by writing 1. An event in the same cycle as the
-clearing write leaves the bit set. plan_error is set when a fetched entry is rejected, stale_skip when
-an entry is skipped as stale, and ce_framing_error at a framing error of an estimate set. Bit 4
-(wgt_addr_error) reads as zero, because the engine never sends a weight word with an address from
-768 to 1023.
+The ``STATUS`` bits 1 to 3 and 8 to 11 are sticky and are cleared by writing 1. An event in the same
+cycle as the clearing write leaves the bit set. plan_error is set when a fetched entry is rejected,
+stale_skip when an entry is skipped as stale, and ce_framing_error at a framing error of an estimate
+set. Bit 4 (wgt_addr_error) reads as zero, because the engine never sends a weight word with an
+address from 768 to 1023. Bit 8 + p (zero_weights) is set when the engine sends zero words to
+partition p in place of all or part of a set. That happens after a framing error of a set whose
+entry fired, for a set that was cut or missing at a DISARM, and for a set cut during a pass-through.
+The burst of partition p that takes those words has invalid weights.
 
 ``COUNTER`` holds the sample counter described under Plan entries. ``PLAN_PTR[7:0]`` is the index of
 the next entry to be fetched, and ``PLAN_PTR[15:8]`` counts entries that fired, were skipped as stale
@@ -534,6 +555,10 @@ Where requests meet
    * - Two entries for one partition on one boundary
      - One burst start. Both count as fired, the first supplies the weights, and the set of the
        second is discarded.
+   * - Weight words for several partitions in one cycle
+     - Each goes on its own port, under that port's allowance. A partition that holds
+       ``wgt_ready`` low holds only the job that sends to it, and a pass-through held that way holds
+       the engine's pair pipeline, while a stream to another partition goes on.
    * - Weight write and datapath cycle on one bank
      - The write takes one stolen cycle, in which the datapath waits. The hold-off rules keep the
        write away from any word that a block of the old burst still reads.
@@ -694,13 +719,14 @@ changes at the pin, and holds it while ``reg_addr`` stays unchanged. The top nev
 a partition register in the same cycle. ``scan_out`` is tied to zero until the chains are stitched
 in layout.
 
-Weight bus
-----------
+Weight ports
+------------
 
-The engine sends weights on ``wgt_data`` and ``wgt_addr``, which the four partitions share, with a
-``wgt_valid`` and a ``wgt_ready`` for each. At most one ``wgt_valid`` is high in a cycle.
+The engine has a weight port for each partition. It drives that partition's ``wgt_data``,
+``wgt_addr`` and ``wgt_valid`` from its own registers and takes its ``wgt_ready``. The rules below
+hold for each port alone, and words for different partitions may go out in the same cycle.
 
-Both ends of the bus are registered, so ``wgt_ready`` is an allowance rather than a same-cycle
+Both ends of a port are registered, so ``wgt_ready`` is an allowance rather than a same-cycle
 handshake. A cycle c in which ``wgt_ready`` is high at the partition's pin allows the engine to send
 that partition one word, which is at the pin in cycle c+2 or not at all. The engine never raises
 ``wgt_valid`` without an allowance, and the partition takes every word that arrives, so it raises

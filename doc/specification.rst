@@ -277,7 +277,7 @@ place before the first block of the new burst reads it, about 2,100 cycles later
 not be written yet blocks the stage of its kind, and ``wgt_ready`` then drops for words of either
 kind, because an allowance does not say which kind the next word is. Every hold-off is released by
 the blocks of the old burst as they move on, whatever the port does, so the port never deadlocks.
-The exact rules at the port are given in Reacher-MUD interface, Weight bus.
+The exact rules at the port are given in Reacher-MUD interface, Weight ports.
 
 A weighting that reaches a bin pair whose new words are not written waits, and the wait is counted.
 It never mixes old and new weights.
@@ -306,7 +306,7 @@ Top level
    * - ``u_weights``
      - ``mud_weights``
      - estimate memory (``u_est_ram``, ``mud_sram_est``, two halves), W and B for each bin pair,
-       weight bus to the partitions
+       a weight port to each partition
    * - ``u_dist``
      - ``mud_dist``
      - registers the four sample streams and carries sub-band i to partition i
@@ -416,23 +416,39 @@ Weight engine
 The estimate memory is an ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``mud_sram_est``. Its two
 halves of 256 entries each hold one set, and sets fill the halves in turn. ``ce_ready`` holds the
 source off while both halves are busy. For each bin pair the engine reads H from the half and
-computes w00, w01, w10, w11, b01, g0 and g1. A new bin pair starts every six cycles, and each step of
-a pair runs in a fixed cycle of that slot on its own multipliers, so the pipeline needs no
+computes w00, w01, w10, w11, b01, g0 and g1. A new bin pair starts every six cycles, and each step
+of a pair runs in a fixed cycle of that slot on its own multipliers, so the pipeline needs no
 arbitration. One reciprocal pipeline of seven stages serves 1/det, 1/b00 and 1/b11 in different
 cycles of the slot. Every product is registered before it is summed or rounded. A pair's latency is
 37 cycles, from its start to the offer of its last word (the gains). The pipeline holds as a whole
-while an entry is missing, while the weight bus gives no allowance, and while a W word waits for its
-write-back. The formats and rounding of every step are given in Datapath arithmetic, Weight
-engine, and the reference model is the final word on them.
+while an entry is missing, while the port of the partition that it serves gives no allowance, and
+while a W word waits for its write-back. The formats and rounding of every step are given in
+Datapath arithmetic, Weight engine, and the reference model is the final word on them.
 
-A loaded half waits for its entry to fire and is then converted. The engine sends B to the
-partition and writes W back in place over H, which has the same size (128 bits a bin pair). Once the
-burst has started it streams W from the half. A set whose burst has already started when it is
-loaded is computed and sent in one pass. A set's B goes out only after its entry has fired, because
-an entry that is skipped as stale would otherwise leave a B set in the partition that no burst uses.
-Once all of a set's words have been sent, its half is free. The memory's single port serves loads
-first, then write-backs, then reads, and the source is held off (``ce_ready`` low) in every second
-cycle while a job reads the memory or writes W back into it.
+Each partition has its own weight port. The engine drives ``wgt_data``, ``wgt_addr`` and
+``wgt_valid`` of every partition from its own registers and takes every ``wgt_ready``, so words for
+different partitions go out in the same cycles.
+
+A loaded half waits for its entry to fire and is then converted. The engine sends B to the partition
+and writes W back in place over H, which has the same size (128 bits a bin pair). Once the burst has
+started it streams W from the half. A set whose burst started after it was loaded is computed from
+the half and sent in one pass (a late job). A set's B goes out only after its entry has fired,
+because an entry that is skipped as stale would otherwise leave a B set in the partition that no
+burst uses. Once all of a set's words have been sent, its half is free. The memory's single port
+serves loads first, then write-backs, then reads, and the source is held off (``ce_ready`` low) in
+every second cycle while a job reads the memory or writes W back into it. These memory jobs
+(conversion, late job, stream) run one at a time, the older half first.
+
+A set whose burst has already started when its first entry is taken takes no half. Its entries go
+through a queue of four into the pair pipeline, and W and B go to the partition in one pass as the
+entries arrive (a pass-through). The pipeline still starts a pair every six cycles and takes two
+entries a slot, so a pass-through takes at most one entry every three cycles on average, and the
+source is held off only while the queue is full. A pass-through needs the pipeline but not the
+memory, so it runs beside a stream to another partition. It waits (``ce_ready`` low) while a
+conversion or a late job holds the pipeline, while an earlier pass-through is still in it, and while
+a half still holds a set of the same partition, which keeps the sets of one partition in plan order.
+Of a conversion and a pass-through that could both start, the conversion goes first, because its
+set is older.
 
 The engine's unit bench (``tests/unit/weights``), run with an allowance from every partition in
 every cycle (``+ideal``), gives these times for a job that no load into the other half holds back.
@@ -458,59 +474,156 @@ freed if it was loaded. When two entries for one partition fire on one boundary,
 the weights and the second's set is dropped. A set with a framing error is dropped where it ends,
 and if its entry fires the engine sends a set of zero words in its place, so that every burst start
 gets exactly one set. A set cut by DISARM is treated the same way. These cases are counted as
-described in Reacher-MUD interface, Registers.
+described in Reacher-MUD interface, Registers. The set of a stale or rejected entry never passes
+through, because its entry is resolved without a burst start, and neither does the second set of
+two entries for one partition on one boundary.
 
-The ordinary MF-TDMA frame changes all four partitions on one marker. Two sets are converted before
-the boundary and streamed after it. The other two are loaded into the halves that the streams free,
-and each is then sent in one pass, one after the other. A partition needs the W group of bin pair
-127 by the cycle in which the first weighting of the burst's first block reads that pair. The block
-is processed from four cycles after the next marker at the top's pins, and when no weight or readout
-group takes a cycle, its first weighting reads bin pair 127 460 cycles later. Every partition of the
-frame therefore has the same deadline, 2,768 cycles after the boundary (2,304 + 4 + 460).
+A pass-through may already have put W and B groups into the partition when its set turns out not to
+be whole (a DISARM while it is open, an early ``ce_last``, or no ``ce_last`` on entry 255). The
+partition places groups by its own counters, so a whole set of zero words behind the partial one
+would leave it 50 or more bin pairs off on every later burst, with ``wgt_ready`` held low. The engine
+therefore completes the cut set. It drops the queue, runs the pipeline on zero entries up to bin
+pair 127, and sends every word not yet sent as zero, so the partition receives exactly 512 W and 256
+B words for that burst. The set counts as discarded, and the partition's bit of
+``STATUS.zero_weights`` is set, which marks that burst as having invalid weights. The partition's
+next burst is not affected. A core reset in mid pass-through resets the partitions together with the
+engine, so no partial set survives it.
 
-``test=four_on_one`` measures the frame at the ports under the product's tightest rules: bursts of
-two blocks, each set offered two block periods ahead of its burst, and gaps on ``ce_valid``. Halves
-free in set order, so the last set of a boundary is the last one in place. Once the set behind it
-has been loaded, both halves are busy and ``ce_ready`` stays low until the last set's half frees. It
-then rises six cycles after that set's W group of bin pair 127 went into the banks. The four, 460
-and six cycles were read from a trial simulation with monitors inside the design, which the
-testbench itself does not reach. The run prints the worst margin over the boundaries as
-``frame_margin_cycles`` and fails when it is negative.
+The ordinary MF-TDMA frame changes all four partitions on one marker. A partition needs the W group
+of bin pair 127 by the cycle in which the first weighting of the burst's first block reads that
+pair. The block is processed from four cycles after the next marker at the top's pins, and when no
+weight or readout group takes a cycle, its first weighting reads bin pair 127 460 cycles later.
+Every partition of the frame therefore has the same deadline, 2,768 cycles after the boundary
+(2,304 + 4 + 460).
 
-.. list-table:: The frame in ``test=four_on_one`` (run ``release-2``)
+Under the product's rules the first two sets of a boundary are loaded and converted before it, and
+the other two wait at the head of the estimate stream, because both halves are busy. We count cycles
+from the boundary's sub-band 0 marker at the top's pins. The burst starts fire in cycle 3. The
+stream of the first converted set starts in cycle 9, and the third set opens in cycle 4 and passes
+through, its first W word leaving in cycle 36 after the pipeline's latency. At the first boundary of
+a plan no block of an old burst holds anything back. The first stream ends in cycle 520 and the
+second, which follows it on the memory port, in cycle 1,038. The third set's last W group is in
+place at 36 + 768, about cycle 804, and the fourth set, which passes through once the third has left
+the pipeline, ends at about 1,611, so the margin is about 1,157 cycles.
+
+At a boundary behind an old burst the partitions' W hold-off decides the frame. The old burst's last
+block is processed from cycle 4, and its FFT takes about 300 cycles, so its first weighting passes
+bin pair 0 at about cycle 305. Until then the W groups of the first stream and of the third set
+cannot be written, the two partitions' stages fill and their ``wgt_ready`` drops, and this stops the
+first stream and the whole pair pipeline. From cycle 305 the first stream sends a word a cycle and
+ends at 810, and the second stream follows from 817 to 1,328. The third set needs six cycles a pair
+and is in place at about 1,065. The fourth set then passes through from 1,072 and its last group is
+in place at about 1,072 + 768 + 37, or 1,877, so the margin is about 890 cycles. Gaps on ``ce_valid``
+that empty the entry queue add to this, and the testbench's random gaps added about 55 cycles.
+
+The next frame's early sets load into the halves that the streams free, after the fourth set's last
+entry, and are converted once their entries have fired, which is from the block before their
+boundary on (cycle 2,304). The first of them converts while the second loads, and the conversion
+then takes about 910 cycles instead of 805, because both share the memory port. Both are converted
+before the next boundary at cycle 4,608, which leaves the next frame as it found this one.
+
+The figures below come from the top-level testbench's ``test=four_on_one`` on the RTL of commit
+82bcc66, with monitors bound to the engine's and the partitions' internal signals. The estimate
+source left its usual random gaps on ``ce_valid``. A W group counts as in place in the cycle in
+which the partition writes it into the banks. Blocks 2, 4 and 6 are the plan's boundaries. At
+block 6 the plan names the partitions in the order 3, 2, 1, 0, so partitions 3 and 2 stream and 1
+and 0 pass through.
+
+.. list-table:: The frame, in cycles after the boundary (commit 82bcc66, ``test=four_on_one``)
    :header-rows: 1
-   :widths: 16 18 40 26
+   :widths: 46 18 18 18
 
-   * - Boundary
-     - Last partition
-     - Last W group in place, cycles after the boundary
-     - Margin, cycles
-   * - Block 2
-     - 3
-     - 2,673
-     - 95
-   * - Block 4
-     - 3
-     - 2,958
-     - -190
-   * - Block 6
-     - 0
-     - 3,019
-     - -251
+   * - Event
+     - Block 2
+     - Block 4
+     - Block 6
+   * - First stream, first and last word
+     - 9, 520
+     - 9, 810
+     - 9, 810
+   * - Second stream, first and last word
+     - 527, 1,038
+     - 817, 1,328
+     - 817, 1,328
+   * - W hold-off released (first W group written)
+     - none
+     - 305
+     - 305
+   * - Third set passing through, first and last W group in place
+     - 42, 804
+     - 305, 1,065
+     - 305, 1,122
+   * - Fourth set passing through, first and last W group in place
+     - 849, 1,611
+     - 1,110, 1,929
+     - 1,165, 1,927
+   * - Margin against 2,768
+     - 1,157
+     - 839
+     - 841
+   * - Next frame's first early set, loaded and converted
+     - 1,572 to 1,915, 2,312 to 3,117
+     - 1,890 to 2,358, 2,360 to 3,269
+     - (no next frame)
+   * - Next frame's second early set, loaded and converted
+     - 1,916 to 2,248, 3,119 to 3,924
+     - 2,360 to 2,988, 3,271 to 4,076
+     - (no next frame)
 
-The engine as built misses the deadline by up to 251 cycles. The plan, at four cycles a bin pair,
-expected the frame to end about 2,560 cycles after the boundary. Block 2 is the plan's first
-boundary, where no block of an old burst holds the streams back. At a later boundary each W stream
-follows the old burst's last block through its first weighting, so the first half is free only about
-810 cycles after the boundary. The third set's load then takes 540 to 590 cycles, because the source
-is held off in every second cycle and leaves gaps, and the two sets sent in one pass take 806 cycles
-each. The last partition writes its own weight groups while its block is processed, and these
-stolen cycles delay its first weighting, so the table's margin is a lower bound for it. In the run
-partition 0 waited at block 6, which ``WAITS`` counts, and the block still ended within its period
-(1,892 cycles). The partition's wait keeps the weights from mixing, so the miss costs processing
-time and not correctness, but the product's rules, two blocks a burst and sets two block periods
-ahead, came from the plan's estimate and do not cover the engine as built. A faster engine, or
-conversion of a late set while it loads, is needed to close it.
+The pass-through takes at most one entry every three cycles, and the rest of the frame follows the
+source. After the hold-off the source has to bring the third and fourth sets, 512 entries, and then
+the next frame's two early sets, another 512, the second of them about 200 cycles slower because the
+first is converting. With one entry every s cycles the fourth set is in place at about 305 + 512 s
++ 37, which meets 2,768 up to s of about 4.7. The next frame's second early set is converted at about
+305 + 1,024 s + 200 + 805, which meets the next boundary at 4,608 only up to s of about 3.2. The
+early sets therefore set the limit, and the slowest rate that the ordinary frame needs is one entry
+every three cycles on average (Reacher-MUD interface, Channel estimates). We measured it with the
+estimate source changed to offer an entry every s cycles, on the same commit and test.
+
+.. list-table:: The frame at fixed estimate spacings (commit 82bcc66, ``test=four_on_one``)
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Spacing, cycles
+     - Margin, block 2
+     - Margin, block 4
+     - Margin, block 6
+     - Next frame's second early set converted (block 4 frame)
+   * - 2
+     - 1,155
+     - 896
+     - 896
+     - 4,080, 528 cycles before the next boundary
+   * - 3
+     - 1,155
+     - 896
+     - 896
+     - 4,379, 229 cycles before the next boundary
+   * - 4
+     - 651
+     - 321
+     - -9
+     - begins at 4,466 and ends about 660 cycles after the next boundary, so every frame slips by
+       about 330 cycles
+   * - 5
+     - 141
+     - -1,466
+     - -1,537
+     - not loaded before the boundary, sent as a late job
+   * - 6
+     - -369
+     - -1,436
+     - -1,535
+     - not loaded before the boundary
+
+Above one entry every three cycles the margin at later boundaries stays at 896 cycles, because the
+pipeline's six cycles a pair then set the pace, and the faster source only converts the early sets
+sooner. At eight cycles a pair and an entry every second cycle the early sets would convert late and
+every frame would slip by about 75 cycles (design review, row W3), so the engine stays at six cycles
+a pair, and seven is the ceiling for any later area recovery. The last partition may also write B
+groups of its next set while its first block is processed, which delays its first weighting, so the
+margin is a lower bound for it. ``test=four_on_one`` checks the margin at every boundary, that no
+partition counts a wait in ``WAITS``, and the frame at the slowest rate stated in the interface.
 
 The engine's noise values follow the ``NOISE`` registers (Reacher-MUD interface, Registers).
 
