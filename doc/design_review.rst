@@ -5,10 +5,14 @@ The plan of Reacher-MUD was reviewed before any design work by readers who had o
 and the plan. They worked concrete cases through it and reported each fault together with the case
 that shows it. Rows R1 to R9 come from that review. Rows C1 to C5 come from a second review of the
 revised plan. Row L1 is a fault of the plan that the partition's layout flow showed, and row L2 a
-difference between the specification and the RTL that a trial run of the top-level testbench
-showed. Each row gives the fix now in the Reacher-MUD specification and the runs or checks that
-cover it, and says so where no run covers a case yet. A ``test=`` name is a run of the top-level
-testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
+difference between the specification and the RTL that a trial run of the top-level testbench showed.
+Rows W1 to W8 come from the review of the weight engine's change to a weight port per partition and
+the pass-through of late sets, given only the requirements, the plan and the specification. A test
+cell marked "unit bench, scenario to be named" describes a scenario of the engine's unit bench
+(``tests/unit/weights``) whose name is not fixed yet. Each row gives the fix now in the Reacher-MUD
+specification and the runs or checks that cover it, and says so where no run covers a case yet. A
+``test=`` name is a run of the top-level testbench, and a scenario is a run of a unit testbench
+under ``tests/unit``.
 
 .. list-table::
    :header-rows: 1
@@ -36,15 +40,17 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
        could not hold four sets.
      - high
      - The second weighting became (x_u - b_uo S_o) / b_uu, so the partition keeps only W and B.
-       The engine converts early sets before the boundary and sends late ones in one pass, at six
-       cycles a bin pair as built (four in the plan). Bursts last at least two blocks and sets come
-       two block periods ahead. As built, the frame's last W group is in place up to 251 cycles
-       after the last partition needs it (run ``release-2``; Reacher-MUD specification, Weight
-       engine), so the fault is still open and stands in ``signoff/pending``.
+       Bursts last at least two blocks and sets come two block periods ahead. The engine converts
+       early sets before the boundary, at six cycles a bin pair. Release 1.0.1 still missed by up
+       to 251 cycles on the shared weight bus (run ``release-2``), so each partition now has its own
+       weight port and a late set passes through as its entries arrive. The last W group is now in
+       place about 1,930 cycles after a boundary behind an old burst, 839 cycles before the
+       deadline, and about 1,610 after the first boundary (Reacher-MUD specification, Weight
+       engine).
      - ``test=four_on_one`` under the tightest rules (sets two block periods ahead, gaps on
-       ``ce_valid``), against the model. It measures the margin at the ports, prints the worst
-       as ``frame_margin_cycles`` and fails while it is negative. The engine's unit bench, whose
-       first group of entries is this frame.
+       ``ce_valid``), against the model. It checks the frame margin at every boundary, that
+       ``WAITS`` stays zero at every partition, and the frame at the slowest stated estimate rate.
+       The engine's unit bench, whose first group of entries is this frame.
    * - R3
      - A north partition's 172 signals had to cross the south partition in a 419 um TopMetal1
        corridor, where 1.64 um width and spacing allow about 128 wires.
@@ -179,3 +185,75 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
      - ``test=rejected_run``, with seven rejected entries behind a fired entry twice, which checks
        ``PLAN_PTR`` while the engine is full, the stale skip of the entry on the same boundary and
        the bursts two blocks later. The model check (``make model``) on the same plan
+   * - W1
+     - A pass-through set cut by DISARM 600 cycles after a block 6 boundary, or with an early or
+       missing ``ce_last``, has already put about 50 W groups into the partition, which places
+       groups by its own counters. A whole zero set after them left the partition 50 or more bin
+       pairs off on every later burst until a core reset, with ``wgt_ready`` stuck low.
+     - high
+     - The cut set is completed with zero words for exactly the words not yet sent, so the partition
+       gets 512 W and 256 B words for that burst. The set counts as discarded and sets the
+       partition's bit of ``STATUS.zero_weights``, which marks that burst's weights as invalid.
+     - Unit bench, scenario to be named: DISARM during a pass-through, early ``ce_last`` during a
+       pass-through, and missing ``ce_last`` during a pass-through, each followed by that
+       partition's next burst checked against the model
+   * - W2
+     - At a boundary behind an old burst the first late set's W hold-off stops the whole pair
+       pipeline until about 305 cycles after the boundary. The plan's figures (streams ending at
+       about 520, last W group at about 1,650) hold only at the first boundary of a plan.
+     - low
+     - The frame is derived cycle by cycle at both kinds of boundary, and the margin is taken from
+       boundaries behind an old burst: about 840 to 900 cycles, against 1,157 at the first
+       boundary (Reacher-MUD specification, Weight engine).
+     - ``test=four_on_one``, which checks the margin at blocks 4 and 6, behind old bursts
+   * - W3
+     - With eight cycles a bin pair and an entry every second cycle, which the interface allows, the
+       next frame's early sets converted about 320 cycles after the next boundary, and every frame
+       slipped by about 75 cycles until blocks were dropped.
+     - medium
+     - The engine stays at six cycles a bin pair, and seven is the ceiling for any later area
+       recovery. The interface states the slowest estimate rate that the frame needs, one entry
+       every three cycles on average, which leaves 229 cycles before the next boundary for the
+       early sets' conversion.
+     - ``test=four_on_one`` at the slowest stated rate
+   * - W4
+     - The set of a stale or rejected entry could reach the head of the stream behind a set that
+       passes through, and would pass through to a partition whose burst never started.
+     - low
+     - No change. A set passes through only when its entry has fired and its burst has started, so
+       the set of a stale or rejected entry is taken through its ``ce_last`` and dropped without a
+       half or the pipeline.
+     - Unit bench, scenario to be named: a stale and a rejected entry between two pass-through
+       sets
+   * - W5
+     - Two entries for one partition on one boundary, the first of whose sets passes through, could
+       send the second set through to the same partition.
+     - low
+     - No change. The second entry is resolved as dropped, so its set is discarded and counted, and
+       only the first set reaches the partition.
+     - Unit bench, scenario to be named: two entries of one partition on one boundary, both sets
+       arriving after the burst start
+   * - W6
+     - A long stall on ``ce_valid`` during a pass-through holds the pair pipeline, so a conversion of
+       the next frame's early set waits behind it.
+     - low
+     - No change. The pipeline holds as a whole and never sends a word out of order. A stream to
+       another partition goes on, and a partition that reaches an unwritten bin pair waits and
+       counts in ``WAITS``.
+     - Unit bench, scenario to be named: ``ce_valid`` low for 2,000 cycles in mid pass-through, and
+       ``test=four_on_one``, whose source leaves gaps of 64 cycles
+   * - W7
+     - One partition holding ``wgt_ready`` low while others take words could hold their ports too.
+     - low
+     - No change. Each port has its own allowance. The job that sends to the held partition waits,
+       and a pass-through held that way holds the pair pipeline, while a stream to another partition
+       goes on.
+     - Unit bench, scenario to be named: ``wgt_ready`` of one partition low for 1,000 cycles during
+       a pass-through to it, while another partition streams
+   * - W8
+     - A core reset in mid pass-through could leave a partial set in a partition.
+     - low
+     - No change. The partitions are reset with the engine, so both sides lose the partial set, and
+       the design stays disarmed until software rearms it.
+     - Unit bench, scenario to be named: core reset in mid pass-through, then rearm and a whole
+       frame checked against the model
