@@ -6,10 +6,9 @@ and the plan. They worked concrete cases through it and reported each fault toge
 that shows it. Rows R1 to R9 come from that review. Rows C1 to C5 come from a second review of the
 revised plan. Row L1 is a fault of the plan that the partition's layout flow showed, and row L2 a
 difference between the specification and the RTL that a trial run of the top-level testbench showed.
-Rows W1 to W8 come from the review of the weight engine's change to a weight port per partition and
-the pass-through of late sets, given only the requirements, the plan and the specification. A test
-cell marked "unit bench, scenario to be named" describes a scenario of the engine's unit bench
-(``tests/unit/weights``) whose name is not fixed yet. Each row gives the fix now in the Reacher-MUD
+Rows W1 to W3 are faults that were found on a plan of release 1.1's change to the weight engine (a
+weight port per partition and the pass-through of late sets), and rows W4 to W8 are the other
+hazards of that change that the release had to settle. Each row gives the fix now in the Reacher-MUD
 specification and the runs or checks that cover it, and says so where no run covers a case yet. A
 ``test=`` name is a run of the top-level testbench, and a scenario is a run of a unit testbench
 under ``tests/unit``.
@@ -194,9 +193,11 @@ under ``tests/unit``.
      - The cut set is completed with zero words for exactly the words not yet sent, so the partition
        gets 512 W and 256 B words for that burst. The set counts as discarded and sets the
        partition's bit of ``STATUS.zero_weights``, which marks that burst's weights as invalid.
-     - Unit bench, scenario to be named: DISARM during a pass-through, early ``ce_last`` during a
-       pass-through, and missing ``ce_last`` during a pass-through, each followed by that
-       partition's next burst checked against the model
+     - Scenario ``w1`` of the engine's unit bench: DISARM at entry 150 of a pass-through, an early
+       ``ce_last`` at entry 100, no ``ce_last`` on entry 255, and DISARM before any word, each
+       followed by that partition's next burst checked word by word against the model. It checks
+       512 W and 256 B words a burst, real words before the cut and zeros after it, the discard
+       count, the framing error and the partition's ``zero_weights`` pulse
    * - W2
      - At a boundary behind an old burst the first late set's W hold-off stops the whole pair
        pipeline until about 305 cycles after the boundary. The plan's figures (streams ending at
@@ -223,16 +224,16 @@ under ``tests/unit``.
      - No change. A set passes through only when its entry has fired and its burst has started, so
        the set of a stale or rejected entry is taken through its ``ce_last`` and dropped without a
        half or the pipeline.
-     - Unit bench, scenario to be named: a stale and a rejected entry between two pass-through
-       sets
+     - Scenario ``hazards`` of the engine's unit bench: a rejected and a stale entry ahead of and
+       between three pass-through sets
    * - W5
      - Two entries for one partition on one boundary, the first of whose sets passes through, could
        send the second set through to the same partition.
      - low
      - No change. The second entry is resolved as dropped, so its set is discarded and counted, and
        only the first set reaches the partition.
-     - Unit bench, scenario to be named: two entries of one partition on one boundary, both sets
-       arriving after the burst start
+     - Scenario ``hazards`` of the engine's unit bench: a second entry of a partition on the
+       boundary of a pass-through set, once with its set ahead of the burst start and once after it
    * - W6
      - A long stall on ``ce_valid`` during a pass-through holds the pair pipeline, so a conversion of
        the next frame's early set waits behind it.
@@ -240,20 +241,27 @@ under ``tests/unit``.
      - No change. The pipeline holds as a whole and never sends a word out of order. A stream to
        another partition goes on, and a partition that reaches an unwritten bin pair waits and
        counts in ``WAITS``.
-     - Unit bench, scenario to be named: ``ce_valid`` low for 2,000 cycles in mid pass-through, and
-       ``test=four_on_one``, whose source leaves gaps of 64 cycles
+     - Scenario ``hazards`` of the engine's unit bench, with ``ce_valid`` low for 300 to 700 cycles
+       in mid bin pair and ahead of entries 254 and 255 of a pass-through, and ``test=four_on_one``,
+       whose source leaves gaps of up to 64 cycles
    * - W7
      - One partition holding ``wgt_ready`` low while others take words could hold their ports too.
      - low
      - No change. Each port has its own allowance. The job that sends to the held partition waits,
        and a pass-through held that way holds the pair pipeline, while a stream to another partition
-       goes on.
-     - Unit bench, scenario to be named: ``wgt_ready`` of one partition low for 1,000 cycles during
-       a pass-through to it, while another partition streams
+       goes on. Streams run one at a time on the memory port, so a held stream delays the next
+       stream, and a held pass-through holds the estimate stream. Every hold-off of a partition is
+       released by time, so each of these delays ends.
+     - Scenario ``ports`` of the engine's unit bench: partition 2 holds ``wgt_ready`` low for 6,000
+       cycles in its pass-through while partitions 0 and 1 stream (their streams ended 620 and 1,225
+       cycles after the burst), and partition 1 holds it for 5,000 cycles in its stream while
+       partition 3 passes through (1,212 cycles). A stream behind a held stream is measured there
+       and not asserted
    * - W8
      - A core reset in mid pass-through could leave a partial set in a partition.
      - low
      - No change. The partitions are reset with the engine, so both sides lose the partial set, and
        the design stays disarmed until software rearms it.
-     - Unit bench, scenario to be named: core reset in mid pass-through, then rearm and a whole
-       frame checked against the model
+     - Scenario ``reset`` of the engine's unit bench: a core reset in mid pass-through and another
+       during the zero words of a cut set, each followed by an ARM and the next sets checked against
+       the model
