@@ -196,35 +196,64 @@ With an early ``ce_last`` the set ends there. With a missing one the set ends at
 ``SETS`` and flagged in ``STATUS.ce_framing_error``, and it still takes its place in the plan order.
 The source must restart on a set boundary.
 
-``ce_ready`` is low while the core is in reset, while the design is disarmed, and while both halves
-of the estimate memory are busy. It may also be low at other times, for example until the plan
-entry that the next set belongs to has been fetched, or in every second cycle while the engine reads
-the estimate memory or writes W back into it.
-
 A set whose burst has already started when its first entry is taken passes through. The engine
-converts its entries as they arrive and sends W and B to the partition in one pass, and it takes at
-most one entry every three cycles on average (two in each six-cycle slot), holding the source off
-only while its queue of four is full. Such a set does not wait for a free half.
+converts its entries as they arrive and sends W and B to the partition in one pass, taking at most
+one entry every three cycles on average (two in each six-cycle slot). Such a set needs no half of
+the estimate memory.
 
-The ordinary MF-TDMA frame, in which all four partitions change burst on one marker, needs the
-source to offer entries at an average of at least one every three cycles, from the boundary on until
-the next frame's early sets are in. At exactly that rate the last W group of the frame is in place
-896 cycles before its deadline at a boundary behind an old burst, and the next frame's early sets are
-converted 229 cycles before their boundary. At one entry every four cycles every frame slips by about
-330 cycles (Reacher-MUD specification, Weight engine).
+``ce_ready`` is low only in the cases below.
 
-Two rules of the product keep every burst on its own weights: a burst lasts at least two blocks, and
-each set is offered at least two block periods before its burst starts. A plan or a source that
-breaks them still never gets weights that mix two sets, because a partition that reaches a bin pair
-whose new weights are not written yet waits for them. The wait is counted in the partition's
-``WAITS`` register, and a block that waits past its period is dropped (see Soft-symbol output).
+* The core is in reset, or the design is disarmed.
+* The plan entry of the next set has not been fetched yet.
+* Both halves of the estimate memory are busy and the next set's burst has not started, so the set
+  would need a half. The set of an entry resolved without a burst start of its own (skipped,
+  rejected, or the second of two for one partition on one boundary) needs none.
+* The next set would pass through, and it waits behind a conversion or a late job, behind an
+  earlier pass-through that is still in the engine's pair pipeline, or behind a half that still
+  holds a set of the same partition.
+* A set is passing through, and its queue of four entries would be full, counting the entries that
+  ``ce_ready`` has already allowed.
+* No set is passing through, and a memory job reads the estimate memory or writes W back into it.
+  ``ce_ready`` is then low in every second cycle, so that a set being loaded shares the memory's
+  single port with the job.
 
-When the set of an entry that fires is not whole, because of a framing error or a DISARM, the
-engine sends zero words in its place, and every burst start still gets exactly one set. A set that
-was loaded into a half is replaced by a whole set of zero words. A set that was passing through has
-already sent part of its words, and the engine sends zero words for exactly the words not yet sent,
-so the partition receives 512 W and 256 B words for that burst. Either way the set counts as
-discarded, the partition's bit of ``STATUS.zero_weights`` is set, and the burst that takes those
+If one of these cases arises after ``ce_ready`` has allowed a set's first entry, the engine holds
+that entry, and ``ce_ready`` stays low until the set can start.
+
+The plan and the source keep three rules, and the frame in Reacher-MUD specification, Weight
+engine, is derived under them:
+
+* A burst lasts at least two blocks.
+* Each set is ready at the source from two block periods before its burst starts. From then on the
+  source raises ``ce_valid`` for the set's first entry no later than three cycles after the last
+  entry of the set before it was taken.
+* While ``ce_ready`` is high the source offers entries at a mean of at least one every three cycles,
+  counted over each set. From the cycle that transfers a set's first entry to the cycle that
+  transfers its last entry, both included, ``ce_ready`` is high in at most 768 cycles, with the gaps
+  on ``ce_valid`` counted in. A source that offers each entry three cycles after the one before it
+  was taken, and holds it until ``ce_ready`` takes it, keeps this rule with at most 766 such cycles.
+
+Under these rules no partition counts a wait in ``WAITS``. At exactly one entry every three cycles
+the last W group of the ordinary MF-TDMA frame, in which all four partitions change burst on one
+marker, is in place 896 cycles before its deadline at a boundary behind an old burst.
+
+A source slower than one entry every three cycles, or a plan or source that breaks another rule, is
+outside this contract. The weights of two sets still never mix. With a slow source each frame's
+weights are in place later than the last frame's, by about 330 cycles a frame at one entry every
+four cycles (Reacher-MUD specification, Weight engine, gives the measured spacings). Once a burst's
+first block reaches a bin pair whose new weights are not written yet, it waits and counts in the
+partition's ``WAITS`` register. A block that waits past its period is dropped, counted in ``DROPS``
+and replaced by its closing pair (see Soft-symbol output). Because the engine holds an entry until
+its set is finished, a late set can also keep a later entry from being fetched until its boundary
+has passed. That entry is then skipped as stale and sets ``STATUS.stale_skip`` (see Plan entries),
+and its partition's burst keeps the old weights.
+
+When the set of an entry that fires is not whole, because of a framing error or a DISARM, the engine
+sends zero words in its place, and every burst start still gets exactly one set. A set that was
+loaded into a half is replaced by a whole set of zero words. A set that was passing through has
+already sent part of its words, and the engine sends every word not yet sent as zero, the gains word
+included, so the partition receives 512 W and 256 B words for that burst. Either way the set counts
+as discarded, the partition's bit of ``STATUS.zero_weights`` is set, and the burst that takes those
 words has invalid weights. The partition's next burst gets its own set as usual.
 
 Soft-symbol output
@@ -354,12 +383,20 @@ Writing 1 to ARM arms the scheduler and the weight engine. The scheduler restart
 0, and ``PLAN_PTR`` and ``SETS`` restart from zero. ARM while already armed has no effect. Writing 1
 to DISARM disarms both and does not clear ``PLAN_PTR`` or ``SETS``. Entries that have already
 fired still start their bursts at the next marker, and the engine still sends their weights in full
-(zero words in place of a set that is not whole). A set that is passing through when DISARM is
-written is completed with zero words for the words not yet sent, and a set that has already been
-received in full passes through unchanged. Nothing else fires after the write. Both sides
-drop their queues of other entries, and the engine drops their sets, together with a set that is
-partly received. ``ce_ready`` stays low until the next ARM, and the source must then restart on a
-set boundary. A write with both bits set disarms.
+(zero words in place of a set that is not whole). A set is cut when the engine has not taken its
+last entry by the time the DISARM takes effect (see Where requests meet). A cut set that is passing
+through is completed with zero words for the words not yet sent, and a set that has already been
+received in full passes through unchanged. Nothing else fires after the write. Both sides drop
+their queues of other entries, and the engine drops their sets, together with a set that is partly
+received. ``ce_ready`` stays low until the next ARM, and the source must then restart on a set
+boundary. A write with both bits set disarms.
+
+Software writes ARM no sooner than three block periods (6,912 cycles) after DISARM. The wait covers
+the next marker and the sending of every set still owed to a fired entry, which Reacher-MUD
+specification, Weight engine, bounds at about 6,330 cycles. An earlier ARM is outside the contract.
+After it an entry fetched again can fire on a boundary whose set is still owed, and the partitions
+concerned may then take a surplus set and stay one set off on every later burst. Only a core reset
+brings them back.
 
 The ``STATUS`` bits 1 to 3 and 8 to 11 are sticky and are cleared by writing 1. An event in the same
 cycle as the clearing write leaves the bit set. plan_error is set when a fetched entry is rejected,
@@ -550,6 +587,16 @@ Where requests meet
      - The event is kept.
    * - ARM and DISARM in one write
      - The design is disarmed.
+   * - DISARM and the transfer of a set's last entry
+     - ``ce_ready`` is low from the cycle in which the DISARM takes effect in the engine. The engine
+       takes an entry in the cycle after its transfer, so an entry transferred in the cycle before,
+       the last with ``ce_ready`` high, is not taken. A set whose last entry has not been taken by
+       then is cut. The order of the two is free, and both outcomes are consistent: the set is
+       either whole, counted in ``SETS[7:0]``, or cut, counted in ``SETS[15:8]`` and completed or
+       replaced with zero words (``STATUS.zero_weights``) where its entry has fired.
+   * - ARM sooner than three block periods after DISARM
+     - Outside the contract. The partitions concerned may take a surplus set, and only a core reset
+       brings them back.
    * - Several plan entries on one boundary
      - All fire at the same marker, and each partition named gets ``burst_start`` in the same cycle.
    * - Two entries for one partition on one boundary

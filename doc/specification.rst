@@ -414,16 +414,17 @@ Weight engine
 -------------
 
 The estimate memory is an ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``mud_sram_est``. Its two
-halves of 256 entries each hold one set, and sets fill the halves in turn. ``ce_ready`` holds the
-source off while both halves are busy. For each bin pair the engine reads H from the half and
-computes w00, w01, w10, w11, b01, g0 and g1. A new bin pair starts every six cycles, and each step
-of a pair runs in a fixed cycle of that slot on its own multipliers, so the pipeline needs no
-arbitration. One reciprocal pipeline of seven stages serves 1/det, 1/b00 and 1/b11 in different
-cycles of the slot. Every product is registered before it is summed or rounded. A pair's latency is
-37 cycles, from its start to the offer of its last word (the gains). The pipeline holds as a whole
-while an entry is missing, while the port of the partition that it serves gives no allowance, and
-while a W word waits for its write-back. The formats and rounding of every step are given in
-Datapath arithmetic, Weight engine, and the reference model is the final word on them.
+halves of 256 entries each hold one set, and sets fill the halves in turn. A set that needs a half
+waits, with ``ce_ready`` low, while both halves are busy, and Reacher-MUD interface, Channel
+estimates, lists every case in which ``ce_ready`` is low. For each bin pair the engine reads H from
+the half and computes w00, w01, w10, w11, b01, g0 and g1. A new bin pair starts every six cycles,
+and each step of a pair runs in a fixed cycle of that slot on its own multipliers, so the pipeline
+needs no arbitration. One reciprocal pipeline of seven stages serves 1/det, 1/b00 and 1/b11 in
+different cycles of the slot. Every product is registered before it is summed or rounded. A pair's
+latency is 37 cycles, from its start to the offer of its last word (the gains). The pipeline holds
+as a whole while an entry is missing, while the port of the partition that it serves gives no
+allowance, and while a W word waits for its write-back. The formats and rounding of every step are
+given in Datapath arithmetic, Weight engine, and the reference model is the final word on them.
 
 Each partition has its own weight port. The engine drives ``wgt_data``, ``wgt_addr`` and
 ``wgt_valid`` of every partition from its own registers and takes every ``wgt_ready``, so words for
@@ -435,9 +436,10 @@ started it streams W from the half. A set whose burst started after it was loade
 the half and sent in one pass (a late job). A set's B goes out only after its entry has fired,
 because an entry that is skipped as stale would otherwise leave a B set in the partition that no
 burst uses. Once all of a set's words have been sent, its half is free. The memory's single port
-serves loads first, then write-backs, then reads, and the source is held off (``ce_ready`` low) in
-every second cycle while a job reads the memory or writes W back into it. These memory jobs
-(conversion, late job, stream) run one at a time, the older half first.
+serves loads first, then write-backs, then reads. In every second cycle in which a job reads the
+memory or writes W back into it, the source is held off (``ce_ready`` low) unless a set is passing
+through.
+These memory jobs (conversion, late job, stream) run one at a time, the older half first.
 
 A set whose burst has already started when its first entry is taken takes no half. Its entries go
 through a queue of four into the pair pipeline, and W and B go to the partition in one pass as the
@@ -450,21 +452,32 @@ a half still holds a set of the same partition, which keeps the sets of one part
 Of a conversion and a pass-through that could both start, the conversion goes first, because its
 set is older.
 
-The engine's unit bench (``tests/unit/weights``), run with an allowance from every partition in
-every cycle (``+ideal``), gives these times for a job that no load into the other half holds back.
+The table gives the time of each job with an allowance from every partition in every cycle and no
+load into the other half holding the job back. The engine's unit bench (``tests/unit/weights``)
+now measures at the ports only, and its run ``frame-ideal`` (scenario ``frame`` with ``+ideal``)
+gives the stream and the pass-through from first to last word. The conversion and the late set are
+release 1.0's figures from the same unit bench, for the same pipeline, which the change left as it
+was.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 16 62
 
    * - Job
      - Cycles
+     - Source
    * - Conversion
      - about 805
+     - release 1.0, unit bench with ``+ideal``
    * - Stream
-     - about 516
+     - about 519
+     - unit bench, run ``frame-ideal``
+   * - Pass-through
+     - about 806
+     - unit bench, run ``frame-ideal``
    * - Late set
      - about 806
+     - release 1.0, unit bench with ``+ideal``
 
 A conversion that shares the memory port with the whole load of the other half takes about 920
 cycles.
@@ -479,15 +492,18 @@ through, because its entry is resolved without a burst start, and neither does t
 two entries for one partition on one boundary.
 
 A pass-through may already have put W and B groups into the partition when its set turns out not to
-be whole (a DISARM while it is open, an early ``ce_last``, or no ``ce_last`` on entry 255). The
-partition places groups by its own counters, so a whole set of zero words behind the partial one
-would leave it 50 or more bin pairs off on every later burst, with ``wgt_ready`` held low. The engine
-therefore completes the cut set. It drops the queue, runs the pipeline on zero entries up to bin
-pair 127, and sends every word not yet sent as zero, so the partition receives exactly 512 W and 256
-B words for that burst. The set counts as discarded, and the partition's bit of
-``STATUS.zero_weights`` is set, which marks that burst as having invalid weights. The partition's
-next burst is not affected. A core reset in mid pass-through resets the partitions together with the
-engine, so no partial set survives it.
+be whole (a DISARM before its last entry is taken, an early ``ce_last``, or no ``ce_last`` on entry
+255). The partition places groups by its own counters, so a whole set of zero words behind the
+partial one would leave it 50 or more bin pairs off on every later burst, with ``wgt_ready`` held
+low. The engine therefore completes the cut set. It drops the queue, runs the pipeline on zero
+entries up to bin pair 127, and sends every word not yet sent as zero, so the partition receives
+exactly 512 W and 256 B words for that burst. The words are forced to zero at the output, the gains
+word included, because the pipeline's own gains for a zero entry would be saturated (0xFFFF).
+Without a ``ce_last`` on entry 255 the completion starts at entry 255, and the entries up to the
+next ``ce_last`` are dropped as they come, without holding the pipeline. The set counts as
+discarded, and the partition's bit of ``STATUS.zero_weights`` is set, which marks that burst as
+having invalid weights. The partition's next burst is not affected. A core reset in mid pass-through
+resets the partitions together with the engine, so no partial set survives it.
 
 The ordinary MF-TDMA frame changes all four partitions on one marker. A partition needs the W group
 of bin pair 127 by the cycle in which the first weighting of the burst's first block reads that
@@ -496,15 +512,16 @@ weight or readout group takes a cycle, its first weighting reads bin pair 127 46
 Every partition of the frame therefore has the same deadline, 2,768 cycles after the boundary
 (2,304 + 4 + 460).
 
-Under the product's rules the first two sets of a boundary are loaded and converted before it, and
-the other two wait at the head of the estimate stream, because both halves are busy. We count cycles
-from the boundary's sub-band 0 marker at the top's pins. The burst starts fire in cycle 3. The
-stream of the first converted set starts in cycle 9, and the third set opens in cycle 4 and passes
-through, its first W word leaving in cycle 36 after the pipeline's latency. At the first boundary of
-a plan no block of an old burst holds anything back. The first stream ends in cycle 520 and the
-second, which follows it on the memory port, in cycle 1,038. The third set's last W group is in
-place at 36 + 768, about cycle 804, and the fourth set, which passes through once the third has left
-the pipeline, ends at about 1,611, so the margin is about 1,157 cycles.
+Under the source contract of Reacher-MUD interface, Channel estimates, the first two sets of a
+boundary are loaded and converted before it, and the other two wait at the head of the estimate
+stream, because both halves are busy. We count cycles from the boundary's sub-band 0 marker at the
+top's pins. The burst starts fire in cycle 3. The stream of the first converted set starts in cycle
+9, and the third set opens in cycle 4 and passes through, its first W word leaving in cycle 36 after
+the pipeline's latency. At the first boundary of a plan no block of an old burst holds anything
+back. The first stream ends in cycle 520 and the second, which follows it on the memory port, in
+cycle 1,038. The third set's last W group is in place at 36 + 768, about cycle 804, and the fourth
+set, which passes through once the third has left the pipeline, ends at about 1,611, so the margin
+is about 1,157 cycles.
 
 At a boundary behind an old burst the partitions' W hold-off decides the frame. The old burst's last
 block is processed from cycle 4, and its FFT takes about 300 cycles, so its first weighting passes
@@ -623,7 +640,21 @@ every frame would slip by about 75 cycles (design review, row W3), so the engine
 a pair, and seven is the ceiling for any later area recovery. The last partition may also write B
 groups of its next set while its first block is processed, which delays its first weighting, so the
 margin is a lower bound for it. ``test=four_on_one`` checks the margin at every boundary, that no
-partition counts a wait in ``WAITS``, and the frame at the slowest rate stated in the interface.
+partition counts a wait in ``WAITS``, and the frame at the slowest rate stated in the interface. A
+slower source is outside the contract. The rows for four to six cycles above are the evidence for
+the slip, and Reacher-MUD interface, Channel estimates, says what the ports and registers then
+show.
+
+After a DISARM the engine still sends the sets of the entries that have fired, and software waits
+three block periods (6,912 cycles) before it arms again (Reacher-MUD interface, Registers). Under
+the source contract a boundary's sets have all gone about 1,930 cycles after it, so the sets still
+owed at a DISARM belong to the next marker or to the one just passed. A burst lasts at least two
+blocks, so those two markers name each partition at most once, and at most four sets are owed. The
+next marker comes within 2,304 cycles of the DISARM. In the first 805 cycles after it the engine
+finishes a conversion that began before the marker, or waits out the W hold-off of about 305 cycles,
+and each owed set then takes at most a late job of about 806 cycles (a zero set runs like any
+other), one at a time. The last word therefore leaves at most about 2,304 + 805 + 4 x 806, or 6,330
+cycles, after the DISARM, which leaves about 580 cycles of the wait.
 
 The engine's noise values follow the ``NOISE`` registers (Reacher-MUD interface, Registers).
 
