@@ -8,10 +8,12 @@ revised plan. Row L1 is a fault of the plan that the partition's layout flow sho
 difference between the specification and the RTL that a trial run of the top-level testbench showed.
 Rows W1 to W3 are faults that were found on a plan of release 1.1's change to the weight engine (a
 weight port per partition and the pass-through of late sets), and rows W4 to W8 are the other
-hazards of that change that the release had to settle. Each row gives the fix now in the Reacher-MUD
-specification and the runs or checks that cover it, and says so where no run covers a case yet. A
-``test=`` name is a run of the top-level testbench, and a scenario is a run of a unit testbench
-under ``tests/unit``.
+hazards of that change that the release had to settle. Rows V1 to V5 come from a review of the
+revised specification by a reader who had no part in the change and was given only the requirements
+and the specification. The reader worked concrete cases and reported at most five serious faults.
+Each row gives the fix now in the Reacher-MUD specification or interface and the runs or checks that
+cover it, and says so where no run covers a case yet. A ``test=`` name is a run of the top-level
+testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +267,70 @@ under ``tests/unit``.
      - Scenario ``reset`` of the engine's unit bench: a core reset in mid pass-through and another
        during the zero words of a cut set, each followed by an ARM and the next sets checked against
        the model
+   * - V1
+     - Sets reach the engine one at a time, in plan order, so set N+1 can be taken only once the
+       last entry of set N has been. The rule that each set is offered two block periods before its
+       burst could not be kept, read as taken, for the third and fourth sets of a boundary or for
+       the next frame's early sets, and a source could not be checked against it.
+     - high
+     - The interface (Channel estimates) states a source contract in its place: bursts of at least
+       two blocks, each set ready at the source from two block periods before its burst, and at
+       most 768 cycles with ``ce_ready`` high from a set's first entry to its last, gaps on
+       ``ce_valid`` included. Under it no partition counts a wait, and the frame derivation in the
+       specification rests on it.
+     - ``test=four_on_one``, which checks the frame margin at every boundary and that ``WAITS``
+       stays zero, with a pass whose source offers each entry three cycles after the one before it
+       was taken, whenever it may, the slowest form of the contract
+   * - V2
+     - A DISARM followed by an ARM while the engine still owes the sets of fired entries, whole or
+       zero. An entry fetched again on the same boundary fires again, so a partition could get two
+       sets for one burst start and be one set off on every later burst.
+     - medium
+     - No RTL change. Software writes ARM no sooner than three block periods (6,912 cycles) after
+       DISARM, which covers the next marker and the sending of at most four owed sets, bounded from
+       the engine's job times at about 6,330 cycles. An earlier ARM is outside the contract, the
+       partitions concerned may take a surplus set, and only a core reset brings them back.
+     - Scenario ``groups`` of the engine's unit bench disarms with fired entries owed (groups 4 and
+       6) and checks every later set word by word. Group 6 arms again only after its sets have gone,
+       while group 4 arms 20 to 3,000 cycles after the DISARM, possibly before. The bench resolves
+       entries itself and fetches none again, so the surplus set cannot arise there. No run arms
+       inside the wait, since that is outside the contract.
+   * - V3
+     - The ``ce_ready`` rules said that ``ce_ready`` is low while both halves are busy, which
+       contradicts a pass-through taking a set with both halves busy, and the list of other cases
+       was open.
+     - medium
+     - The interface (Channel estimates) gives one complete list of the cases in which
+       ``ce_ready`` is low, checked against the RTL, and the specification's Weight engine text
+       refers to it and limits the wait for a half to sets that need one.
+     - ``test=four_on_one``, and scenario ``frame`` of the engine's unit bench, in which sets pass
+       through while both halves hold streaming sets
+   * - V4
+     - Below the stated rate the frame slips, by about 330 cycles a frame at one entry every four
+       cycles, and nothing said what the ports and registers then show.
+     - medium
+     - A source slower than one entry every three cycles is outside the contract. The interface
+       states the outcome: weights in place later each frame, a first block that reaches an
+       unwritten bin pair waits and counts in ``WAITS``, a block that waits past its period is
+       dropped with its closing pair and counted in ``DROPS``, weights never mix, and a later entry
+       held by the eight-entry limit can be skipped as stale, so that burst keeps the old weights.
+       The specification's table of fixed spacings is the evidence.
+     - The spacing measurement (commit 82bcc66, ``test=four_on_one`` with the source at a fixed
+       spacing), ``test=late_set`` for a block that waits, ``test=entry_ring`` for a block dropped
+       after waiting past its period, and ``test=rejected_run`` for the stale skip of an entry
+       held by the limit. No run holds a slow source for many frames.
+   * - V5
+     - The completion of a cut pass-through was underspecified: what the completed words hold, when
+       a DISARM cuts a set whose last entry is in flight, and where completion starts without a
+       ``ce_last`` on entry 255.
+     - low
+     - Every completed word is zero, the gains word included, because the engine forces the words
+       to zero rather than computing from zero entries, whose gains would be 0xFFFF. A DISARM cuts
+       the set if the engine has not taken its last entry when the DISARM takes effect, and an entry
+       transferred in the cycle before is not taken, so both outcomes are allowed and consistent
+       (Reacher-MUD interface, Where requests meet). Without a ``ce_last`` on entry 255 completion
+       starts at entry 255, and the entries up to the next ``ce_last`` are dropped without holding
+       the pipeline.
+     - Scenario ``w1`` of the engine's unit bench: DISARM at entry 150, an early ``ce_last`` at
+       entry 100, no ``ce_last`` on entry 255, and DISARM before any word, each checked word by
+       word with zeros after the cut
