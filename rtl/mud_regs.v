@@ -41,6 +41,7 @@ module mud_regs (
     input  wire [7:0]   sets_discarded,
     input  wire         ce_framing_error,
     input  wire [3:0]   zero_weights,
+    input  wire [47:0]  weight_lead,
 
     // Scheduler
     output wire         arm,
@@ -77,6 +78,8 @@ module mud_regs (
     localparam [9:0] ADDR_COUNTER  = 10'h003;
     localparam [9:0] ADDR_PLAN_PTR = 10'h004;
     localparam [9:0] ADDR_SETS     = 10'h005;
+    localparam [9:0] ADDR_WLAST01  = 10'h006;
+    localparam [9:0] ADDR_WLAST23  = 10'h007;
 
     // Partition read wait, from reg_addr at our output register to the
     // sample of our reg_rdata register. It leaves the partition up to four
@@ -86,7 +89,7 @@ module mud_regs (
     function is_core_window;
         input [9:0] address;
         begin
-            is_core_window = (address >= ADDR_CTRL && address <= ADDR_SETS)
+            is_core_window = (address >= ADDR_CTRL && address <= ADDR_WLAST23)
                            || (address[9:8] == 2'b01)
                            || (address[9:6] == 4'b1000);
         end
@@ -370,6 +373,8 @@ module mud_regs (
     wire op_counter  = (operation_address == ADDR_COUNTER);
     wire op_plan_ptr = (operation_address == ADDR_PLAN_PTR);
     wire op_sets     = (operation_address == ADDR_SETS);
+    wire op_wlast01  = (operation_address == ADDR_WLAST01);
+    wire op_wlast23  = (operation_address == ADDR_WLAST23);
     wire op_plan     = (operation_address[9:8] == 2'b01);
     wire [1:0] op_partition = operation_address[5:4];
 
@@ -387,6 +392,10 @@ module mud_regs (
             simple_read_data = {16'h0000, resolved_count, fetch_index};
         end else if (op_sets) begin
             simple_read_data = {16'h0000, sets_discarded, sets_accepted};
+        end else if (op_wlast01) begin
+            simple_read_data = {4'h0, weight_lead[23:12], 4'h0, weight_lead[11:0]};
+        end else if (op_wlast23) begin
+            simple_read_data = {4'h0, weight_lead[47:36], 4'h0, weight_lead[35:24]};
         end
     end
 

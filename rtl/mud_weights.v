@@ -33,6 +33,7 @@ module mud_weights (
   output reg [3:0] wgt_valid,
   input wire [3:0] wgt_ready,
   output reg [3:0] zero_weights,
+  output wire [47:0] weight_lead,
 
   output wire [7:0] sets_accepted,
   output wire [7:0] sets_discarded,
@@ -336,6 +337,33 @@ module mud_weights (
       end
     end
   end
+
+  // Weight lead: cycles from a partition's burst start to its last W word at the pins, for software
+  // and the testbench to see the frame's margin. It saturates at 4095.
+  reg [11:0] lead_count [0:3];
+  reg [11:0] lead [0:3];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (p = 0; p < 4; p = p + 1) begin
+        lead_count[p] <= 12'd0;
+        lead[p] <= 12'd0;
+      end
+    end else begin
+      for (p = 0; p < 4; p = p + 1) begin
+        if (burst_fire[p]) begin
+          lead_count[p] <= 12'd1;
+        end else if (lead_count[p] != 12'd4095) begin
+          lead_count[p] <= lead_count[p] + 12'd1;
+        end
+        if (wgt_valid[p] & (wgt_addr[10 * p +: 10] == 10'd511)) begin
+          lead[p] <= lead_count[p];
+        end
+      end
+    end
+  end
+
+  assign weight_lead = {lead[3], lead[2], lead[1], lead[0]};
 
   // Memory port, registered next to the macro: loads, then write-backs, then reads
   reg ram_read;

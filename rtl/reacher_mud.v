@@ -100,6 +100,7 @@ module reacher_mud (
     wire [7:0]   sets_discarded;
     wire         ce_framing_error;
     wire [3:0]   zero_weights;
+    wire [47:0]  weight_lead;
     wire [127:0] wgt_data;
     wire [39:0]  wgt_addr;
     wire [3:0]   wgt_valid;
@@ -167,6 +168,7 @@ module reacher_mud (
         .sets_discarded   (sets_discarded),
         .ce_framing_error (ce_framing_error),
         .zero_weights     (zero_weights),
+        .weight_lead      (weight_lead),
         .arm              (arm),
         .disarm           (disarm),
         .armed            (armed),
@@ -232,6 +234,7 @@ module reacher_mud (
         .wgt_valid        (wgt_valid),
         .wgt_ready        (wgt_ready),
         .zero_weights     (zero_weights),
+        .weight_lead      (weight_lead),
         .sets_accepted    (sets_accepted),
         .sets_discarded   (sets_discarded),
         .ce_framing_error (ce_framing_error),
