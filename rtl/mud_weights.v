@@ -338,8 +338,9 @@ module mud_weights (
     end
   end
 
-  // Weight lead: cycles from a partition's burst start to its last W word at the pins, for software
-  // and the testbench to see the frame's margin. It saturates at 4095.
+  // Weight lead: the cycle of a partition's last W word at its pins, counted from the boundary's
+  // marker at the top's pins, for software and the testbench to see the frame's margin. The burst
+  // fires two cycles after that marker. The count saturates at 4095.
   reg [11:0] lead_count [0:3];
   reg [11:0] lead [0:3];
 
@@ -352,7 +353,7 @@ module mud_weights (
     end else begin
       for (p = 0; p < 4; p = p + 1) begin
         if (burst_fire[p]) begin
-          lead_count[p] <= 12'd1;
+          lead_count[p] <= 12'd3;
         end else if (lead_count[p] != 12'd4095) begin
           lead_count[p] <= lead_count[p] + 12'd1;
         end
