@@ -361,6 +361,16 @@ one of the core domain.
      - C
      - RO
      - [7:0] sets taken whole, [15:8] sets discarded (both mod 256). Reset 0.
+   * - 0x018
+     - ``WLAST01``
+     - C
+     - RO
+     - [11:0] weight lead of partition 0, [27:16] of partition 1. Reset 0.
+   * - 0x01C
+     - ``WLAST23``
+     - C
+     - RO
+     - [11:0] weight lead of partition 2, [27:16] of partition 3. Reset 0.
    * - 0x020 + 4p
      - ``NOISE0`` to ``NOISE3``
      - R
@@ -412,6 +422,15 @@ the next entry to be fetched, and ``PLAN_PTR[15:8]`` counts entries that fired, 
 or were rejected. ``SETS[7:0]`` counts sets that ended with ``ce_last`` on entry 255, and
 ``SETS[15:8]`` counts sets that were discarded for any reason. A set that was taken whole and then
 discarded counts in both.
+
+The weight lead of partition p is the cycle in which the last W word (address 511) of its newest set
+reached its pins, counted from the sub-band 0 marker of that burst's boundary at the top's pins
+(cycle 0). The count restarts at each burst start of the partition, is taken when the word goes out,
+and saturates at 4,095. The partition writes the word's group into its banks at most five cycles
+after the word is at its pins (Reacher-MUD specification, Weights in the partition), so software
+reads the frame's margin of partition p as 2,768 minus its lead minus 5 (Reacher-MUD specification,
+Weight engine). The value holds until the partition's next last W word, at least 1,000 cycles
+after its next boundary under the source contract.
 
 The engine takes the value of ``NOISEp`` when it begins to convert a set for partition p. It works
 from a core-domain copy of each register, which follows the register once software has written it

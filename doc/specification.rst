@@ -264,7 +264,11 @@ The partition takes W and B words apart, and each kind has a stage of two groups
 filled in address order. A group holds words for four banks (the four W words of a bin pair, or the
 B words of two neighbouring pairs), and it is written into the banks in one stolen cycle once it is
 full and its hold-off allows it. A full load of 768 words therefore takes 192 stolen cycles. W groups
-go before B groups, and at most two weight writes go in a row.
+go before B groups, and at most two weight writes go in a row. A word at the pins in cycle c is in
+the pin register in c + 1 and in its stage in c + 2, and a group whose hold-off has passed is written
+in c + 3, or in c + 4 or c + 5 behind two weight writes in a row. So the group of the last W word of
+a set is in the banks at most five cycles after that word reached the pins, once its hold-off has
+passed.
 
 The partition keeps one W set and two B sets, and it pairs sets with bursts by counting them. B has
 a current and a next set, so the first B group of a set is written as soon as its slot is free,
@@ -639,8 +643,11 @@ sooner. At eight cycles a pair and an entry every second cycle the early sets wo
 every frame would slip by about 75 cycles (design review, row W3), so the engine stays at six cycles
 a pair, and seven is the ceiling for any later area recovery. The last partition may also write B
 groups of its next set while its first block is processed, which delays its first weighting, so the
-margin is a lower bound for it. ``test=four_on_one`` checks the margin at every boundary, that no
-partition counts a wait in ``WAITS``, and the frame at the slowest rate stated in the interface. A
+margin is a lower bound for it. The engine records, for each partition, the cycle in which its last
+W word reached the partition's pins (``WLAST01`` and ``WLAST23``, Reacher-MUD interface, Registers),
+so the margin can be read at the register interface. ``test=four_on_one`` reads it at every
+boundary, checks that no partition counts a wait in ``WAITS``, and plays the frame at the slowest
+rate stated in the interface. A
 slower source is outside the contract. The rows for four to six cycles above are the evidence for
 the slip, and Reacher-MUD interface, Channel estimates, says what the ports and registers then
 show.
