@@ -264,11 +264,9 @@ The partition takes W and B words apart, and each kind has a stage of two groups
 filled in address order. A group holds words for four banks (the four W words of a bin pair, or the
 B words of two neighbouring pairs), and it is written into the banks in one stolen cycle once it is
 full and its hold-off allows it. A full load of 768 words therefore takes 192 stolen cycles. W groups
-go before B groups, and at most two weight writes go in a row. A word at the pins in cycle c is in
-the pin register in c + 1 and in its stage in c + 2, and a group whose hold-off has passed is written
-in c + 3, or in c + 4 or c + 5 behind two weight writes in a row. So the group of the last W word of
-a set is in the banks at most five cycles after that word reached the pins, once its hold-off has
-passed.
+go before B groups, and at most two weight writes go in a row. Behind the pin register, the stage
+and at most two weight writes ahead of it, a group whose hold-off has passed is in the banks at most
+five cycles after its last word reached the pins.
 
 The partition keeps one W set and two B sets, and it pairs sets with bursts by counting them. B has
 a current and a next set, so the first B group of a set is written as soon as its slot is free,
