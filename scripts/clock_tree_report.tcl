@@ -401,6 +401,30 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $data] 0 4] {
 }
 line "[llength $data] data nets, $coarse of them past the delay tables' last step at [ns $last_step] ns"
 
+# Data nets past the last step
+# Their delays are interpolated over the tables' widest span, and the layout flow holds every net
+# to the last step, so each one is listed and fails the report.
+set past {}
+set past_masters {}
+foreach entry [lsort -real -decreasing -index 0 $data] {
+    lassign $entry slew net
+    if {$slew <= $last_step} {
+        break
+    }
+    set driver [net_driver $net]
+    lappend past [list $slew $net]
+    dict incr past_masters [master $driver]
+    line [format "past the last step: %s ns on %s, driven by %s (%s), %s" [ns $slew] [get_full_name $net] \
+        [get_full_name $driver] [master $driver] [net_figures $net]]
+}
+if {[llength $past]} {
+    set listing {}
+    foreach master [lsort [dict keys $past_masters]] {
+        lappend listing "$master [dict get $past_masters $master]"
+    }
+    line "drivers of the nets past the last step: [join $listing {, }]"
+}
+
 # Worst slack against each pin's own limit
 # SRAM pins carry a tighter limit of their own, so the cell library's figure alone may not be the
 # one that binds.
@@ -417,4 +441,9 @@ close $report
 set channel [open $::env(TREE_OUT)]
 puts -nonewline [read $channel]
 close $channel
+if {[llength $past]} {
+    lassign [lindex $past 0] slew net
+    set report [open $::env(TREE_OUT) a]
+    fail "[llength $past] data nets above [ns $last_step] ns, the worst [ns $slew] ns on [get_full_name $net]"
+}
 puts "$label: done"

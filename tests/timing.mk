@@ -133,7 +133,7 @@ timing_tree_env = TREE_LEVEL=$(1) TREE_DB=$(timing_db_$(1)) TREE_CELLS=$(TIMING_
 timing_tree_run = out=$(TIMING_BUILD)/clock_tree/$(1); \
 	$(call timing_tree_env,$(1)) TREE_OUT=$$out.txt \
 	$(timing_session) scripts/clock_tree_report.tcl > $$out.log 2>&1 || status=1; \
-	grep -h -E "^Clock tree $(1): (FAIL|done|transition at every sink|transition at tree loads|data transition 1:)" \
+	grep -h -E "^Clock tree $(1): (FAIL|done|transition at every sink|transition at tree loads|data transition 1:|[0-9]+ data nets)" \
 		$$out.log || { echo "Clock tree $(1): FAIL (no verdict in $$out.log)"; status=1; };
 
 .PHONY: timing-clock-tree timing-clock-tree-eco
@@ -177,4 +177,7 @@ timing-cases: timing-extract
 		$(TIMING_BUILD)/cases/ir-missing.txt) tclsh scripts/ir_sum.tcl,missing report) \
 	$(call timing_case,tree-unclocked,$(call timing_tree_env,reacher_mud) TREE_SDC=$(timing_cases)/reacher_mud.unclocked.sdc \
 		TREE_OUT=$(TIMING_BUILD)/cases/tree-unclocked.txt $(timing_session) scripts/clock_tree_report.tcl,no clock clk in) \
+	$(call timing_case,tree-data-transition,$(call timing_tree_env,mud_part) TREE_SDC=$(timing_cases)/mud_part.heavy_outputs.sdc \
+		TREE_OUT=$(TIMING_BUILD)/cases/tree-data-transition.txt $(timing_session) scripts/clock_tree_report.tcl,\
+		data nets above 1\.263 ns) \
 	exit $$status
