@@ -27,6 +27,12 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# Data transition
+# Every net is held to 1.263 ns, the last index of the slow Liberty's delay tables, because the
+# tables step from there straight to the library's own limit of 2.507 ns, and a slower edge would
+# be timed over their coarsest span.
+set_max_transition 1.263 [current_design]
+
 # Port budgets
 # Every port that is not held has the tester's budget, counted from the mean clock arrival.
 source /opt/signoff/sdc.tcl
