@@ -12,6 +12,8 @@ ECO_RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patte
 # same, and a second round runs where setup misses the reserve or hold misses zero.
 ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN ?= 0.05
+# The slew margin aims the round at 1.14 ns, under the constraints' transition limit of 1.263 ns,
+# for the wires that it routes anew.
 ECO_CAP_MARGIN ?= 10
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_TARGET ?= 0.26

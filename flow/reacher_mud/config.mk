@@ -36,6 +36,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.26
 # Sign-off reads 12% more wire capacitance at the slow corner than the flow's extraction. The top's
 # long wires took the whole of a 15% margin (an inverter at 300.6 fF of 300), so it keeps 25%.
+# Against the transition limit of 1.263 ns that aims at 0.95 ns, and the routed top reads at most
+# 1.09 ns on its own extraction.
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 25
 
