@@ -317,6 +317,33 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - view minus flat -0.017 to +0.024
      - -
      - -
+   * - trans-1
+     - mud_part
+     - sign-off, SIGNOFF OPEN (26)
+     - 38fc0d3
+     - +0.477
+     - 0
+     - +0.115
+     - DRC 0
+     - die 1.529 mm2
+   * - trans-1
+     - both, each level
+     - own clock tree report, frozen / ECO
+     - 38fc0d3
+     - -
+     - -
+     - -
+     - -
+     - data at most 1.088 / 1.071 ns, none above 1.263 ns
+   * - trans-1
+     - both, flat
+     - own flat timing, frozen / ECO
+     - 38fc0d3
+     - +0.278 / +0.192
+     - 0
+     - +0.072 / +0.082
+     - -
+     - -
 
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
@@ -340,3 +367,5 @@ Records
   ``release-1`` layouts (``clock-1``)
 * ``release_1_0_1.rst``: the clean ``make signoff`` of release 1.0.1 (``release-2``), its frame
   margin, hand-off checks and timing model figures per corner, and the release bars
+* ``data_transitions.rst``: every net held to 1.263 ns, the layouts of both levels and their ECO
+  again, and the partition's sign-off (``trans-1``)
