@@ -20,6 +20,11 @@ module mud_tb_estimate_source
   int          gap_percent;
   int          long_gap_cycles;
   int          gap_left;
+
+  // With entry_spacing N, an entry is offered N cycles after the one before it was taken, so that
+  // the source never runs faster than one entry every N cycles
+  int          entry_spacing;
+  int          spacing_left;
   int          sets_taken;
   int          entries_taken;
   longint      set_taken_cycle [0:63];
@@ -46,6 +51,8 @@ module mud_tb_estimate_source
     gap_percent = 0;
     long_gap_cycles = 0;
     gap_left = 0;
+    entry_spacing = 0;
+    spacing_left = 0;
     sets_taken = 0;
     entries_taken = 0;
     gap_lfsr = 16'h5EED;
@@ -141,13 +148,15 @@ module mud_tb_estimate_source
     valid_next = ce_valid;
     data_next = ce_data;
     last_next = ce_last;
+    if (spacing_left > 0)
+      spacing_left--;
     if (drop_now) begin
       valid_next = 1'b0;
       last_next = 1'b0;
       drop_now = 1'b0;
     end
     else if (!offer_pending) begin
-      if (next_set < end_set && next_set < set_count && set_released() && !gap_now()) begin
+      if (next_set < end_set && next_set < set_count && set_released() && spacing_left == 0 && !gap_now()) begin
         data_next = entries[next_set * SET_ENTRIES + (next_entry % SET_ENTRIES)];
         last_next = next_entry == set_length(next_set) - 1;
         valid_next = 1'b1;
@@ -166,6 +175,7 @@ module mud_tb_estimate_source
     offer_pending = valid_next && !ce_ready;
     if (valid_next && ce_ready) begin
       entries_taken++;
+      spacing_left = entry_spacing;
       if (last_next) begin
         set_taken_cycle[sets_taken % 64] = cycle + 1;
         sets_taken++;
