@@ -623,12 +623,34 @@ module reacher_mud_tb;
       wait_cycles(1);
   endtask
 
+  // An entry that fires supplies the weights of its burst, unless an earlier entry for the same
+  // partition fired on the same boundary
+  function automatic bit supplies_weights(int index);
+    if (outcome_of(index) != FIRED)
+      return 1'b0;
+    for (int k = 0; k < index; k++)
+      if (outcome_of(k) == FIRED && start_of(k) == start_of(index) && plan[k][25:24] == plan[index][25:24])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Partitions sent zero words in place of a set that is not whole
+  function automatic logic [3:0] zero_weight_partitions();
+    logic [3:0] parts;
+    parts = '0;
+    for (int k = 0; k < estimates.sets_taken; k++)
+      if (supplies_weights(k) && estimates.set_length(k) != SET_ENTRIES)
+        parts[plan[k][25:24]] = 1'b1;
+    return parts;
+  endfunction
+
   // Top registers after a scenario
   task automatic check_registers();
     logic [31:0] data;
     int          whole;
     int          discarded;
     bit          framing_error;
+    logic [3:0]  zero_weights;
 
     if (estimates.sets_taken < set_count - pending_count)
       fail($sformatf("only %0d of the %0d sets ahead of the parked entry were taken", estimates.sets_taken,
@@ -642,10 +664,11 @@ module reacher_mud_tb;
       discarded += int'(outcome_of(k) == STALE || outcome_of(k) == REJECTED || estimates.set_length(k) != SET_ENTRIES);
     end
 
+    zero_weights = zero_weight_partitions();
     axi.read(ADDR_STATUS, data);
-    if (data[31:0] != {27'd0, 1'b0, framing_error, stale_count > 0, rejected_count > 0, 1'b1})
-      fail($sformatf("STATUS 0x%08h, expected armed 1, plan_error %0b, stale_skip %0b, ce_framing_error %0b, wgt_addr_error 0",
-                     data, rejected_count > 0, stale_count > 0, framing_error));
+    if (data[31:0] != {20'd0, zero_weights, 3'd0, 1'b0, framing_error, stale_count > 0, rejected_count > 0, 1'b1})
+      fail($sformatf("STATUS 0x%08h, expected armed 1, plan_error %0b, stale_skip %0b, ce_framing_error %0b, wgt_addr_error 0, zero_weights %04b",
+                     data, rejected_count > 0, stale_count > 0, framing_error, zero_weights));
     axi.read(ADDR_SETS, data);
     if (data[31:0] != {16'd0, 8'(discarded), 8'(whole)})
       fail($sformatf("SETS 0x%08h, expected %0d taken whole and %0d discarded", data, whole, discarded));
@@ -659,7 +682,7 @@ module reacher_mud_tb;
 
   // Sticky bits cleared
   task automatic clear_status();
-    axi.write(ADDR_STATUS, 32'h0000_001E);
+    axi.write(ADDR_STATUS, 32'h0000_0F1E);
     axi.read_expect(ADDR_STATUS, 32'h1, '1, "STATUS after clearing the sticky bits");
   endtask
 
