@@ -53,11 +53,8 @@ package mud_tb_pkg;
   // processing times gives it for this run
   localparam int WORKLOAD_BLOCK_CYCLES = 1817;
 
-  // Frame margin: cycles from the marker after a burst's first block to that block's read of bin
-  // pair 127 in its first weighting, and from the W group of that pair going into the banks to the
-  // rise of ce_ready as its half frees
-  localparam int LAST_PAIR_DEADLINE = 464;
-  localparam int LAST_PAIR_BEFORE_READY = 6;
+  // Estimate source of the ordinary frame's second pass: one entry every this many cycles
+  localparam int SLOWEST_ENTRY_SPACING = 4;
 
   // Failure count
   int errors = 0;

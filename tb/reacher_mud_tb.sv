@@ -816,45 +816,44 @@ module reacher_mud_tb;
   endtask
 
   // All four partitions change burst on each of three markers, under the product's tightest rules:
-  // bursts of two blocks, every set offered two block periods ahead of its burst, and gaps on
-  // ce_valid. Halves free in set order, so the last set of a boundary is the last one in place, and
-  // every partition of a boundary has the same deadline. Once the set behind the last one is in,
-  // both halves are busy and ce_ready stays low until the last set's half frees, which it shows
-  // LAST_PAIR_BEFORE_READY cycles after the W group of bin pair 127 went into the banks. The
-  // burst's first block is processed from the next marker on, and its first weighting reads that
-  // pair LAST_PAIR_DEADLINE cycles after the marker when no weight or readout group takes a cycle.
-  // The partition's own weight groups only delay the read, so the margin is exact for a partition
-  // that writes none during the block and a lower bound for the last one, which does.
+  // bursts of two blocks and every set offered two block periods ahead of its burst. The frame is
+  // played twice, once with random gaps on ce_valid and once with one entry every entry_spacing
+  // cycles, and no partition may wait for its weights in either.
   task automatic run_four_on_one();
+    int spacing;
+    spacing = SLOWEST_ENTRY_SPACING;
+    void'($value$plusargs("entry_spacing=%d", spacing));
+    play_frame(0);
+    play_frame(spacing);
+  endtask
+
+  task automatic play_frame(input int spacing);
     int          largest_cycles;
     int          widest_first;
     int          widest_last;
     int          lead;
     int          burst;
-    int          last_set;
-    int          margin;
-    int          worst;
-    int          worst_boundary;
-    int          waited;
     longint      first_marker;
-    longint      deadline;
-    longint      taken;
-    longint      in_place;
-    string       latest;
     logic [31:0] waits;
 
     power_up_reset();
     load_scenario("four_on_one_marker");
     configure();
     arm();
+    symbols.restart_counts();
     symbols.ready_low_percent = 10;
     symbols.ready_longest_low = 16;
-    estimates.gap_percent = 25;
-    estimates.long_gap_cycles = 64;
+    estimates.gap_percent = (spacing > 0) ? 0 : 25;
+    estimates.long_gap_cycles = (spacing > 0) ? 0 : 64;
+    estimates.entry_spacing = spacing;
+    if (spacing > 0)
+      note($sformatf("estimate entries every %0d cycles", spacing));
+    else
+      note("estimate entries with random gaps");
 
     // Sets two block periods ahead. The lead starts at the next falling edge, which puts block 0's
     // marker at a known edge. The parked entry's set comes with the last boundary's sets, as the
-    // first set of a next frame would, so that it shares the memory port with the last late set.
+    // first set of a next frame would.
     lead = 37;
     first_marker = cycle + 2 + longint'(lead * SAMPLE_SPACING);
     for (int k = 0; k < set_count; k++) begin
@@ -865,34 +864,6 @@ module reacher_mud_tb;
     samples.start_at(cycle + 1, lead, 1'b0);
     start_checking();
 
-    // Last pair of each boundary against its deadline
-    worst = 0;
-    worst_boundary = -1;
-    for (int k = 0; k < plan_count; k++) begin
-      if (outcome_of(k) != FIRED || (k + 1 < plan_count && outcome_of(k + 1) == FIRED && start_of(k + 1) == start_of(k)))
-        continue;
-      last_set = k;
-      deadline = first_marker + longint'(start_of(k) + 1) * BLOCK_CYCLES + LAST_PAIR_DEADLINE;
-      while (estimates.sets_taken < last_set + 2 && cycle < deadline + BLOCK_CYCLES)
-        wait_cycles(1);
-      if (estimates.sets_taken < last_set + 2) begin
-        fail($sformatf("set %0d, behind the last set of block %0d, was not taken by cycle %0d", last_set + 1, start_of(k), cycle));
-        break;
-      end
-      taken = estimates.set_taken_cycle[(last_set + 1) % 64];
-      while (cycle <= taken || !ce_ready)
-        wait_cycles(1);
-      in_place = cycle - LAST_PAIR_BEFORE_READY;
-      margin = int'(deadline - in_place);
-      latest = (cycle > taken + 2) ? "" : " at the latest";
-      note($sformatf("block %0d: last pair of partition %0d in place at cycle %0d%s, needed from cycle %0d, margin %0d cycles",
-                     start_of(k), plan[k][25:24], in_place, latest, deadline, margin));
-      if (worst_boundary < 0 || margin < worst) begin
-        worst = margin;
-        worst_boundary = start_of(k);
-      end
-    end
-
     finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     for (int b = 0; b < scenario_blocks; b++)
       if (samples.block_start_cycle[b] != first_marker + longint'(b) * BLOCK_CYCLES)
@@ -902,19 +873,11 @@ module reacher_mud_tb;
     check_partitions(largest_cycles);
     check_symbol_timing(largest_cycles, widest_first, widest_last);
 
-    // A partition that waited had a negative margin, and the figure is never above it
-    waited = 0;
     for (int p = 0; p < 4; p++) begin
       axi.read(part_address(p, PART_WAITS), waits);
-      waited += int'(waits);
+      if (waits != 0)
+        fail($sformatf("partition %0d: %0d blocks of the frame waited for weights", p, waits));
     end
-    $display("FIGURE frame_margin_cycles %0d", worst);
-    if (worst_boundary < 0)
-      fail("no boundary of the frame was measured");
-    else if (worst < 0)
-      fail($sformatf("the last pair of the frame at block %0d came %0d cycles after its deadline", worst_boundary, -worst));
-    else if (waited > 0)
-      fail($sformatf("%0d blocks waited for weights, yet the frame margin is %0d cycles", waited, worst));
   endtask
 
   // Runs
