@@ -53,6 +53,22 @@ package mud_tb_pkg;
   // processing times gives it for this run
   localparam int WORKLOAD_BLOCK_CYCLES = 1817;
 
+  // The ordinary frame's deadline: the first weighting of a burst's first block reads bin pair 127
+  // this many cycles after the burst's marker at the top's pins (Reacher-MUD specification, Weight
+  // engine)
+  localparam int FRAME_DEADLINE_CYCLES = 2768;
+
+  // Samples and burst_start reach the partition's pins three cycles after the top's (Reacher-MUD
+  // interface, Partition ports)
+  localparam int PART_PIN_DELAY = 3;
+
+  // A W word at the partition's pin in cycle c is in the banks from cycle c + 5 at the latest. The
+  // documents give no figure, only the rules: the word spends a cycle in the pin register and one
+  // in the stage, where it fills its group, and the group is written in the next cycle, or one later
+  // when two weight writes have just gone in a row (Reacher-MUD specification, Weights in the
+  // partition).
+  localparam int WEIGHT_PIN_TO_BANK = 5;
+
   // Estimate source of the ordinary frame's second pass: one entry every this many cycles
   localparam int SLOWEST_ENTRY_SPACING = 4;
 
