@@ -1206,9 +1206,12 @@ module reacher_mud_tb;
     check_symbol_timing(largest_cycles, widest_first, widest_last);
   endtask
 
-  // The set of partition 1's burst at block 5 held back until late in block 5. Its weights are
-  // then sent while the burst's first block is processed, so that the block's first weighting
-  // waits and its readout runs on into the butterfly phases of the next block.
+  // The set of partition 1's burst at block 5 held back until just after the marker of block 6.
+  // Its weights then pass through while the burst's first block is processed, so that the block's
+  // first weighting waits and its readout runs on into the butterfly phases of the next block. The
+  // engine passes a late set through at one bin pair every six cycles, so a set offered late in
+  // block 5 still comes in time, and one offered more than about 30 samples after the marker makes
+  // the block wait past its period.
   task automatic run_late_set();
     int          late;
     int          largest_cycles;
@@ -1226,9 +1229,9 @@ module reacher_mud_tb;
     symbols.ready_longest_low = 16;
     start_streams(37);
     estimates.offer(0, late);
-    wait_for_sample(5, 235);
+    wait_for_sample(6, 10);
     if (!estimates.idle())
-      fail("the sets ahead of the late one were not taken by block 5");
+      fail("the sets ahead of the late one were not taken by block 6");
     estimates.offer(late, set_count);
     finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     axi.read(part_address(1, PART_WAITS), waits);
