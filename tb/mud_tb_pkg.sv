@@ -69,8 +69,10 @@ package mud_tb_pkg;
   // partition).
   localparam int WEIGHT_PIN_TO_BANK = 5;
 
-  // Estimate source of the ordinary frame's second pass: one entry every this many cycles
-  localparam int SLOWEST_ENTRY_SPACING = 4;
+  // Estimate source of the ordinary frame's second pass: one entry every this many cycles. At
+  // four, the second set of a boundary is still loading at the marker, and its conversion holds
+  // back the sets passed through behind it.
+  localparam int SLOWEST_ENTRY_SPACING = 3;
 
   // Failure count
   int errors = 0;
