@@ -5,8 +5,13 @@ The plan of Reacher-MUD was reviewed before any design work by readers who had o
 and the plan. They worked concrete cases through it and reported each fault together with the case
 that shows it. Rows R1 to R9 come from that review. Rows C1 to C5 come from a second review of the
 revised plan. Row L1 is a fault of the plan that the partition's layout flow showed, and row L2 a
-difference between the specification and the RTL that a trial run of the top-level testbench
-showed. Each row gives the fix now in the Reacher-MUD specification and the runs or checks that
+difference between the specification and the RTL that a trial run of the top-level testbench showed.
+Rows W1 to W3 are faults that were found on a plan of release 1.1's change to the weight engine (a
+weight port per partition and the pass-through of late sets), and rows W4 to W8 are the other
+hazards of that change that the release had to settle. Rows V1 to V5 come from a review of the
+revised specification by a reader who had no part in the change and was given only the requirements
+and the specification. The reader worked concrete cases and reported at most five serious faults.
+Each row gives the fix now in the Reacher-MUD specification or interface and the runs or checks that
 cover it, and says so where no run covers a case yet. A ``test=`` name is a run of the top-level
 testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
 
@@ -36,15 +41,17 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
        could not hold four sets.
      - high
      - The second weighting became (x_u - b_uo S_o) / b_uu, so the partition keeps only W and B.
-       The engine converts early sets before the boundary and sends late ones in one pass, at six
-       cycles a bin pair as built (four in the plan). Bursts last at least two blocks and sets come
-       two block periods ahead. As built, the frame's last W group is in place up to 251 cycles
-       after the last partition needs it (run ``release-2``; Reacher-MUD specification, Weight
-       engine), so the fault is still open and stands in ``signoff/pending``.
+       Bursts last at least two blocks and sets come two block periods ahead. The engine converts
+       early sets before the boundary, at six cycles a bin pair. Release 1.0.1 still missed by up
+       to 251 cycles on the shared weight bus (run ``release-2``), so each partition now has its own
+       weight port and a late set passes through as its entries arrive. The last W group is now in
+       place about 1,930 cycles after a boundary behind an old burst, 839 cycles before the
+       deadline, and about 1,610 after the first boundary (Reacher-MUD specification, Weight
+       engine).
      - ``test=four_on_one`` under the tightest rules (sets two block periods ahead, gaps on
-       ``ce_valid``), against the model. It measures the margin at the ports, prints the worst
-       as ``frame_margin_cycles`` and fails while it is negative. The engine's unit bench, whose
-       first group of entries is this frame.
+       ``ce_valid``), against the model. It checks the frame margin at every boundary, that
+       ``WAITS`` stays zero at every partition, and the frame at the slowest stated estimate rate.
+       The engine's unit bench, whose first group of entries is this frame.
    * - R3
      - A north partition's 172 signals had to cross the south partition in a 419 um TopMetal1
        corridor, where 1.64 um width and spacing allow about 128 wires.
@@ -179,3 +186,151 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
      - ``test=rejected_run``, with seven rejected entries behind a fired entry twice, which checks
        ``PLAN_PTR`` while the engine is full, the stale skip of the entry on the same boundary and
        the bursts two blocks later. The model check (``make model``) on the same plan
+   * - W1
+     - A pass-through set cut by DISARM 600 cycles after a block 6 boundary, or with an early or
+       missing ``ce_last``, has already put about 50 W groups into the partition, which places
+       groups by its own counters. A whole zero set after them left the partition 50 or more bin
+       pairs off on every later burst until a core reset, with ``wgt_ready`` stuck low.
+     - high
+     - The cut set is completed with zero words for exactly the words not yet sent, so the partition
+       gets 512 W and 256 B words for that burst. The set counts as discarded and sets the
+       partition's bit of ``STATUS.zero_weights``, which marks that burst's weights as invalid.
+     - Scenario ``w1`` of the engine's unit bench: DISARM at entry 150 of a pass-through, an early
+       ``ce_last`` at entry 100, no ``ce_last`` on entry 255, and DISARM before any word, each
+       followed by that partition's next burst checked word by word against the model. It checks
+       512 W and 256 B words a burst, real words before the cut and zeros after it, the discard
+       count, the framing error and the partition's ``zero_weights`` pulse
+   * - W2
+     - At a boundary behind an old burst the first late set's W hold-off stops the whole pair
+       pipeline until about 305 cycles after the boundary. The plan's figures (streams ending at
+       about 520, last W group at about 1,650) hold only at the first boundary of a plan.
+     - low
+     - The frame is derived cycle by cycle at both kinds of boundary, and the margin is taken from
+       boundaries behind an old burst: about 840 to 900 cycles, against 1,157 at the first
+       boundary (Reacher-MUD specification, Weight engine).
+     - ``test=four_on_one``, which checks the margin at blocks 4 and 6, behind old bursts
+   * - W3
+     - With eight cycles a bin pair and an entry every second cycle, which the interface allows, the
+       next frame's early sets converted about 320 cycles after the next boundary, and every frame
+       slipped by about 75 cycles until blocks were dropped.
+     - medium
+     - The engine stays at six cycles a bin pair, and seven is the ceiling for any later area
+       recovery. The interface states the slowest estimate rate that the frame needs, one entry
+       every three cycles on average, which leaves 229 cycles before the next boundary for the
+       early sets' conversion.
+     - ``test=four_on_one`` at the slowest stated rate
+   * - W4
+     - The set of a stale or rejected entry could reach the head of the stream behind a set that
+       passes through, and would pass through to a partition whose burst never started.
+     - low
+     - No change. A set passes through only when its entry has fired and its burst has started, so
+       the set of a stale or rejected entry is taken through its ``ce_last`` and dropped without a
+       half or the pipeline.
+     - Scenario ``hazards`` of the engine's unit bench: a rejected and a stale entry ahead of and
+       between three pass-through sets
+   * - W5
+     - Two entries for one partition on one boundary, the first of whose sets passes through, could
+       send the second set through to the same partition.
+     - low
+     - No change. The second entry is resolved as dropped, so its set is discarded and counted, and
+       only the first set reaches the partition.
+     - Scenario ``hazards`` of the engine's unit bench: a second entry of a partition on the
+       boundary of a pass-through set, once with its set ahead of the burst start and once after it
+   * - W6
+     - A long stall on ``ce_valid`` during a pass-through holds the pair pipeline, so a conversion of
+       the next frame's early set waits behind it.
+     - low
+     - No change. The pipeline holds as a whole and never sends a word out of order. A stream to
+       another partition goes on, and a partition that reaches an unwritten bin pair waits and
+       counts in ``WAITS``.
+     - Scenario ``hazards`` of the engine's unit bench, with ``ce_valid`` low for 300 to 700 cycles
+       in mid bin pair and ahead of entries 254 and 255 of a pass-through, and ``test=four_on_one``,
+       whose source leaves gaps of up to 64 cycles
+   * - W7
+     - One partition holding ``wgt_ready`` low while others take words could hold their ports too.
+     - low
+     - No change. Each port has its own allowance. The job that sends to the held partition waits,
+       and a pass-through held that way holds the pair pipeline, while a stream to another partition
+       goes on. Streams run one at a time on the memory port, so a held stream delays the next
+       stream, and a held pass-through holds the estimate stream. Every hold-off of a partition is
+       released by time, so each of these delays ends.
+     - Scenario ``ports`` of the engine's unit bench: partition 2 holds ``wgt_ready`` low for 6,000
+       cycles in its pass-through while partitions 0 and 1 stream (their streams ended 620 and 1,225
+       cycles after the burst), and partition 1 holds it for 5,000 cycles in its stream while
+       partition 3 passes through (1,212 cycles). A stream behind a held stream is measured there
+       and not asserted
+   * - W8
+     - A core reset in mid pass-through could leave a partial set in a partition.
+     - low
+     - No change. The partitions are reset with the engine, so both sides lose the partial set, and
+       the design stays disarmed until software rearms it.
+     - Scenario ``reset`` of the engine's unit bench: a core reset in mid pass-through and another
+       during the zero words of a cut set, each followed by an ARM and the next sets checked against
+       the model
+   * - V1
+     - Sets reach the engine one at a time, in plan order, so set N+1 can be taken only once the
+       last entry of set N has been. The rule that each set is offered two block periods before its
+       burst could not be kept, read as taken, for the third and fourth sets of a boundary or for
+       the next frame's early sets, and a source could not be checked against it.
+     - high
+     - The interface (Channel estimates) states a source contract in its place: bursts of at least
+       two blocks, each set ready at the source from two block periods before its burst, and at
+       most 768 cycles with ``ce_ready`` high from a set's first entry to its last, gaps on
+       ``ce_valid`` included. Under it no partition counts a wait, and the frame derivation in the
+       specification rests on it.
+     - ``test=four_on_one``, which checks the frame margin at every boundary and that ``WAITS``
+       stays zero, with a pass whose source offers each entry three cycles after the one before it
+       was taken, whenever it may, the slowest form of the contract
+   * - V2
+     - A DISARM followed by an ARM while the engine still owes the sets of fired entries, whole or
+       zero. An entry fetched again on the same boundary fires again, so a partition could get two
+       sets for one burst start and be one set off on every later burst.
+     - medium
+     - No RTL change. Software writes ARM no sooner than three block periods (6,912 cycles) after
+       DISARM, which covers the next marker and the sending of at most four owed sets, bounded from
+       the engine's job times at about 6,330 cycles. An earlier ARM is outside the contract, the
+       partitions concerned may take a surplus set, and only a core reset brings them back.
+     - Scenario ``groups`` of the engine's unit bench disarms with fired entries owed (groups 4 and
+       6) and checks every later set word by word. Group 6 arms again only after its sets have gone,
+       while group 4 arms 20 to 3,000 cycles after the DISARM, possibly before. The bench resolves
+       entries itself and fetches none again, so the surplus set cannot arise there. No run arms
+       inside the wait, since that is outside the contract.
+   * - V3
+     - The ``ce_ready`` rules said that ``ce_ready`` is low while both halves are busy, which
+       contradicts a pass-through taking a set with both halves busy, and the list of other cases
+       was open.
+     - medium
+     - The interface (Channel estimates) gives one complete list of the cases in which
+       ``ce_ready`` is low, checked against the RTL, and the specification's Weight engine text
+       refers to it and limits the wait for a half to sets that need one.
+     - ``test=four_on_one``, and scenario ``frame`` of the engine's unit bench, in which sets pass
+       through while both halves hold streaming sets
+   * - V4
+     - Below the stated rate the frame slips, by about 330 cycles a frame at one entry every four
+       cycles, and nothing said what the ports and registers then show.
+     - medium
+     - A source slower than one entry every three cycles is outside the contract. The interface
+       states the outcome: weights in place later each frame, a first block that reaches an
+       unwritten bin pair waits and counts in ``WAITS``, a block that waits past its period is
+       dropped with its closing pair and counted in ``DROPS``, weights never mix, and a later entry
+       held by the eight-entry limit can be skipped as stale, so that burst keeps the old weights.
+       The specification's table of fixed spacings is the evidence.
+     - The spacing measurement (commit 82bcc66, ``test=four_on_one`` with the source at a fixed
+       spacing), ``test=late_set`` for a block that waits, ``test=entry_ring`` for a block dropped
+       after waiting past its period, and ``test=rejected_run`` for the stale skip of an entry
+       held by the limit. No run holds a slow source for many frames.
+   * - V5
+     - The completion of a cut pass-through was underspecified: what the completed words hold, when
+       a DISARM cuts a set whose last entry is in flight, and where completion starts without a
+       ``ce_last`` on entry 255.
+     - low
+     - Every completed word is zero, the gains word included, because the engine forces the words
+       to zero rather than computing from zero entries, whose gains would be 0xFFFF. A DISARM cuts
+       the set if the engine has not taken its last entry when the DISARM takes effect, and an entry
+       transferred in the cycle before is not taken, so both outcomes are allowed and consistent
+       (Reacher-MUD interface, Where requests meet). Without a ``ce_last`` on entry 255 completion
+       starts at entry 255, and the entries up to the next ``ce_last`` are dropped without holding
+       the pipeline.
+     - Scenario ``w1`` of the engine's unit bench: DISARM at entry 150, an early ``ce_last`` at
+       entry 100, no ``ce_last`` on entry 255, and DISARM before any word, each checked word by
+       word with zeros after the cut
