@@ -69,9 +69,8 @@ package mud_tb_pkg;
   // partition).
   localparam int WEIGHT_PIN_TO_BANK = 5;
 
-  // Estimate source of the ordinary frame's second pass: one entry every this many cycles. At
-  // four, the second set of a boundary is still loading at the marker, and its conversion holds
-  // back the sets passed through behind it.
+  // Estimate source of the ordinary frame's second pass: each entry this many cycles after the one
+  // before it was taken, the slowest source that Reacher-MUD interface, Channel estimates, allows
   localparam int SLOWEST_ENTRY_SPACING = 3;
 
   // Failure count
