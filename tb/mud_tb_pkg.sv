@@ -8,6 +8,8 @@ package mud_tb_pkg;
   localparam logic [11:0] ADDR_COUNTER = 12'h00C;
   localparam logic [11:0] ADDR_PLAN_PTR = 12'h010;
   localparam logic [11:0] ADDR_SETS = 12'h014;
+  localparam logic [11:0] ADDR_WLAST01 = 12'h018;
+  localparam logic [11:0] ADDR_WLAST23 = 12'h01C;
   localparam logic [11:0] ADDR_NOISE = 12'h020;
   localparam logic [11:0] ADDR_PLAN = 12'h400;
   localparam logic [11:0] ADDR_PART = 12'h800;
@@ -58,10 +60,6 @@ package mud_tb_pkg;
   // engine)
   localparam int FRAME_DEADLINE_CYCLES = 2768;
 
-  // Samples and burst_start reach the partition's pins three cycles after the top's (Reacher-MUD
-  // interface, Partition ports)
-  localparam int PART_PIN_DELAY = 3;
-
   // A W word at the partition's pin in cycle c is in the banks from cycle c + 5 at the latest. The
   // documents give no figure, only the rules: the word spends a cycle in the pin register and one
   // in the stage, where it fills its group, and the group is written in the next cycle, or one later
@@ -96,7 +94,7 @@ package mud_tb_pkg;
   endfunction
 
   function automatic bit is_core_domain(logic [11:0] address);
-    return (address >= ADDR_CTRL && address <= ADDR_SETS + 12'h3) || address >= ADDR_PLAN;
+    return (address >= ADDR_CTRL && address <= ADDR_WLAST23 + 12'h3) || address >= ADDR_PLAN;
   endfunction
 
   function automatic int answer_limit(logic [11:0] address);

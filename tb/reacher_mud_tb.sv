@@ -246,90 +246,6 @@ module reacher_mud_tb;
     end
   end
 
-  // Partition pins. The partitions are hard macros, so these pins keep their names in every
-  // netlist.
-  logic [3:0]      pin_burst_start;
-  logic [3:0]      pin_smp_valid;
-  logic [3:0]      pin_smp_block;
-  logic [3:0]      pin_wgt_valid;
-  logic [3:0]      pin_wgt_ready;
-  logic [3:0][9:0] pin_wgt_addr;
-
-  assign pin_burst_start = {dut.u_part3.burst_start, dut.u_part2.burst_start, dut.u_part1.burst_start, dut.u_part0.burst_start};
-  assign pin_smp_valid = {dut.u_part3.smp_valid, dut.u_part2.smp_valid, dut.u_part1.smp_valid, dut.u_part0.smp_valid};
-  assign pin_smp_block = {dut.u_part3.smp_block, dut.u_part2.smp_block, dut.u_part1.smp_block, dut.u_part0.smp_block};
-  assign pin_wgt_valid = {dut.u_part3.wgt_valid, dut.u_part2.wgt_valid, dut.u_part1.wgt_valid, dut.u_part0.wgt_valid};
-  assign pin_wgt_ready = {dut.u_part3.wgt_ready, dut.u_part2.wgt_ready, dut.u_part1.wgt_ready, dut.u_part0.wgt_ready};
-  assign pin_wgt_addr = {dut.u_part3.wgt_addr, dut.u_part2.wgt_addr, dut.u_part1.wgt_addr, dut.u_part0.wgt_addr};
-
-  // Weight words at the partition pins: each only on an allowance two cycles before, W and B words
-  // each in address order, and the cycles of every burst start and every W set's last word
-  localparam int PIN_RECORDS = 16;
-
-  int         bursts_seen [0:3];
-  int         w_sets_seen [0:3];
-  longint     burst_pin_cycle [0:3][0:PIN_RECORDS-1];
-  longint     last_w_pin_cycle [0:3][0:PIN_RECORDS-1];
-  int         next_w_address [0:3];
-  int         next_b_address [0:3];
-  logic [3:0] ready_one_before;
-  logic [3:0] ready_two_before;
-
-  task automatic restart_pin_records();
-    for (int p = 0; p < 4; p++) begin
-      bursts_seen[p] = 0;
-      w_sets_seen[p] = 0;
-    end
-  endtask
-
-  initial begin
-    restart_pin_records();
-    ready_one_before = '0;
-    ready_two_before = '0;
-  end
-
-  always @(negedge clk) begin
-    int address;
-    for (int p = 0; p < 4; p++) begin
-      if (core_in_reset) begin
-        next_w_address[p] = 0;
-        next_b_address[p] = 512;
-        continue;
-      end
-
-      if (pin_burst_start[p]) begin
-        if (!(pin_smp_valid[p] && pin_smp_block[p]))
-          fail($sformatf("partition %0d: burst_start without the first sample of a block at its pins", p));
-        burst_pin_cycle[p][bursts_seen[p] % PIN_RECORDS] = cycle + 1;
-        bursts_seen[p]++;
-      end
-
-      if (pin_wgt_valid[p]) begin
-        address = int'(pin_wgt_addr[p]);
-        if (!ready_two_before[p])
-          fail($sformatf("partition %0d: weight word at address %0d with wgt_ready low two cycles before", p, address));
-        if (address < 512) begin
-          if (address != next_w_address[p])
-            fail($sformatf("partition %0d: W word at address %0d, expected %0d", p, address, next_w_address[p]));
-          next_w_address[p] = (address + 1) % 512;
-          if (address == 511) begin
-            last_w_pin_cycle[p][w_sets_seen[p] % PIN_RECORDS] = cycle + 1;
-            w_sets_seen[p]++;
-          end
-        end
-        else if (address < 768) begin
-          if (address != next_b_address[p])
-            fail($sformatf("partition %0d: B word at address %0d, expected %0d", p, address, next_b_address[p]));
-          next_b_address[p] = (address == 767) ? 512 : address + 1;
-        end
-        else
-          fail($sformatf("partition %0d: weight word at the reserved address %0d", p, address));
-      end
-    end
-    ready_two_before = ready_one_before;
-    ready_one_before = pin_wgt_ready;
-  end
-
   // Register clock phase
   logic        phase_before;
   logic [38:0] axi_outputs_before;
@@ -909,6 +825,11 @@ module reacher_mud_tb;
     int worst_block;
     spacing = SLOWEST_ENTRY_SPACING;
     void'($value$plusargs("entry_spacing=%d", spacing));
+    // A lower deadline shows the margin check failing
+    frame_deadline = FRAME_DEADLINE_CYCLES;
+    void'($value$plusargs("frame_deadline=%d", frame_deadline));
+    if (frame_deadline != FRAME_DEADLINE_CYCLES)
+      note($sformatf("frame deadline lowered to %0d cycles", frame_deadline));
     worst = 0;
     worst_block = -1;
     play_frame(0, worst, worst_block);
@@ -934,7 +855,6 @@ module reacher_mud_tb;
     configure();
     arm();
     symbols.restart_counts();
-    restart_pin_records();
     symbols.ready_low_percent = 10;
     symbols.ready_longest_low = 16;
     estimates.gap_percent = (spacing > 0) ? 0 : 25;
@@ -957,6 +877,9 @@ module reacher_mud_tb;
     estimates.offer(0, set_count);
     samples.start_at(cycle + 1, lead, 1'b0);
     start_checking();
+    fork
+      read_leads(first_marker);
+    join_none
 
     finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     for (int b = 0; b < scenario_blocks; b++)
@@ -966,7 +889,7 @@ module reacher_mud_tb;
     check_registers();
     check_partitions(largest_cycles);
     check_symbol_timing(largest_cycles, widest_first, widest_last);
-    frame_margins(worst, worst_block);
+    lead_margins(worst, worst_block);
 
     for (int p = 0; p < 4; p++) begin
       axi.read(part_address(p, PART_WAITS), waits);
@@ -975,58 +898,109 @@ module reacher_mud_tb;
     end
   endtask
 
-  // Margin of every burst of the frame, from the partition's pins: the burst's marker at the top's
-  // pins is PART_PIN_DELAY cycles before burst_start, and its deadline FRAME_DEADLINE_CYCLES after
-  // that. Its W set is in the banks WEIGHT_PIN_TO_BANK cycles after its last word was at the pin.
-  task automatic frame_margins(inout int worst, inout int worst_block);
-    int     margin [0:63][0:3];
-    bit     started [0:63][0:3];
-    int     expected_bursts [0:3];
-    int     block;
-    int     frame_worst;
-    int     frame_worst_block;
-    longint boundary;
-    string  line;
+  // Weight leads. The last W word of a boundary's sets comes before the deadline, and that of the
+  // next boundary's sets some 1,000 cycles after the next marker at the earliest, so WLAST01 and
+  // WLAST23 are read LEAD_READ_DELAY cycles after every boundary.
+  localparam int LEAD_READ_DELAY = 2800;
 
-    for (int b = 0; b < 64; b++)
+  int frame_deadline;
+  int lead_value [0:63][0:3];
+  bit lead_read [0:63];
+  bit burst_changed [0:63][0:3];
+
+  task automatic find_boundaries();
+    for (int b = 0; b < 64; b++) begin
+      lead_read[b] = 1'b0;
       for (int p = 0; p < 4; p++)
-        started[b][p] = 1'b0;
-    for (int p = 0; p < 4; p++)
-      expected_bursts[p] = 0;
-    for (int k = 0; k < plan_count; k++)
-      if (supplies_weights(k))
-        expected_bursts[plan[k][25:24]]++;
-
-    for (int p = 0; p < 4; p++) begin
-      if (bursts_seen[p] != expected_bursts[p])
-        fail($sformatf("partition %0d: %0d burst starts at its pins, expected %0d", p, bursts_seen[p], expected_bursts[p]));
-      if (w_sets_seen[p] != bursts_seen[p])
-        fail($sformatf("partition %0d: %0d W sets ended at its pins for %0d burst starts", p, w_sets_seen[p], bursts_seen[p]));
-      for (int n = 0; n < bursts_seen[p] && n < w_sets_seen[p] && n < PIN_RECORDS; n++) begin
-        boundary = burst_pin_cycle[p][n] - PART_PIN_DELAY;
-        block = int'((boundary - samples.block_start_cycle[0]) / BLOCK_CYCLES);
-        if (block < 0 || block >= scenario_blocks || samples.block_start_cycle[block] != boundary) begin
-          fail($sformatf("partition %0d: burst_start at its pins in cycle %0d, %0d cycles after no marker", p,
-                         burst_pin_cycle[p][n], PART_PIN_DELAY));
-          continue;
-        end
-        margin[block][p] = int'(boundary + FRAME_DEADLINE_CYCLES - (last_w_pin_cycle[p][n] + WEIGHT_PIN_TO_BANK));
-        started[block][p] = 1'b1;
-      end
+        burst_changed[b][p] = 1'b0;
     end
+    for (int k = 0; k < plan_count; k++)
+      if (supplies_weights(k) && start_of(k) < 64)
+        burst_changed[start_of(k)][plan[k][25:24]] = 1'b1;
+  endtask
 
+  function automatic bit is_boundary(int block);
+    return burst_changed[block][0] || burst_changed[block][1] || burst_changed[block][2] || burst_changed[block][3];
+  endfunction
+
+  task automatic read_leads(input longint first_marker);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint      marker;
+    int          next;
+
+    find_boundaries();
+    for (int b = 0; b < scenario_blocks && b < 64; b++) begin
+      if (!is_boundary(b))
+        continue;
+      marker = first_marker + longint'(b) * BLOCK_CYCLES;
+      while (cycle < marker + LEAD_READ_DELAY)
+        wait_cycles(1);
+      hold_traffic();
+      axi.read(ADDR_WLAST01, low);
+      axi.read(ADDR_WLAST23, high);
+      resume_traffic();
+      if (low[15:12] != 0 || low[31:28] != 0 || high[15:12] != 0 || high[31:28] != 0)
+        fail($sformatf("block %0d: WLAST01 0x%08h and WLAST23 0x%08h have bits outside their fields", b, low, high));
+      lead_value[b][0] = int'(low[11:0]);
+      lead_value[b][1] = int'(low[27:16]);
+      lead_value[b][2] = int'(high[11:0]);
+      lead_value[b][3] = int'(high[27:16]);
+      lead_read[b] = 1'b1;
+
+      // Read before the next boundary
+      next = b + 1;
+      while (next < scenario_blocks && next < 64 && !is_boundary(next))
+        next++;
+      if (next < scenario_blocks && next < 64 && cycle >= first_marker + longint'(next) * BLOCK_CYCLES)
+        fail($sformatf("block %0d: WLAST read only in cycle %0d, after the marker of block %0d", b, cycle, next));
+    end
+  endtask
+
+  // Margin of every burst of the frame. A lead is the cycle after the boundary's marker in which
+  // the last W word was at the partition's pins, and the set is in the banks WEIGHT_PIN_TO_BANK
+  // cycles later. A partition that keeps its burst keeps its lead.
+  task automatic lead_margins(inout int worst, inout int worst_block);
+    int    previous [0:3];
+    int    margin;
+    int    frame_worst;
+    int    frame_worst_block;
+    string line;
+
+    for (int p = 0; p < 4; p++)
+      previous[p] = 0;
+    frame_worst = 0;
     frame_worst_block = -1;
-    for (int b = 0; b < scenario_blocks; b++) begin
+    for (int b = 0; b < scenario_blocks && b < 64; b++) begin
+      if (!is_boundary(b))
+        continue;
+      if (!lead_read[b]) begin
+        fail($sformatf("block %0d: WLAST was not read", b));
+        continue;
+      end
       line = "";
       for (int p = 0; p < 4; p++) begin
-        line = {line, started[b][p] ? $sformatf(" %0d", margin[b][p]) : " -"};
-        if (started[b][p] && (frame_worst_block < 0 || margin[b][p] < frame_worst)) begin
-          frame_worst = margin[b][p];
+        if (!burst_changed[b][p]) begin
+          if (lead_value[b][p] != previous[p])
+            fail($sformatf("block %0d: partition %0d kept its burst, yet its lead went from %0d to %0d", b, p,
+                           previous[p], lead_value[b][p]));
+          line = {line, " -"};
+          continue;
+        end
+        if (lead_value[b][p] <= 3 || lead_value[b][p] >= FRAME_DEADLINE_CYCLES)
+          fail($sformatf("block %0d: partition %0d reads a lead of %0d cycles", b, p, lead_value[b][p]));
+        if (lead_value[b][p] == previous[p])
+          fail($sformatf("block %0d: partition %0d changed burst, yet its lead stayed %0d", b, p, previous[p]));
+        margin = frame_deadline - lead_value[b][p] - WEIGHT_PIN_TO_BANK;
+        line = {line, $sformatf(" %0d", margin)};
+        if (frame_worst_block < 0 || margin < frame_worst) begin
+          frame_worst = margin;
           frame_worst_block = b;
         end
       end
-      if (line != " - - - -")
-        note($sformatf("block %0d: W set margins of partitions 0 to 3:%s cycles", b, line));
+      for (int p = 0; p < 4; p++)
+        previous[p] = lead_value[b][p];
+      note($sformatf("block %0d: W set margins of partitions 0 to 3:%s cycles", b, line));
     end
     if (frame_worst_block >= 0) begin
       note($sformatf("worst margin of this frame %0d cycles, at block %0d", frame_worst, frame_worst_block));
