@@ -890,6 +890,7 @@ module reacher_mud_tb;
     check_partitions(largest_cycles);
     check_symbol_timing(largest_cycles, widest_first, widest_last);
     lead_margins(worst, worst_block);
+    leads_kept();
 
     for (int p = 0; p < 4; p++) begin
       axi.read(part_address(p, PART_WAITS), waits);
@@ -1009,6 +1010,26 @@ module reacher_mud_tb;
         worst_block = frame_worst_block;
       end
     end
+  endtask
+
+  // The last leads read, kept across writes of their complements
+  task automatic leads_kept();
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          found;
+    found = 1'b0;
+    for (int b = 0; b < scenario_blocks && b < 64; b++)
+      if (lead_read[b]) begin
+        low = {4'd0, 12'(lead_value[b][1]), 4'd0, 12'(lead_value[b][0])};
+        high = {4'd0, 12'(lead_value[b][3]), 4'd0, 12'(lead_value[b][2])};
+        found = 1'b1;
+      end
+    if (!found)
+      return;
+    axi.write(ADDR_WLAST01, ~low);
+    axi.write(ADDR_WLAST23, ~high);
+    axi.read_expect(ADDR_WLAST01, low, '1, "WLAST01 after a write");
+    axi.read_expect(ADDR_WLAST23, high, '1, "WLAST23 after a write");
   endtask
 
   // Runs
@@ -1387,6 +1408,8 @@ module reacher_mud_tb;
     for (int p = 0; p < 4; p++)
       axi.read_expect(part_address(p, PART_AMPL), 32'(AMPL_RESET), '1, $sformatf("partition %0d: AMPL after the core reset", p));
     axi.read_expect(ADDR_SETS, 32'h0, '1, "SETS after the core reset");
+    axi.read_expect(ADDR_WLAST01, 32'h0, '1, "WLAST01 after the core reset");
+    axi.read_expect(ADDR_WLAST23, 32'h0, '1, "WLAST23 after the core reset");
 
     // Reload and arm again
     noise_rewrites = 1'b1;
@@ -1447,6 +1470,12 @@ module reacher_mud_tb;
     axi.read_expect(ADDR_COUNTER, COUNTER_RESET, '1, "COUNTER after reset");
     axi.read_expect(ADDR_PLAN_PTR, 32'h0, '1, "PLAN_PTR after reset");
     axi.read_expect(ADDR_SETS, 32'h0, '1, "SETS after reset");
+    axi.read_expect(ADDR_WLAST01, 32'h0, '1, "WLAST01 after reset");
+    axi.read_expect(ADDR_WLAST23, 32'h0, '1, "WLAST23 after reset");
+    axi.write(ADDR_WLAST01, 32'hFFFF_FFFF);
+    axi.read_expect(ADDR_WLAST01, 32'h0, '1, "WLAST01 after a write");
+    axi.write(ADDR_WLAST23, 32'hFFFF_FFFF);
+    axi.read_expect(ADDR_WLAST23, 32'h0, '1, "WLAST23 after a write");
     axi.write(ADDR_NOISE + 12'h4, 32'hFFFF_1234);
     axi.read_expect(ADDR_NOISE + 12'h4, 32'h0000_1234, '1, "NOISE1 after a write");
     axi.write_strobed(ADDR_NOISE + 12'h4, 32'h0000_5678, 4'h7, response, aborted);
