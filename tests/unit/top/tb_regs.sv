@@ -87,6 +87,8 @@ module tb_regs;
     logic [7:0] sets_accepted = 8'h12;
     logic [7:0] sets_discarded = 8'h34;
     logic       ce_framing_error = 1'b0;
+    logic [3:0] zero_weights = 4'b0000;
+    logic [47:0] weight_lead = {12'h5C3, 12'h8A5, 12'h123, 12'hFED};
     wire        arm, disarm, armed;
     wire [23:0] counter;
     wire [7:0]  fetch_index, resolved_count;
@@ -120,7 +122,8 @@ module tb_regs;
         .s_axi_rdata (rdata), .s_axi_rresp (rresp), .s_axi_rvalid (rvalid), .s_axi_rready (rready),
         .noise0 (noise0), .noise1 (noise1), .noise2 (noise2), .noise3 (noise3),
         .sets_accepted (sets_accepted), .sets_discarded (sets_discarded),
-        .ce_framing_error (ce_framing_error),
+        .ce_framing_error (ce_framing_error), .zero_weights (zero_weights),
+        .weight_lead (weight_lead),
         .arm (arm), .disarm (disarm), .armed (armed), .counter (counter),
         .fetch_index (fetch_index), .resolved_count (resolved_count),
         .plan_error (plan_error), .stale_skip (stale_skip),
@@ -328,7 +331,7 @@ module tb_regs;
         check(noise1 == 16'h1234 && noise0 == 16'h0100, "core noise copies");
         expect_write(12'h000, 32'h1111_1111, 4'hF, OKAY);
         expect_read(12'h000, 32'h4D55_4431, OKAY);
-        expect_read(12'h018, 32'h0, OKAY);
+        expect_read(12'h040, 32'h0, OKAY);
         expect_read(12'h300, 32'h0, OKAY);
         expect_read(12'hC40, 32'h0, OKAY);
         expect_write(12'h300, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -349,6 +352,18 @@ module tb_regs;
         expect_read(12'h004, 32'h0, OKAY);
         expect_read(12'h008, 32'h0, OKAY);
 
+        // Weight leads: read only, and followed as they change
+        expect_read(12'h018, 32'h0123_0FED, OKAY);
+        expect_read(12'h01C, 32'h05C3_08A5, OKAY);
+        expect_write(12'h018, 32'hFFFF_FFFF, 4'hF, OKAY);
+        expect_write(12'h01C, 32'h0000_0000, 4'hF, OKAY);
+        expect_read(12'h018, 32'h0123_0FED, OKAY);
+        expect_read(12'h01C, 32'h05C3_08A5, OKAY);
+        @(negedge clk);
+        weight_lead = {12'hA3C, 12'h75A, 12'hEDC, 12'h012};
+        expect_read(12'h018, 32'h0EDC_0012, OKAY);
+        expect_read(12'h01C, 32'h0A3C_075A, OKAY);
+
         // Arm: entry 2 is a plan error
         expect_write(12'h004, 32'h1, 4'hF, OKAY);
         repeat (30) @(negedge clk);
@@ -361,6 +376,24 @@ module tb_regs;
         ce_framing_error = 1'b0;
         expect_read(12'h008, 32'h0000_0009, OKAY);
         expect_write(12'h008, 32'h0000_001E, 4'hF, OKAY);
+        expect_read(12'h008, 32'h0000_0001, OKAY);
+
+        // zero_weights: one bit a partition, sticky, cleared bit by bit
+        @(negedge clk);
+        zero_weights = 4'b0101;
+        @(negedge clk);
+        zero_weights = 4'b0000;
+        expect_read(12'h008, 32'h0000_0501, OKAY);
+        expect_write(12'h008, 32'h0000_0100, 4'hF, OKAY);
+        expect_read(12'h008, 32'h0000_0401, OKAY);
+        @(negedge clk);
+        zero_weights = 4'b1010;
+        @(negedge clk);
+        zero_weights = 4'b0000;
+        expect_read(12'h008, 32'h0000_0E01, OKAY);
+        expect_write(12'h008, 32'h0000_0F00, 4'h7, OKAY);
+        expect_read(12'h008, 32'h0000_0E01, OKAY);
+        expect_write(12'h008, 32'h0000_0F00, 4'hF, OKAY);
         expect_read(12'h008, 32'h0000_0001, OKAY);
         reg_edge();
         axi_read(12'h010, data_a, resp_a);
@@ -439,6 +472,7 @@ module tb_regs;
         expect_write(12'h404, 32'h0000_0700, 4'hF, SLVERR);
         expect_write(12'h404, 32'h0000_0700, 4'h1, SLVERR);
         expect_read(12'h00C, 32'h0, SLVERR);
+        expect_read(12'h018, 32'h0, SLVERR);
         expect_read(12'h840, 32'h0, SLVERR);
         expect_write(12'h840, 32'h0, 4'hF, SLVERR);
         expect_read(12'h000, 32'h4D55_4431, OKAY);
