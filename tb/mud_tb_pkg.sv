@@ -8,6 +8,8 @@ package mud_tb_pkg;
   localparam logic [11:0] ADDR_COUNTER = 12'h00C;
   localparam logic [11:0] ADDR_PLAN_PTR = 12'h010;
   localparam logic [11:0] ADDR_SETS = 12'h014;
+  localparam logic [11:0] ADDR_WLAST01 = 12'h018;
+  localparam logic [11:0] ADDR_WLAST23 = 12'h01C;
   localparam logic [11:0] ADDR_NOISE = 12'h020;
   localparam logic [11:0] ADDR_PLAN = 12'h400;
   localparam logic [11:0] ADDR_PART = 12'h800;
@@ -53,11 +55,21 @@ package mud_tb_pkg;
   // processing times gives it for this run
   localparam int WORKLOAD_BLOCK_CYCLES = 1817;
 
-  // Frame margin: cycles from the marker after a burst's first block to that block's read of bin
-  // pair 127 in its first weighting, and from the W group of that pair going into the banks to the
-  // rise of ce_ready as its half frees
-  localparam int LAST_PAIR_DEADLINE = 464;
-  localparam int LAST_PAIR_BEFORE_READY = 6;
+  // The ordinary frame's deadline: the first weighting of a burst's first block reads bin pair 127
+  // this many cycles after the burst's marker at the top's pins (Reacher-MUD specification, Weight
+  // engine)
+  localparam int FRAME_DEADLINE_CYCLES = 2768;
+
+  // A W word at the partition's pin in cycle c is in the banks from cycle c + 5 at the latest. The
+  // documents give no figure, only the rules: the word spends a cycle in the pin register and one
+  // in the stage, where it fills its group, and the group is written in the next cycle, or one later
+  // when two weight writes have just gone in a row (Reacher-MUD specification, Weights in the
+  // partition).
+  localparam int WEIGHT_PIN_TO_BANK = 5;
+
+  // Estimate source of the ordinary frame's second pass: each entry this many cycles after the one
+  // before it was taken, the slowest source that Reacher-MUD interface, Channel estimates, allows
+  localparam int SLOWEST_ENTRY_SPACING = 3;
 
   // Failure count
   int errors = 0;
@@ -82,7 +94,7 @@ package mud_tb_pkg;
   endfunction
 
   function automatic bit is_core_domain(logic [11:0] address);
-    return (address >= ADDR_CTRL && address <= ADDR_SETS + 12'h3) || address >= ADDR_PLAN;
+    return (address >= ADDR_CTRL && address <= ADDR_WLAST23 + 12'h3) || address >= ADDR_PLAN;
   endfunction
 
   function automatic int answer_limit(logic [11:0] address);

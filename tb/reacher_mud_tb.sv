@@ -623,12 +623,34 @@ module reacher_mud_tb;
       wait_cycles(1);
   endtask
 
+  // An entry that fires supplies the weights of its burst, unless an earlier entry for the same
+  // partition fired on the same boundary
+  function automatic bit supplies_weights(int index);
+    if (outcome_of(index) != FIRED)
+      return 1'b0;
+    for (int k = 0; k < index; k++)
+      if (outcome_of(k) == FIRED && start_of(k) == start_of(index) && plan[k][25:24] == plan[index][25:24])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Partitions sent zero words in place of a set that is not whole
+  function automatic logic [3:0] zero_weight_partitions();
+    logic [3:0] parts;
+    parts = '0;
+    for (int k = 0; k < estimates.sets_taken; k++)
+      if (supplies_weights(k) && estimates.set_length(k) != SET_ENTRIES)
+        parts[plan[k][25:24]] = 1'b1;
+    return parts;
+  endfunction
+
   // Top registers after a scenario
   task automatic check_registers();
     logic [31:0] data;
     int          whole;
     int          discarded;
     bit          framing_error;
+    logic [3:0]  zero_weights;
 
     if (estimates.sets_taken < set_count - pending_count)
       fail($sformatf("only %0d of the %0d sets ahead of the parked entry were taken", estimates.sets_taken,
@@ -642,10 +664,11 @@ module reacher_mud_tb;
       discarded += int'(outcome_of(k) == STALE || outcome_of(k) == REJECTED || estimates.set_length(k) != SET_ENTRIES);
     end
 
+    zero_weights = zero_weight_partitions();
     axi.read(ADDR_STATUS, data);
-    if (data[31:0] != {27'd0, 1'b0, framing_error, stale_count > 0, rejected_count > 0, 1'b1})
-      fail($sformatf("STATUS 0x%08h, expected armed 1, plan_error %0b, stale_skip %0b, ce_framing_error %0b, wgt_addr_error 0",
-                     data, rejected_count > 0, stale_count > 0, framing_error));
+    if (data[31:0] != {20'd0, zero_weights, 3'd0, 1'b0, framing_error, stale_count > 0, rejected_count > 0, 1'b1})
+      fail($sformatf("STATUS 0x%08h, expected armed 1, plan_error %0b, stale_skip %0b, ce_framing_error %0b, wgt_addr_error 0, zero_weights %04b",
+                     data, rejected_count > 0, stale_count > 0, framing_error, zero_weights));
     axi.read(ADDR_SETS, data);
     if (data[31:0] != {16'd0, 8'(discarded), 8'(whole)})
       fail($sformatf("SETS 0x%08h, expected %0d taken whole and %0d discarded", data, whole, discarded));
@@ -659,7 +682,7 @@ module reacher_mud_tb;
 
   // Sticky bits cleared
   task automatic clear_status();
-    axi.write(ADDR_STATUS, 32'h0000_001E);
+    axi.write(ADDR_STATUS, 32'h0000_0F1E);
     axi.read_expect(ADDR_STATUS, 32'h1, '1, "STATUS after clearing the sticky bits");
   endtask
 
@@ -793,45 +816,58 @@ module reacher_mud_tb;
   endtask
 
   // All four partitions change burst on each of three markers, under the product's tightest rules:
-  // bursts of two blocks, every set offered two block periods ahead of its burst, and gaps on
-  // ce_valid. Halves free in set order, so the last set of a boundary is the last one in place, and
-  // every partition of a boundary has the same deadline. Once the set behind the last one is in,
-  // both halves are busy and ce_ready stays low until the last set's half frees, which it shows
-  // LAST_PAIR_BEFORE_READY cycles after the W group of bin pair 127 went into the banks. The
-  // burst's first block is processed from the next marker on, and its first weighting reads that
-  // pair LAST_PAIR_DEADLINE cycles after the marker when no weight or readout group takes a cycle.
-  // The partition's own weight groups only delay the read, so the margin is exact for a partition
-  // that writes none during the block and a lower bound for the last one, which does.
+  // bursts of two blocks and every set offered two block periods ahead of its burst. The frame is
+  // played twice, once with random gaps on ce_valid and once with one entry every entry_spacing
+  // cycles, and no partition may wait for its weights in either.
   task automatic run_four_on_one();
+    int spacing;
+    int worst;
+    int worst_block;
+    spacing = SLOWEST_ENTRY_SPACING;
+    void'($value$plusargs("entry_spacing=%d", spacing));
+    // A lower deadline shows the margin check failing
+    frame_deadline = FRAME_DEADLINE_CYCLES;
+    void'($value$plusargs("frame_deadline=%d", frame_deadline));
+    if (frame_deadline != FRAME_DEADLINE_CYCLES)
+      note($sformatf("frame deadline lowered to %0d cycles", frame_deadline));
+    worst = 0;
+    worst_block = -1;
+    play_frame(0, worst, worst_block);
+    play_frame(spacing, worst, worst_block);
+    $display("FIGURE frame_margin_cycles %0d", worst);
+    if (worst_block < 0)
+      fail("no boundary of the frame was measured");
+    else if (worst < 0)
+      fail($sformatf("a W set of the frame at block %0d was in place %0d cycles after its deadline", worst_block, -worst));
+  endtask
+
+  task automatic play_frame(input int spacing, inout int worst, inout int worst_block);
     int          largest_cycles;
     int          widest_first;
     int          widest_last;
     int          lead;
     int          burst;
-    int          last_set;
-    int          margin;
-    int          worst;
-    int          worst_boundary;
-    int          waited;
     longint      first_marker;
-    longint      deadline;
-    longint      taken;
-    longint      in_place;
-    string       latest;
     logic [31:0] waits;
 
     power_up_reset();
     load_scenario("four_on_one_marker");
     configure();
     arm();
+    symbols.restart_counts();
     symbols.ready_low_percent = 10;
     symbols.ready_longest_low = 16;
-    estimates.gap_percent = 25;
-    estimates.long_gap_cycles = 64;
+    estimates.gap_percent = (spacing > 0) ? 0 : 25;
+    estimates.long_gap_cycles = (spacing > 0) ? 0 : 64;
+    estimates.entry_spacing = spacing;
+    if (spacing > 0)
+      note($sformatf("estimate entries every %0d cycles", spacing));
+    else
+      note("estimate entries with random gaps");
 
     // Sets two block periods ahead. The lead starts at the next falling edge, which puts block 0's
     // marker at a known edge. The parked entry's set comes with the last boundary's sets, as the
-    // first set of a next frame would, so that it shares the memory port with the last late set.
+    // first set of a next frame would.
     lead = 37;
     first_marker = cycle + 2 + longint'(lead * SAMPLE_SPACING);
     for (int k = 0; k < set_count; k++) begin
@@ -841,34 +877,9 @@ module reacher_mud_tb;
     estimates.offer(0, set_count);
     samples.start_at(cycle + 1, lead, 1'b0);
     start_checking();
-
-    // Last pair of each boundary against its deadline
-    worst = 0;
-    worst_boundary = -1;
-    for (int k = 0; k < plan_count; k++) begin
-      if (outcome_of(k) != FIRED || (k + 1 < plan_count && outcome_of(k + 1) == FIRED && start_of(k + 1) == start_of(k)))
-        continue;
-      last_set = k;
-      deadline = first_marker + longint'(start_of(k) + 1) * BLOCK_CYCLES + LAST_PAIR_DEADLINE;
-      while (estimates.sets_taken < last_set + 2 && cycle < deadline + BLOCK_CYCLES)
-        wait_cycles(1);
-      if (estimates.sets_taken < last_set + 2) begin
-        fail($sformatf("set %0d, behind the last set of block %0d, was not taken by cycle %0d", last_set + 1, start_of(k), cycle));
-        break;
-      end
-      taken = estimates.set_taken_cycle[(last_set + 1) % 64];
-      while (cycle <= taken || !ce_ready)
-        wait_cycles(1);
-      in_place = cycle - LAST_PAIR_BEFORE_READY;
-      margin = int'(deadline - in_place);
-      latest = (cycle > taken + 2) ? "" : " at the latest";
-      note($sformatf("block %0d: last pair of partition %0d in place at cycle %0d%s, needed from cycle %0d, margin %0d cycles",
-                     start_of(k), plan[k][25:24], in_place, latest, deadline, margin));
-      if (worst_boundary < 0 || margin < worst) begin
-        worst = margin;
-        worst_boundary = start_of(k);
-      end
-    end
+    fork
+      read_leads(first_marker);
+    join_none
 
     finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     for (int b = 0; b < scenario_blocks; b++)
@@ -878,20 +889,147 @@ module reacher_mud_tb;
     check_registers();
     check_partitions(largest_cycles);
     check_symbol_timing(largest_cycles, widest_first, widest_last);
+    lead_margins(worst, worst_block);
+    leads_kept();
 
-    // A partition that waited had a negative margin, and the figure is never above it
-    waited = 0;
     for (int p = 0; p < 4; p++) begin
       axi.read(part_address(p, PART_WAITS), waits);
-      waited += int'(waits);
+      if (waits != 0)
+        fail($sformatf("partition %0d: %0d blocks of the frame waited for weights", p, waits));
     end
-    $display("FIGURE frame_margin_cycles %0d", worst);
-    if (worst_boundary < 0)
-      fail("no boundary of the frame was measured");
-    else if (worst < 0)
-      fail($sformatf("the last pair of the frame at block %0d came %0d cycles after its deadline", worst_boundary, -worst));
-    else if (waited > 0)
-      fail($sformatf("%0d blocks waited for weights, yet the frame margin is %0d cycles", waited, worst));
+  endtask
+
+  // Weight leads. The last W word of a boundary's sets comes before the deadline, and that of the
+  // next boundary's sets some 1,000 cycles after the next marker at the earliest, so WLAST01 and
+  // WLAST23 are read LEAD_READ_DELAY cycles after every boundary.
+  localparam int LEAD_READ_DELAY = 2800;
+
+  int frame_deadline;
+  int lead_value [0:63][0:3];
+  bit lead_read [0:63];
+  bit burst_changed [0:63][0:3];
+
+  task automatic find_boundaries();
+    for (int b = 0; b < 64; b++) begin
+      lead_read[b] = 1'b0;
+      for (int p = 0; p < 4; p++)
+        burst_changed[b][p] = 1'b0;
+    end
+    for (int k = 0; k < plan_count; k++)
+      if (supplies_weights(k) && start_of(k) < 64)
+        burst_changed[start_of(k)][plan[k][25:24]] = 1'b1;
+  endtask
+
+  function automatic bit is_boundary(int block);
+    return burst_changed[block][0] || burst_changed[block][1] || burst_changed[block][2] || burst_changed[block][3];
+  endfunction
+
+  task automatic read_leads(input longint first_marker);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint      marker;
+    int          next;
+
+    find_boundaries();
+    for (int b = 0; b < scenario_blocks && b < 64; b++) begin
+      if (!is_boundary(b))
+        continue;
+      marker = first_marker + longint'(b) * BLOCK_CYCLES;
+      while (cycle < marker + LEAD_READ_DELAY)
+        wait_cycles(1);
+      hold_traffic();
+      axi.read(ADDR_WLAST01, low);
+      axi.read(ADDR_WLAST23, high);
+      resume_traffic();
+      if (low[15:12] != 0 || low[31:28] != 0 || high[15:12] != 0 || high[31:28] != 0)
+        fail($sformatf("block %0d: WLAST01 0x%08h and WLAST23 0x%08h have bits outside their fields", b, low, high));
+      lead_value[b][0] = int'(low[11:0]);
+      lead_value[b][1] = int'(low[27:16]);
+      lead_value[b][2] = int'(high[11:0]);
+      lead_value[b][3] = int'(high[27:16]);
+      lead_read[b] = 1'b1;
+
+      // Read before the next boundary
+      next = b + 1;
+      while (next < scenario_blocks && next < 64 && !is_boundary(next))
+        next++;
+      if (next < scenario_blocks && next < 64 && cycle >= first_marker + longint'(next) * BLOCK_CYCLES)
+        fail($sformatf("block %0d: WLAST read only in cycle %0d, after the marker of block %0d", b, cycle, next));
+    end
+  endtask
+
+  // Margin of every burst of the frame. A lead is the cycle after the boundary's marker in which
+  // the last W word was at the partition's pins, and the set is in the banks WEIGHT_PIN_TO_BANK
+  // cycles later. A partition that keeps its burst keeps its lead.
+  task automatic lead_margins(inout int worst, inout int worst_block);
+    int    previous [0:3];
+    int    margin;
+    int    frame_worst;
+    int    frame_worst_block;
+    string line;
+
+    for (int p = 0; p < 4; p++)
+      previous[p] = 0;
+    frame_worst = 0;
+    frame_worst_block = -1;
+    for (int b = 0; b < scenario_blocks && b < 64; b++) begin
+      if (!is_boundary(b))
+        continue;
+      if (!lead_read[b]) begin
+        fail($sformatf("block %0d: WLAST was not read", b));
+        continue;
+      end
+      line = "";
+      for (int p = 0; p < 4; p++) begin
+        if (!burst_changed[b][p]) begin
+          if (lead_value[b][p] != previous[p])
+            fail($sformatf("block %0d: partition %0d kept its burst, yet its lead went from %0d to %0d", b, p,
+                           previous[p], lead_value[b][p]));
+          line = {line, " -"};
+          continue;
+        end
+        if (lead_value[b][p] <= 3 || lead_value[b][p] >= FRAME_DEADLINE_CYCLES)
+          fail($sformatf("block %0d: partition %0d reads a lead of %0d cycles", b, p, lead_value[b][p]));
+        if (lead_value[b][p] == previous[p])
+          fail($sformatf("block %0d: partition %0d changed burst, yet its lead stayed %0d", b, p, previous[p]));
+        margin = frame_deadline - lead_value[b][p] - WEIGHT_PIN_TO_BANK;
+        line = {line, $sformatf(" %0d", margin)};
+        if (frame_worst_block < 0 || margin < frame_worst) begin
+          frame_worst = margin;
+          frame_worst_block = b;
+        end
+      end
+      for (int p = 0; p < 4; p++)
+        previous[p] = lead_value[b][p];
+      note($sformatf("block %0d: W set margins of partitions 0 to 3:%s cycles", b, line));
+    end
+    if (frame_worst_block >= 0) begin
+      note($sformatf("worst margin of this frame %0d cycles, at block %0d", frame_worst, frame_worst_block));
+      if (worst_block < 0 || frame_worst < worst) begin
+        worst = frame_worst;
+        worst_block = frame_worst_block;
+      end
+    end
+  endtask
+
+  // The last leads read, kept across writes of their complements
+  task automatic leads_kept();
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          found;
+    found = 1'b0;
+    for (int b = 0; b < scenario_blocks && b < 64; b++)
+      if (lead_read[b]) begin
+        low = {4'd0, 12'(lead_value[b][1]), 4'd0, 12'(lead_value[b][0])};
+        high = {4'd0, 12'(lead_value[b][3]), 4'd0, 12'(lead_value[b][2])};
+        found = 1'b1;
+      end
+    if (!found)
+      return;
+    axi.write(ADDR_WLAST01, ~low);
+    axi.write(ADDR_WLAST23, ~high);
+    axi.read_expect(ADDR_WLAST01, low, '1, "WLAST01 after a write");
+    axi.read_expect(ADDR_WLAST23, high, '1, "WLAST23 after a write");
   endtask
 
   // Runs
@@ -1063,9 +1201,12 @@ module reacher_mud_tb;
     check_symbol_timing(largest_cycles, widest_first, widest_last);
   endtask
 
-  // The set of partition 1's burst at block 5 held back until late in block 5. Its weights are
-  // then sent while the burst's first block is processed, so that the block's first weighting
-  // waits and its readout runs on into the butterfly phases of the next block.
+  // The set of partition 1's burst at block 5 held back until just after the marker of block 6.
+  // Its weights then pass through while the burst's first block is processed, so that the block's
+  // first weighting waits and its readout runs on into the butterfly phases of the next block. The
+  // engine passes a late set through at one bin pair every six cycles, so a set offered late in
+  // block 5 still comes in time, and one offered more than about 30 samples after the marker makes
+  // the block wait past its period.
   task automatic run_late_set();
     int          late;
     int          largest_cycles;
@@ -1083,9 +1224,9 @@ module reacher_mud_tb;
     symbols.ready_longest_low = 16;
     start_streams(37);
     estimates.offer(0, late);
-    wait_for_sample(5, 235);
+    wait_for_sample(6, 10);
     if (!estimates.idle())
-      fail("the sets ahead of the late one were not taken by block 5");
+      fail("the sets ahead of the late one were not taken by block 6");
     estimates.offer(late, set_count);
     finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     axi.read(part_address(1, PART_WAITS), waits);
@@ -1267,6 +1408,8 @@ module reacher_mud_tb;
     for (int p = 0; p < 4; p++)
       axi.read_expect(part_address(p, PART_AMPL), 32'(AMPL_RESET), '1, $sformatf("partition %0d: AMPL after the core reset", p));
     axi.read_expect(ADDR_SETS, 32'h0, '1, "SETS after the core reset");
+    axi.read_expect(ADDR_WLAST01, 32'h0, '1, "WLAST01 after the core reset");
+    axi.read_expect(ADDR_WLAST23, 32'h0, '1, "WLAST23 after the core reset");
 
     // Reload and arm again
     noise_rewrites = 1'b1;
@@ -1327,6 +1470,12 @@ module reacher_mud_tb;
     axi.read_expect(ADDR_COUNTER, COUNTER_RESET, '1, "COUNTER after reset");
     axi.read_expect(ADDR_PLAN_PTR, 32'h0, '1, "PLAN_PTR after reset");
     axi.read_expect(ADDR_SETS, 32'h0, '1, "SETS after reset");
+    axi.read_expect(ADDR_WLAST01, 32'h0, '1, "WLAST01 after reset");
+    axi.read_expect(ADDR_WLAST23, 32'h0, '1, "WLAST23 after reset");
+    axi.write(ADDR_WLAST01, 32'hFFFF_FFFF);
+    axi.read_expect(ADDR_WLAST01, 32'h0, '1, "WLAST01 after a write");
+    axi.write(ADDR_WLAST23, 32'hFFFF_FFFF);
+    axi.read_expect(ADDR_WLAST23, 32'h0, '1, "WLAST23 after a write");
     axi.write(ADDR_NOISE + 12'h4, 32'hFFFF_1234);
     axi.read_expect(ADDR_NOISE + 12'h4, 32'h0000_1234, '1, "NOISE1 after a write");
     axi.write_strobed(ADDR_NOISE + 12'h4, 32'h0000_5678, 4'h7, response, aborted);
