@@ -478,18 +478,28 @@ Run ``release-1`` signed off both levels after the ECO under the updated kit wit
 setup +0.295 ns partition and +0.417 ns top at the slow corner, hold +0.121 and +0.081 ns at the
 fast corner, no DRC violation, LVS clean, and no banned instance left (``runs/late_kit_update.rst``).
 
-Known functional miss
----------------------
+Estimate source and the frame
+-----------------------------
 
-Release 1.0.1 is open on one functional miss, which the system's burst plan should allow for. In
-the ordinary MF-TDMA frame all four partitions change burst on one marker. Under the product's
-tightest rules (bursts of two blocks, each estimate set offered two block periods ahead of its
-burst) the weight engine puts the frame's last W group in place up to 251 cycles after the last
-partition's first weighting needs it (``test=four_on_one`` of run ``release-2``; Reacher-MUD
-specification, Weight engine). The partition then waits for the missing words and counts the
-block in ``WAITS``, so the weights never mix, and in that run the block still ended in 1,892 of its
-2,304 cycles. A host that reads a nonzero ``WAITS`` sees this case. No run has yet measured how
-much earlier a set must come, or how the changes must be staggered, to close the margin.
+Release 1.1 meets the ordinary MF-TDMA frame, in which all four partitions change burst on one
+marker. The chip's estimate source must keep the contract of Reacher-MUD interface, Channel
+estimates. Sets come in plan order, each ready at the source two block periods before its burst,
+and while ``ce_ready`` is high the source offers at least one entry every three cycles on average
+over a set. ``ce_ready`` drops in every second cycle while the engine reads its memory, and while
+its entry queue is full, so the source must not count on a steady ``ce_ready``. Under that contract
+``test=four_on_one`` measured the last W word of every burst at least 836 cycles ahead of the
+partition's first read of it with random gaps on ``ce_valid``, and 893 cycles at one entry every
+three cycles. No partition waited. A slower source makes every frame start later, and a partition
+then waits for its weights and counts the block in ``WAITS``. A block that waits past its period is
+dropped. Weights never mix.
+
+Software reads each partition's margin at the register interface. ``WLAST01`` and ``WLAST23`` give
+the cycle after its boundary in which a partition's last W word reached it, and the margin is 2,768
+minus that value minus 5. A host that sees a margin near zero, or a nonzero ``WAITS``, should make
+its source faster. After DISARM, software must wait three block periods (6,912 cycles) before the
+next ARM, so that every set owed to a fired entry has gone. ``STATUS.zero_weights`` marks a
+partition that was sent zero words in place of a set, after a framing error or a DISARM, and the
+burst that took them gives zero symbols.
 
 What was not checked
 --------------------
@@ -502,6 +512,5 @@ What was not checked
 * The LVS netlists were compared with the GDS by instance count per master and by their supply
   connections. No LVS was run with them, since sign-off extracts its own netlist from the layout.
 * The ECO's layouts were signed off under the updated kit only.
-* At release 1.0.1 the sign-off command judged neither coverage nor mutants, since
-  ``test=four_on_one`` fails on the frame margin. Both were last met in run ``release-1`` on the
-  same RTL.
+* No run holds a source slower than the contract over many frames. The slip it causes was measured
+  over three boundaries only (Reacher-MUD specification, Weight engine).
