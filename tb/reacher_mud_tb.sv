@@ -1201,18 +1201,27 @@ module reacher_mud_tb;
     check_symbol_timing(largest_cycles, widest_first, widest_last);
   endtask
 
+  // The passes after the first weighting, with room for the sample and readout groups that steal
+  // cycles from them
+  localparam int LATE_READ_DELAY = 100;
+  localparam int LATE_TAIL_CYCLES = PHASE_CYCLES - 304 - 191 + 128;
+
   // The set of partition 1's burst at block 5 held back until just after the marker of block 6.
   // Its weights then pass through while the burst's first block is processed, so that the block's
   // first weighting waits and its readout runs on into the butterfly phases of the next block. The
   // engine passes a late set through at one bin pair every six cycles, so a set offered late in
   // block 5 still comes in time, and one offered more than about 30 samples after the marker makes
-  // the block wait past its period.
+  // the block wait past its period. The block must still end within the passes after its first
+  // weighting once its W set is in.
   task automatic run_late_set();
     int          late;
     int          largest_cycles;
     int          widest_first;
     int          widest_last;
+    int          late_cycles;
+    int          weights_in;
     logic [31:0] waits;
+    logic [31:0] lead;
     power_up_reset();
     load_scenario("consecutive");
     configure();
@@ -1228,10 +1237,31 @@ module reacher_mud_tb;
     if (!estimates.idle())
       fail("the sets ahead of the late one were not taken by block 6");
     estimates.offer(late, set_count);
+
+    // Last W word of the late set, read before the next set can move WLAST01
+    while (estimates.sets_taken <= late)
+      wait_cycles(1);
+    wait_cycles(LATE_READ_DELAY);
+    hold_traffic();
+    axi.read(ADDR_WLAST01, lead);
+    resume_traffic();
+    if (estimates.sets_taken > late + 1)
+      fail("the set after the late one was taken before WLAST01 was read");
+
     finish_streams((scenario_blocks + 3) * BLOCK_CYCLES);
     axi.read(part_address(1, PART_WAITS), waits);
     if (waits == 0)
       fail("partition 1 never waited for the late set");
+
+    // Only the first weighting waits, so the block ends the rest of its passes after its last
+    // W pair, counted from the marker of block 6, which starts its processing
+    read_cycles(1, late_cycles);
+    weights_in = int'(lead[27:16]) - BLOCK_CYCLES + WEIGHT_PIN_TO_BANK;
+    note($sformatf("late block: W set in its banks %0d cycles after its start, processing %0d cycles, %0d after the set",
+                   weights_in, late_cycles, late_cycles - weights_in));
+    if (late_cycles > weights_in + LATE_TAIL_CYCLES)
+      fail($sformatf("late block took %0d cycles, %0d after its W set was in, more than the %0d of the passes after the first weighting",
+                     late_cycles, late_cycles - weights_in, LATE_TAIL_CYCLES));
     check_registers();
     check_partitions(largest_cycles);
     check_symbol_timing(largest_cycles, widest_first, widest_last);
