@@ -1,63 +1,67 @@
 name,figure,value
 mud_part,bench_block_cycles,1817
+mud_part,bench_frame_margin_cycles,836
 mud_part,bench_power_from_ns,68199
 mud_part,bench_power_to_ns,213476
-mud_part,cell_area_um2,496570
+mud_part,cell_area_um2,498768
 mud_part,core_area_um2,1.51305e+06
 mud_part,die_area_um2,1.52906e+06
 mud_part,excepted_endpoints,0
 mud_part,exceptions,6
-mud_part,hold_slack_ns,0.130655
+mud_part,hold_slack_ns,0.115412
 mud_part,period_ns,8.68
-mud_part,power_mw,31.9276
-mud_part,setup_slack_ns,0.369544
+mud_part,power_mw,31.7309
+mud_part,setup_slack_ns,0.477322
 mud_part,synth_cells,30336
 mud_part,timed_endpoints,19632
-mud_part,wire_length_um,1.95403e+06
+mud_part,wire_length_um,1.95347e+06
 mud_part_eco,bench_block_cycles,1817
+mud_part_eco,bench_frame_margin_cycles,836
 mud_part_eco,bench_power_from_ns,68199
 mud_part_eco,bench_power_to_ns,213476
-mud_part_eco,cell_area_um2,510206
+mud_part_eco,cell_area_um2,512838
 mud_part_eco,core_area_um2,1.51305e+06
 mud_part_eco,die_area_um2,1.52906e+06
 mud_part_eco,excepted_endpoints,0
 mud_part_eco,exceptions,6
-mud_part_eco,hold_slack_ns,0.121124
+mud_part_eco,hold_slack_ns,0.091544
 mud_part_eco,period_ns,8.68
-mud_part_eco,power_mw,32.716
-mud_part_eco,setup_slack_ns,0.294702
+mud_part_eco,power_mw,32.5256
+mud_part_eco,setup_slack_ns,0.303264
 mud_part_eco,synth_cells,30336
 mud_part_eco,timed_endpoints,19632
-mud_part_eco,wire_length_um,1.96954e+06
+mud_part_eco,wire_length_um,1.97044e+06
 reacher_mud,bench_block_cycles,1817
+reacher_mud,bench_frame_margin_cycles,836
 reacher_mud,bench_power_from_ns,68199
 reacher_mud,bench_power_to_ns,213476
-reacher_mud,cell_area_um2,676601
+reacher_mud,cell_area_um2,743937
 reacher_mud,core_area_um2,1.42685e+06
 reacher_mud,die_area_um2,8.22557e+06
-reacher_mud,excepted_endpoints,1810
+reacher_mud,excepted_endpoints,2112
 reacher_mud,exceptions,14
-reacher_mud,hold_slack_ns,0.083919
+reacher_mud,hold_slack_ns,0.106135
 reacher_mud,max_delays_ns,18.68
 reacher_mud,period_ns,8.68
-reacher_mud,power_mw,165.622
-reacher_mud,setup_slack_ns,0.471863
-reacher_mud,synth_cells,38308
-reacher_mud,timed_endpoints,31997
-reacher_mud,wire_length_um,3.22929e+06
+reacher_mud,power_mw,167.051
+reacher_mud,setup_slack_ns,0.451206
+reacher_mud,synth_cells,41223
+reacher_mud,timed_endpoints,35561
+reacher_mud,wire_length_um,3.48669e+06
 reacher_mud_eco,bench_block_cycles,1817
+reacher_mud_eco,bench_frame_margin_cycles,836
 reacher_mud_eco,bench_power_from_ns,68199
 reacher_mud_eco,bench_power_to_ns,213476
-reacher_mud_eco,cell_area_um2,699562
+reacher_mud_eco,cell_area_um2,769629
 reacher_mud_eco,core_area_um2,1.42685e+06
 reacher_mud_eco,die_area_um2,8.22557e+06
-reacher_mud_eco,excepted_endpoints,1810
+reacher_mud_eco,excepted_endpoints,2112
 reacher_mud_eco,exceptions,14
-reacher_mud_eco,hold_slack_ns,0.081238
+reacher_mud_eco,hold_slack_ns,0.10745
 reacher_mud_eco,max_delays_ns,18.68
 reacher_mud_eco,period_ns,8.68
-reacher_mud_eco,power_mw,169.473
-reacher_mud_eco,setup_slack_ns,0.416559
-reacher_mud_eco,synth_cells,38308
-reacher_mud_eco,timed_endpoints,31997
-reacher_mud_eco,wire_length_um,3.23968e+06
+reacher_mud_eco,power_mw,171.062
+reacher_mud_eco,setup_slack_ns,0.275994
+reacher_mud_eco,synth_cells,41223
+reacher_mud_eco,timed_endpoints,35561
+reacher_mud_eco,wire_length_um,3.51245e+06
