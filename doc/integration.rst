@@ -131,9 +131,9 @@ replaced by their measured clock arrivals, so both ways count from the same numb
 fails when a view promises more than 0.03 ns of slack beyond the layout's in any group, corner or
 check. That bound keeps most of the 0.05 ns hold uncertainty for the chip's own errors.
 
-The layouts of run ``release-2`` gave the differences below (view minus flat, worst over the
-three corners and both folders, positive where the view is optimistic). ``runs/release_1_0_1.rst``
-gives them per corner.
+The layouts of run ``release-3`` gave the differences below (view minus flat, worst over the
+three corners and both folders, positive where the view is optimistic). ``runs/release_1_1.rst``
+gives the lines of the check.
 
 .. list-table::
    :header-rows: 1
@@ -145,44 +145,47 @@ gives them per corner.
      - Hold (ns)
    * - ``reacher_mud``
      - ``sb0_*``, ``sb1_*``
-     - -0.039 to -0.014
-     - -0.017 to -0.011
+     - -0.030 to +0.001
+     - -0.002 to +0.004
    * - ``reacher_mud``
      - ``sb2_*``
-     - +0.006 to +0.011
-     - -0.014 to -0.007
+     - -0.018 to -0.010
+     - -0.001 to +0.004
    * - ``reacher_mud``
      - ``sb3_*``
-     - -0.087 to -0.037
-     - +0.005 to +0.024
+     - -0.011 to -0.005
+     - -0.001
    * - ``reacher_mud``
      - ``ce_*``
-     - -0.018 to +0.011
-     - -0.016 to +0.015
+     - -0.003 to -0.001
+     - -0.001 to +0.002
    * - ``reacher_mud``
      - ``so_*``
-     - -0.021 to +0.013
-     - -0.015 to +0.015
+     - -0.004 to +0.000
+     - -0.001 to +0.003
    * - ``reacher_mud``
      - ``s_axi_*``, ``s_axi_phase``
-     - -0.019 to +0.012
-     - -0.011 to +0.015
+     - -0.004 to +0.000
+     - +0.000 to +0.004
    * - ``reacher_mud``
      - ``scan_in``, ``scan_out``, shift
-     - -0.025 to -0.010
-     - +0.005 to +0.022
+     - -0.042 to -0.001
+     - +0.000 to +0.040 (over the bound)
    * - ``mud_part``
      - every group, func and shift
-     - -0.044 to +0.007
-     - -0.008 to +0.008
+     - -0.071 to +0.001
+     - -0.002 to +0.002
 
 Most of the difference comes from the boundary nets. A view holds each one as the pin's lumped
 capacitance, so the driver outside sees no wire resistance, and a long net reads slower at its
-pin than it is. The 0.18 pF ``sb3_q[6]`` net, for example, costs its ``sg13g2_buf_4`` 0.179 ns
-through the view and 0.116 ns flat, which makes ``sb3_*`` hold up to 0.024 ns optimistic and setup
-up to 0.087 ns pessimistic. The ``clk`` net does the same by about 12 ps, which shows as a steady
-+0.010 to +0.015 ns on output hold at the top. The views can therefore be trusted to within
-0.03 ns on every group, pessimistic by up to 0.09 ns on long input nets.
+pin than it is. The views can be trusted to within 0.03 ns on every group but one, and are
+pessimistic by up to 0.07 ns on the partition's long input nets. The exception is the hold of the
+top's scan inputs in shift mode. ``scan_in[5]`` reaches partition 1's ``scan_in`` through a port
+buffer and 0.2 pF of wire, and its view is 0.032 ns (frozen) and 0.040 ns (ECO) optimistic at the
+slow corner, and 0.032 ns at the typical corner after the ECO, so ``make handoff`` fails there.
+At the fast corner, where hold is judged, it is 0.020 and 0.022 ns, and those paths have 0.44 ns of
+hold slack in flat timing. Chip timing with the views should add 0.04 ns of hold margin on the
+scan inputs at the slow and typical corners.
 
 Note two points for chip timing with the views. The views carry only ``clk``, so the AXI4-Lite
 outputs other than ``s_axi_phase``, which change only at ``clk_reg`` edges, need a multicycle path
@@ -213,14 +216,13 @@ register is on ``clk``. Setup uncertainty is 0.26 ns and hold uncertainty 50 ps 
 Clock tree
 ----------
 
-Each level's tree starts at its ``clk`` pin. The partition's has five stages of buffers and
-inverters to its registers and SRAMs. The macro's has ten stages of buffers to its own registers
-and SRAMs, and taps the partitions' clock pins after four or five. The register clock gate that
-makes ``clk_reg`` (``u_clkrst.u_gate.u_cell``, an ``sg13g2_slgcp_1``) sits at stage 7 of the
-macro's tree, driven by a leaf ``sg13g2_buf_16``, and reaches its 211 registers through two more
-stages, 0.02 ns before the mean of the ``clk`` registers. The layouts of run ``release-2`` gave
-these figures at the slow corner, with ``clk`` driven by an ``sg13g2_buf_4``, the same as run
-``clock-1`` on the layouts of release 1.0.
+Each level's tree starts at its ``clk`` pin. The partition's has seven levels of buffers and
+inverters to its registers and SRAMs. The macro's has 13 or 14 levels to its own registers, 12 to
+its SRAMs, and taps the partitions' clock pins after seven or eight. The register clock gate that
+makes ``clk_reg`` (``u_clkrst.u_gate.u_cell``, an ``sg13g2_slgcp_1``) sits at level 10 of the
+macro's tree, driven by a leaf ``sg13g2_buf_8``, and reaches its 211 registers through 39 more
+cells. The layouts of run ``release-3`` gave these figures at the slow corner, with ``clk``
+driven by an ``sg13g2_buf_4``.
 
 .. list-table::
    :header-rows: 1
@@ -230,35 +232,36 @@ these figures at the slow corner, with ``clk`` driven by an ``sg13g2_buf_4``, th
      - Frozen
      - ECO
    * - Transition at the macro's ``clk`` pin
-     - 0.167 ns
-     - 0.183 ns
+     - 0.063 ns
+     - 0.064 ns
    * - Transition at the register and SRAM clock pins, worst / mean
-     - 0.119 / 0.054 ns
-     - 0.100 / 0.056 ns
+     - 0.108 / 0.069 ns
+     - 0.096 / 0.072 ns
    * - Transition on the tree's nets, worst / mean
-     - 0.174 / 0.059 ns
-     - 0.193 / 0.061 ns
-   * - Transition at the partitions' clock pins
-     - 0.050 to 0.089 ns
-     - 0.052 to 0.092 ns
+     - 0.162 / 0.075 ns
+     - 0.164 / 0.078 ns
+   * - Transition at the partitions' clock pins, worst / mean
+     - 0.074 / 0.064 ns
+     - 0.088 / 0.069 ns
+   * - Insertion at the macro's registers, mean
+     - 1.719 ns
+     - 1.761 ns
    * - Partition, sinks worst / mean
-     - 0.089 / 0.068 ns
-     - 0.095 / 0.071 ns
-   * - Tree cells, macro (``buf_16``, ``buf_8``, ``buf_4``, other)
-     - 13, 642, 94, 1 ``buf_1``
-     - 13, 642, 94, 1 ``buf_2``
+     - 0.079 / 0.069 ns
+     - 0.083 / 0.071 ns
+   * - Tree cells, macro (buffers, inverters)
+     - 1,503, 60
+     - 1,503, 60
    * - Tree cells, partition (buffers, inverters)
-     - 491, 88
-     - 491, 88
+     - 469, 97
+     - 469, 97
    * - Worst data transition, macro / partition
-     - 1.847 / 1.855 ns
-     - 1.841 / 1.836 ns
+     - 1.100 / 1.088 ns
+     - 1.095 / 1.071 ns
 
-The library allows 2.507 ns on data and 0.595 ns at the SRAM pins, and every pin meets its limit.
-About a hundred data nets a level switch slower than 1.263 ns, the last step of the library's
-delay tables, because drive-1 and drive-2 cells drive long wires there. Their delays rest on the
-coarsest step of the tables and no crosstalk analysis was run on them, so the next release holds
-them to 1.263 ns (``runs/clock_tree.rst``).
+The library allows 2.507 ns on data and 0.595 ns at the SRAM pins. Every net of both levels is held
+to 1.263 ns, the last step of the slow library's delay tables, by the constraints of every mode, and
+the clock tree report fails on any data net above it (``runs/data_transitions.rst``).
 
 Port budgets
 ------------

@@ -344,6 +344,42 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - +0.072 / +0.082
      - -
      - -
+   * - release-3
+     - mud_part
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - d57eedf
+     - +0.477 / +0.303
+     - 0
+     - +0.115 / +0.092
+     - DRC 0
+     - die 1.529 mm2
+   * - release-3
+     - reacher_mud
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - d57eedf
+     - +0.451 / +0.276
+     - 0
+     - +0.106 / +0.107
+     - DRC 0
+     - die 8.226 mm2
+   * - release-3
+     - both, flat
+     - own flat timing, frozen / ECO
+     - d57eedf
+     - +0.363 / +0.211
+     - 0
+     - +0.073 / +0.082
+     - -
+     - -
+   * - release-3
+     - all four
+     - release bars, SIGNOFF PASS
+     - 69c6ace
+     - as above
+     - 0
+     - as above
+     - DRC 0
+     - -
 
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
@@ -369,3 +405,6 @@ Records
   margin, hand-off checks and timing model figures per corner, and the release bars
 * ``data_transitions.rst``: every net held to 1.263 ns, the layouts of both levels and their ECO
   again, and the partition's sign-off (``trans-1``)
+* ``release_1_1.rst``: the clean ``make signoff`` of release 1.1 (``release-3``), the frame margin
+  per boundary, before-and-after figures against release 1.0.1, surviving mutants, the hand-off's
+  model check miss and the release bars
