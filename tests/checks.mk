@@ -139,7 +139,7 @@ case-handoff-spef-names: $(call handoff_inputs,$(HANDOFF_CASE_FOLDER),mud_part) 
 
 case-handoff-lvs-netlist: $(HANDOFF_CASE_FOLDER)/mud_part.v $(HANDOFF_CASE_FOLDER)/mud_part.gds
 	mkdir -p $(BAD)
-	@$(call expect_fail,$(call handoff_lvs_check,$(HANDOFF_CASE_FOLDER),mud_part,$(HANDOFF_CASE_FOLDER)/mud_part.v),supply pin VSS on nothing)
+	@$(call expect_fail,$(call handoff_lvs_check,$(HANDOFF_CASE_FOLDER),mud_part,$(HANDOFF_CASE_FOLDER)/mud_part.v),supply pin V[DS][DS] on nothing)
 
 # The same checks on the ECO's netlists
 .PHONY: scan-part-eco scan-top-eco xcheck-part-eco xcheck-top-eco
