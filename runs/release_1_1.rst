@@ -178,3 +178,6 @@ partition input group's setup) to +0.004 ns, closer than at release 1.0.1 (-0.08
 ``scan_in[5]`` through a port buffer and 0.2 pF of wire to partition 1's ``scan_in``, whose first
 register is now ``wgt_data_q[22]``, and the view's lumped arc for that port takes a larger
 minimum delay than flat timing does. The miss is open for the next release (README, Open items).
+
+Release 1.1 is tag ``v1.1`` at commit f795b01, which adds only this record, the README and a fix to
+the bad case of the LVS netlist check (its expected message) to commit 69c6ace.
