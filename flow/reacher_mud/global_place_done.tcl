@@ -13,4 +13,5 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+source [file join [file dirname [info script]] port_buffers.tcl]
 source [file join [file dirname [info script]] .. common setup_report.tcl]
