@@ -21,7 +21,7 @@ include flow/model_check.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all model cases lint bench bench-part bench-weights ci signoff clean
+.PHONY: all model cases lint bench bench-part bench-weights mutant-proofs ci signoff clean
 
 all: model lint
 
@@ -47,8 +47,12 @@ bench-part:
 bench-weights:
 	$(MAKE) --no-print-directory -C tests/unit/weights
 
+# Mutants that no test can catch, each proved equivalent with a bad case that must fail
+mutant-proofs:
+	$(SHELL) tests/mutants/twiddle_exponent.sh
+
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS ?= model lint bench-weights ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
+CI_STEPS ?= model lint bench-weights mutant-proofs ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
 	mud_part-early mud_part-floorplan-check reacher_mud-early reacher_mud-floorplan-check \
 	mud_part-final reacher_mud-final scan-part scan-top xcheck-part xcheck-top check-cases
 
