@@ -35,33 +35,33 @@ reacher_mud,bench_block_cycles,1817
 reacher_mud,bench_frame_margin_cycles,836
 reacher_mud,bench_power_from_ns,68199
 reacher_mud,bench_power_to_ns,213476
-reacher_mud,cell_area_um2,743937
+reacher_mud,cell_area_um2,767538
 reacher_mud,core_area_um2,1.42685e+06
 reacher_mud,die_area_um2,8.22557e+06
 reacher_mud,excepted_endpoints,2112
 reacher_mud,exceptions,14
-reacher_mud,hold_slack_ns,0.106135
+reacher_mud,hold_slack_ns,0.091283
 reacher_mud,max_delays_ns,18.68
 reacher_mud,period_ns,8.68
-reacher_mud,power_mw,167.051
-reacher_mud,setup_slack_ns,0.451206
+reacher_mud,power_mw,175.347
+reacher_mud,setup_slack_ns,0.51189
 reacher_mud,synth_cells,41223
 reacher_mud,timed_endpoints,35561
-reacher_mud,wire_length_um,3.48669e+06
+reacher_mud,wire_length_um,3.4193e+06
 reacher_mud_eco,bench_block_cycles,1817
 reacher_mud_eco,bench_frame_margin_cycles,836
 reacher_mud_eco,bench_power_from_ns,68199
 reacher_mud_eco,bench_power_to_ns,213476
-reacher_mud_eco,cell_area_um2,769629
+reacher_mud_eco,cell_area_um2,793570
 reacher_mud_eco,core_area_um2,1.42685e+06
 reacher_mud_eco,die_area_um2,8.22557e+06
 reacher_mud_eco,excepted_endpoints,2112
 reacher_mud_eco,exceptions,14
-reacher_mud_eco,hold_slack_ns,0.10745
+reacher_mud_eco,hold_slack_ns,0.09459
 reacher_mud_eco,max_delays_ns,18.68
 reacher_mud_eco,period_ns,8.68
-reacher_mud_eco,power_mw,171.062
-reacher_mud_eco,setup_slack_ns,0.275994
+reacher_mud_eco,power_mw,179.319
+reacher_mud_eco,setup_slack_ns,0.633951
 reacher_mud_eco,synth_cells,41223
 reacher_mud_eco,timed_endpoints,35561
-reacher_mud_eco,wire_length_um,3.51245e+06
+reacher_mud_eco,wire_length_um,3.45707e+06
