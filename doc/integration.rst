@@ -131,8 +131,8 @@ replaced by their measured clock arrivals, so both ways count from the same numb
 fails when a view promises more than 0.03 ns of slack beyond the layout's in any group, corner or
 check. That bound keeps most of the 0.05 ns hold uncertainty for the chip's own errors.
 
-The layouts of run ``release-3`` gave the differences below (view minus flat, worst over the
-three corners and both folders, positive where the view is optimistic). ``runs/release_1_1.rst``
+The layouts of run ``release-4`` gave the differences below (view minus flat, worst over the
+three corners and both folders, positive where the view is optimistic). ``runs/release_1_1_1.rst``
 gives the lines of the check.
 
 .. list-table::
@@ -144,33 +144,25 @@ gives the lines of the check.
      - Setup (ns)
      - Hold (ns)
    * - ``reacher_mud``
-     - ``sb0_*``, ``sb1_*``
-     - -0.030 to +0.001
-     - -0.002 to +0.004
-   * - ``reacher_mud``
-     - ``sb2_*``
-     - -0.018 to -0.010
-     - -0.001 to +0.004
-   * - ``reacher_mud``
-     - ``sb3_*``
-     - -0.011 to -0.005
-     - -0.001
+     - ``sb0_*`` to ``sb3_*``
+     - +0.000 to +0.002
+     - -0.002 to +0.000
    * - ``reacher_mud``
      - ``ce_*``
-     - -0.003 to -0.001
-     - -0.001 to +0.002
+     - -0.003 to +0.001
+     - -0.002 to +0.002
    * - ``reacher_mud``
      - ``so_*``
-     - -0.004 to +0.000
-     - -0.001 to +0.003
+     - -0.003 to +0.001
+     - -0.001 to +0.001
    * - ``reacher_mud``
      - ``s_axi_*``, ``s_axi_phase``
-     - -0.004 to +0.000
-     - +0.000 to +0.004
+     - -0.003 to +0.001
+     - -0.001 to +0.002
    * - ``reacher_mud``
      - ``scan_in``, ``scan_out``, shift
-     - -0.042 to -0.001
-     - +0.000 to +0.040 (over the bound)
+     - -0.005 to +0.001
+     - -0.002 to +0.002
    * - ``mud_part``
      - every group, func and shift
      - -0.071 to +0.001
@@ -178,14 +170,12 @@ gives the lines of the check.
 
 Most of the difference comes from the boundary nets. A view holds each one as the pin's lumped
 capacitance, so the driver outside sees no wire resistance, and a long net reads slower at its
-pin than it is. The views can be trusted to within 0.03 ns on every group but one, and are
-pessimistic by up to 0.07 ns on the partition's long input nets. The exception is the hold of the
-top's scan inputs in shift mode. ``scan_in[5]`` reaches partition 1's ``scan_in`` through a port
-buffer and 0.2 pF of wire, and its view is 0.032 ns (frozen) and 0.040 ns (ECO) optimistic at the
-slow corner, and 0.032 ns at the typical corner after the ECO, so ``make handoff`` fails there.
-At the fast corner, where hold is judged, it is 0.020 and 0.022 ns, and those paths have 0.44 ns of
-hold slack in flat timing. Chip timing with the views should add 0.04 ns of hold margin on the
-scan inputs at the slow and typical corners.
+pin than it is. The top's input port buffers therefore stand beside their pins, and 245 of its 256
+input pins load less than 0.02 pF. Eleven (``sb3_*`` bits and ``test_mode``) load 0.05 to
+0.12 pF, where a later repair moved the port buffer towards the logic. The partition keeps its
+long input nets, on which its views are pessimistic by up to 0.07 ns. In release 1.1 the top's
+port buffers stood next to their loads, up to 1.7 mm from the pins, and the view of the scan
+inputs' hold was up to 0.040 ns optimistic.
 
 Note two points for chip timing with the views. The views carry only ``clk``, so the AXI4-Lite
 outputs other than ``s_axi_phase``, which change only at ``clk_reg`` edges, need a multicycle path
@@ -217,11 +207,11 @@ Clock tree
 ----------
 
 Each level's tree starts at its ``clk`` pin. The partition's has seven levels of buffers and
-inverters to its registers and SRAMs. The macro's has 13 or 14 levels to its own registers, 12 to
-its SRAMs, and taps the partitions' clock pins after seven or eight. The register clock gate that
-makes ``clk_reg`` (``u_clkrst.u_gate.u_cell``, an ``sg13g2_slgcp_1``) sits at level 10 of the
-macro's tree, driven by a leaf ``sg13g2_buf_8``, and reaches its 211 registers through 39 more
-cells. The layouts of run ``release-3`` gave these figures at the slow corner, with ``clk``
+inverters to its registers and SRAMs. The macro's has 11 levels of buffers to its own registers,
+10 to its SRAMs, and taps the partitions' clock pins after five or six. The register clock gate that
+makes ``clk_reg`` (``u_clkrst.u_gate.u_cell``, an ``sg13g2_slgcp_1``) sits at level 8 of the
+macro's tree, driven by a leaf ``sg13g2_buf_16``, and reaches its 211 registers through 32 more
+cells. The layouts of run ``release-4`` gave these figures at the slow corner, with ``clk``
 driven by an ``sg13g2_buf_4``.
 
 .. list-table::
@@ -232,32 +222,32 @@ driven by an ``sg13g2_buf_4``.
      - Frozen
      - ECO
    * - Transition at the macro's ``clk`` pin
-     - 0.063 ns
-     - 0.064 ns
+     - 0.057 ns
+     - 0.058 ns
    * - Transition at the register and SRAM clock pins, worst / mean
-     - 0.108 / 0.069 ns
-     - 0.096 / 0.072 ns
+     - 0.122 / 0.040 ns
+     - 0.092 / 0.041 ns
    * - Transition on the tree's nets, worst / mean
-     - 0.162 / 0.075 ns
-     - 0.164 / 0.078 ns
+     - 0.166 / 0.049 ns
+     - 0.173 / 0.050 ns
    * - Transition at the partitions' clock pins, worst / mean
-     - 0.074 / 0.064 ns
-     - 0.088 / 0.069 ns
+     - 0.074 / 0.060 ns
+     - 0.074 / 0.061 ns
    * - Insertion at the macro's registers, mean
-     - 1.719 ns
-     - 1.761 ns
+     - 1.838 ns
+     - 1.888 ns
    * - Partition, sinks worst / mean
      - 0.079 / 0.069 ns
      - 0.083 / 0.071 ns
    * - Tree cells, macro (buffers, inverters)
-     - 1,503, 60
-     - 1,503, 60
+     - 975, 0
+     - 975, 0
    * - Tree cells, partition (buffers, inverters)
      - 469, 97
      - 469, 97
    * - Worst data transition, macro / partition
-     - 1.100 / 1.088 ns
-     - 1.095 / 1.071 ns
+     - 1.127 / 1.088 ns
+     - 0.985 / 1.071 ns
 
 The library allows 2.507 ns on data and 0.595 ns at the SRAM pins. Every net of both levels is held
 to 1.263 ns, the last step of the slow library's delay tables, by the constraints of every mode, and
@@ -416,12 +406,13 @@ Power and IR drop
 The specification limits static IR drop to 3% of each rail in all. Because the drops of the levels
 add, it shares the limit as 2.0% inside a partition and 1.0% in the top, with ideal sources at the
 macro's TopMetal2 supply pins. Summed over both levels at the typical corner (1.2 V), the ECO's layouts
-drop 0.119% on ``VDD`` and 0.120% on ``VSS`` (run ``release-1``), the partition alone about 0.10%. The chip may therefore take
+drop 0.115% on ``VDD`` and 0.117% on ``VSS`` (run ``release-4``), the partition alone about 0.10%. The chip may therefore take
 up to 2.88% (about 34.5 mV) of each rail between its bumps and the macro's supply pins and stay within 3% in
 all.
 
-The sustained workload draws 169.5 mW in the ECO macro, of which 32.7 mW in each partition, at the
-typical corner (165.6 and 31.9 mW frozen).
+The sustained workload draws 179.3 mW in the ECO macro, of which 32.5 mW in each partition, at the
+typical corner (175.3 and 31.7 mW frozen, run ``release-4``). The top's own clock tree takes
+18.9 mW of the frozen figure.
 
 Reaching the partitions
 -----------------------

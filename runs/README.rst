@@ -380,6 +380,42 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - as above
      - DRC 0
      - -
+   * - release-4
+     - mud_part
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 465b6f9
+     - +0.477 / +0.303
+     - 0
+     - +0.115 / +0.092
+     - DRC 0
+     - die 1.529 mm2
+   * - release-4
+     - reacher_mud
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 465b6f9
+     - +0.512 / +0.634
+     - 0
+     - +0.091 / +0.095
+     - DRC 0
+     - die 8.226 mm2
+   * - release-4
+     - both, flat
+     - own flat timing, frozen / ECO
+     - 465b6f9
+     - +0.436 / +0.216
+     - 0
+     - +0.067 / +0.061
+     - -
+     - -
+   * - release-4
+     - all four
+     - release bars, SIGNOFF PASS
+     - 465b6f9
+     - as above
+     - 0
+     - as above
+     - DRC 0
+     - -
 
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
@@ -408,3 +444,6 @@ Records
 * ``release_1_1.rst``: the clean ``make signoff`` of release 1.1 (``release-3``), the frame margin
   per boundary, before-and-after figures against release 1.0.1, surviving mutants, the hand-off's
   model check miss and the release bars
+* ``release_1_1_1.rst``: the top's input port buffers moved to their pins, the clean ``make
+  signoff`` of release 1.1.1 (``release-4``), the hand-off's model check passing, the top's new
+  clock tree and its power, the analysis of the surviving mutants and the release bars
