@@ -122,7 +122,10 @@ insertion (mean 1.838 ns). Repair also met its 0.26 ns setup target with about 1
 flip-flops at drive 2 where release 1.1 had drive 1. The power figure is the sign-off command's, at
 the typical corner over the sustained workload of the testbench. The requirements set no power
 limit, so the larger tree stands in this release, and bounding its buffers is open for the next
-one. The flat hold slack after the ECO fell from +0.082 to +0.061 ns, still above zero with the
+one. A trial layout of the top at commit 283f995 with the tree builder given only
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8`` (``-buf_list``) built 913 tree cells of
+16,072 um2, against 33,321 um2 in release-4, and its closing round met +0.408 ns setup and
++0.100 ns hold. That trial was not signed off and its power was not measured. The flat hold slack after the ECO fell from +0.082 to +0.061 ns, still above zero with the
 0.05 ns uncertainty included.
 
 Frame margin, block time and coverage come from the RTL and the testbench, which this release
