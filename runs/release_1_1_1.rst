@@ -192,3 +192,6 @@ survivors 16, 19, 108 and 110) and 29 of 30 in the partition (survivor 8).
 Release 1.1.1 is tag ``v1.1.1`` at the commit that adds this record and the README to commit
 465b6f9's design and flow. The commits in between add the proof of partition mutant 8, the
 sign-off figures, the pictures and documents.
+
+A CI rehearsal (``.ci/run`` in a clean clone of commit 283f995 with an empty home folder) passed all
+19 steps in 15 minutes 52 seconds, the proof of partition mutant 8 among them.
