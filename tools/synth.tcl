@@ -42,6 +42,15 @@ read_rtl -top $top {*}$box_options {*}$::env(SYNTH_SOURCES)
 link_design $top
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Clock gates
+# SYNTH_CLOCK_GATE names the gate cell where a level infers gates, and SYNTH_CLOCK_GATE_BITS the
+# fewest and most registers behind one gate. The most is the fanout limit of the library, so that
+# each gate drives its registers without a tree of its own.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+    lassign $::env(SYNTH_CLOCK_GATE_BITS) least most
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $least -max_bits $most
+}
+
 # Build
 synthesize -stages $out/stages
 write_netlist {*}$netlist_options $out/$top.v

@@ -4,6 +4,10 @@
 SYNTH_EXE := gatesyn
 SYNTH_THREADS ?= 8
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+# Clock gates inferred at the top: the latch gate with a test enable, eight registers a gate at
+# least, and at most the library's fanout limit of eight
+TOP_CLOCK_GATE := sg13g2_slgcp_1
+TOP_CLOCK_GATE_BITS := 8 8
 # The synthesis log's line with the worst slack at its layout estimate
 SYNTH_SUMMARY = grep -h "FLOW-040"
 
