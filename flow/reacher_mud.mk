@@ -36,8 +36,10 @@ REACHER_MUD_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Synthesis
 # The partition is a black box with the ports of its RTL, so that synthesis of the top and its early
 # sign-off need no partition views. The units stay modules and every cell name begins with its
-# unit's path, so that layout finds each unit's cells.
-$(REACHER_MUD_SYNTH)/reacher_mud.v: $(REACHER_MUD_RTL) constraints/reacher_mud.func.sdc tools/synth.tcl
+# unit's path, so that layout finds each unit's cells. Register groups that share an enable get a
+# clock gate of their own, and its test enable is joined to scan_en at the scan swap.
+$(REACHER_MUD_SYNTH)/reacher_mud.v: $(REACHER_MUD_RTL) constraints/reacher_mud.func.sdc \
+		constraints/reacher_mud.synth.sdc tools/synth.tcl tools/tools.mk
 	mkdir -p $(REACHER_MUD_SYNTH)
 	SYNTH_TOP=reacher_mud SYNTH_OUT=$(REACHER_MUD_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_SOURCES="$(REACHER_MUD_RTL)" SYNTH_BLACKBOXES=mud_part \
@@ -46,8 +48,9 @@ $(REACHER_MUD_SYNTH)/reacher_mud.v: $(REACHER_MUD_RTL) constraints/reacher_mud.f
 		$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)" \
 	SYNTH_LEFS="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 		$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)" \
-	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*" \
-	SYNTH_SDC=constraints/reacher_mud.func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*" \
+	SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) SYNTH_CLOCK_GATE_BITS="$(TOP_CLOCK_GATE_BITS)" \
+	SYNTH_SDC=constraints/reacher_mud.synth.sdc SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_CMD) > $(REACHER_MUD_SYNTH)/synth.log 2>&1 || { tail -30 $(REACHER_MUD_SYNTH)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(REACHER_MUD_SYNTH)/synth.log
 

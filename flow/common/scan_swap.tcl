@@ -34,6 +34,32 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Test enables of the clock gates that synthesis inferred
+# Synthesis ties each inferred gate's SCE low. On scan_en the gate stays open while the chains
+# shift, as the gates of mud_clock_gate do. A tie cell that is left without a load goes.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set tied [$test_enable getNet]
+    if {$tied eq $scan_enable} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+        set driver [[lindex [$tied getITerms] 0] getInst]
+        if {[string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tied
+        }
+    }
+}
+puts "Scan swap: $gates clock gates joined to scan_en"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[dict exists $scan_twins [[$inst getMaster] getName]]} {
@@ -42,5 +68,10 @@ foreach inst [$block getInsts] {
 }
 if {$left > 0} {
     error "$left registers kept their plain flip-flop"
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$inst findITerm SCE] getNet] ne $scan_enable} {
+        error "clock gate [$inst getName] has its test enable off scan_en"
+    }
 }
 puts "Scan swap: $swapped flip-flops"
