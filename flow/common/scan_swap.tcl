@@ -37,11 +37,16 @@ foreach inst [$block getInsts] {
 # Test enables of the clock gates that synthesis inferred
 # Synthesis ties each inferred gate's SCE low. On scan_en the gate stays open while the chains
 # shift, as the gates of mud_clock_gate do. A tie cell that is left without a load goes.
-set gates 0
+# The gates are listed first, because a tie cell that goes may still lie ahead in the list of
+# instances.
+set clock_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend clock_gates $inst
     }
+}
+set gates 0
+foreach inst $clock_gates {
     set test_enable [$inst findITerm SCE]
     set tied [$test_enable getNet]
     if {$tied eq $scan_enable} {
