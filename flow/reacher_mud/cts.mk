@@ -2,6 +2,7 @@
 
 # IHP's fanout limit of 8 binds the leaves of the tree too. The layout tool's own options, a
 # bound on skew among them, come from tools/tools.mk.
-export CTS_ARGS = -sink_clustering_size 8 $(PNR_CTS_OPTIONS)
+export CTS_ARGS = -sink_clustering_size 8 -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" $(PNR_CTS_OPTIONS)
+export PRE_CTS_TCL = $(TOP_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/cts_repair.tcl
