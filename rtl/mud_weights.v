@@ -8,6 +8,8 @@
 module mud_weights (
   input wire clk,
   input wire rst_n,
+  input wire test_mode,
+  input wire scan_en,
 
   input wire [63:0] ce_data,
   input wire ce_last,
@@ -155,6 +157,7 @@ module mud_weights (
   );
 
   // Jobs
+  wire stream_computing;
   wire access_request;
   wire access_write;
   wire [8:0] access_address;
@@ -194,6 +197,7 @@ module mud_weights (
     .job_part(job_part),
     .job_zero(job_zero),
     .job_done(job_done),
+    .computing(stream_computing),
     .noise0(noise0),
     .noise1(noise1),
     .noise2(noise2),
@@ -286,9 +290,17 @@ module mud_weights (
   wire [15:0] pair_noise = pass_active ? pass_noise : stream_noise;
   wire [63:0] pair_entry = pass_active ? pass_entry : stream_entry;
 
+  // The pipeline's data clock runs while either job is in progress. Both are registers, set at
+  // the edge that starts the job and cleared at the edge after its last gains word, and advance
+  // is never high without one of them.
+  wire pair_clock_enable = stream_computing | pass_active;
+
   mud_weights_pair u_pair (
     .clk(clk),
     .rst_n(rst_n),
+    .clock_enable(pair_clock_enable),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .advance(pair_advance),
     .start(pair_start),
     .noise(pair_noise),

@@ -5,10 +5,14 @@
 // W scaling and the B terms, with one reciprocal pipeline for 1/det, 1/b00 and 1/b11. Every product
 // is registered before it is summed or rounded. Results stay in their registers for six cycles and
 // are offered to the bus or the memory in fixed cycles, and the whole pipeline holds while advance
-// is low.
+// is low. The data registers and the reciprocal run on a clock that is gated off while no job uses
+// the pipeline. The slot phase and the ages, which make every strobe, stay on clk.
 module mud_weights_pair (
   input wire clk,
   input wire rst_n,
+  input wire clock_enable,
+  input wire test_mode,
+  input wire scan_en,
   input wire advance,
   input wire start,
   input wire [15:0] noise,
@@ -51,6 +55,17 @@ module mud_weights_pair (
     end
   end
 
+  // Data clock, held open in test mode. The engine raises clock_enable with the job that drives
+  // advance, so a data register never sees advance high behind a closed gate.
+  wire data_clk;
+
+  mud_clock_gate u_gate (
+    .clk(clk),
+    .enable(clock_enable | test_mode),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
   // Offers: W words at offsets 27 to 30, b01 at 32, gains at 37. W goes back into the memory as
   // two words, each in a window of four cycles that closes at offset 28 or 29.
   assign take_even = at[5];
@@ -84,7 +99,7 @@ module mud_weights_pair (
   reg [63:0] even_copy;
   reg [63:0] odd_copy;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[5] & start) begin
       even_entry <= entry;
     end
@@ -121,7 +136,7 @@ module mud_weights_pair (
   reg signed [31:0] gram_product2;
   reg signed [31:0] gram_product3;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance) begin
       gram_product1 <= gram1_a * gram1_b;
       gram_product2 <= gram2_a * gram2_b;
@@ -145,7 +160,7 @@ module mud_weights_pair (
   reg signed [33:0] gram_pr;
   reg signed [33:0] gram_pi;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & (sum_real | sum_imag)) begin
       gram00 <= (at[1] ? noise_term : gram00) + term1;
       gram11 <= (at[1] ? noise_term : gram11) + term2;
@@ -162,7 +177,7 @@ module mud_weights_pair (
   /* verilator lint_on UNUSEDSIGNAL */
   reg [4:0] norm_shift;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[0]) begin
       norm_shift <= gram_length[4:0] - 5'd13;
     end
@@ -185,7 +200,7 @@ module mud_weights_pair (
   reg [16:0] sn;
   reg [4:0] exponent;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[1]) begin
       g00 <= g00_wide[16:0];
       g11 <= g11_wide[16:0];
@@ -203,7 +218,7 @@ module mud_weights_pair (
   reg [16:0] sn_copy;
   reg [16:0] sn_late;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[1]) begin
       gram_copy <= {g00, g11, pr, pi};
       gram_late <= gram_copy;
@@ -226,7 +241,7 @@ module mud_weights_pair (
   wire signed [17:0] single_b = at[2] ? {1'b0, g11} : at[3] ? pr : at[4] ? pi : {2'b00, det_reciprocal};
   reg signed [35:0] single_product;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance) begin
       single_product <= single_a * single_b;
     end
@@ -235,7 +250,7 @@ module mud_weights_pair (
   // Determinant sum, offsets 9 to 11
   reg signed [35:0] det;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & (at[3] | at[4] | at[5])) begin
       det <= at[3] ? single_product : det - single_product;
     end
@@ -258,7 +273,7 @@ module mud_weights_pair (
   reg [4:0] noise_shift;
   reg [4:0] noise_shift_copy;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[0]) begin
       det_mantissa <= mantissa_d;
       numerator_shift <= length_d[4:0] + exponent - 5'd30;
@@ -273,13 +288,13 @@ module mud_weights_pair (
   wire [15:0] quotient;
 
   mud_weights_recip u_recip (
-    .clk(clk),
+    .clk(data_clk),
     .advance(advance),
     .divisor(at[1] ? det_mantissa : gain_mantissa),
     .quotient(quotient)
   );
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[2]) begin
       det_reciprocal <= quotient;
     end
@@ -289,7 +304,7 @@ module mud_weights_pair (
   wire [32:0] noise_scaled = single_product[32:0] >> noise_shift_copy;
   reg [16:0] vn;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[0]) begin
       vn <= (noise_scaled > 33'd131071) ? 17'd131071 : noise_scaled[16:0];
     end
@@ -325,7 +340,7 @@ module mud_weights_pair (
   reg [33:0] product3;
   reg [33:0] product4;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance) begin
       product1 <= num1_a * num1_b;
       product2 <= num2_a * num2_b;
@@ -363,7 +378,7 @@ module mud_weights_pair (
   wire [34:0] sum3 = base3 + ({product3[33], product3} ^ {35{negate3}}) + {34'd0, negate3};
   wire [34:0] sum4 = base4 + ({product4[33], product4} ^ {35{negate4}}) + {34'd0, negate4};
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & (at[4] | at[5] | at[0])) begin
       even_n0r <= sum1;
       even_n0i <= sum2;
@@ -404,7 +419,7 @@ module mud_weights_pair (
   reg [71:0] even_reduced;
   reg [71:0] odd_reduced;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[4]) begin
       even_reduced <= {reduced_n1i, reduced_n1r, reduced_n0i, reduced_n0r};
     end
@@ -429,7 +444,7 @@ module mud_weights_pair (
   reg signed [35:0] pair1;
   reg signed [35:0] pair2;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance) begin
       pair1 <= pair1_a * pair1_b;
       pair2 <= pair2_a * pair2_b;
@@ -466,7 +481,7 @@ module mud_weights_pair (
   reg [15:0] b01_real;
   reg [15:0] b01_imag;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[4]) begin
       w00 <= {word2, word1};
     end
@@ -504,7 +519,7 @@ module mud_weights_pair (
   reg [3:0] g1_code;
   reg [3:0] g1_code_late;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & (at[3] | at[4])) begin
       gain_mantissa <= gain_normal[15:0];
     end
@@ -532,7 +547,7 @@ module mud_weights_pair (
   reg [15:0] g0;
   reg [15:0] g1;
 
-  always @(posedge clk) begin
+  always @(posedge data_clk) begin
     if (advance & at[5]) begin
       g0 <= gain_value;
     end

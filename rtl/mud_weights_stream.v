@@ -15,6 +15,7 @@ module mud_weights_stream (
   input wire [1:0] job_part,
   input wire job_zero,
   output reg job_done,
+  output reg computing,
   input wire [15:0] noise0,
   input wire [15:0] noise1,
   input wire [15:0] noise2,
@@ -127,7 +128,6 @@ module mud_weights_stream (
   wire entry_missing = need_entry & ~entry_available;
   wire bus_needed = (~converting & w_strobe) | b_strobe;
   wire bus_blocked = bus_needed & ~allowed;
-  wire computing = active & ~streaming;
 
   assign pair_advance = computing & ~entry_missing & ~bus_blocked & ~write_late;
   assign pair_start = need_even;
@@ -210,7 +210,10 @@ module mud_weights_stream (
     end
   end
 
-  // Job state
+  // Job state. computing equals active & ~streaming and is kept as a register of its own, so that
+  // it can open the pipeline's clock gate.
+  wire computing_next = job_start ? job_mode != MODE_STREAM : computing & ~(compute_done | stream_done);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -225,8 +228,10 @@ module mud_weights_stream (
       stream_entry <= 8'd0;
       stream_high <= 1'b0;
       job_done <= 1'b0;
+      computing <= 1'b0;
     end else begin
       job_done <= compute_done | stream_done;
+      computing <= computing_next;
       if (job_start) begin
         active <= 1'b1;
         mode <= job_mode;

@@ -221,6 +221,8 @@ module reacher_mud (
     mud_weights u_weights (
         .clk              (clk),
         .rst_n            (rst_core_n),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
         .ce_data          (ce_data),
         .ce_last          (ce_last),
         .ce_valid         (ce_valid),
