@@ -6,10 +6,10 @@ SEED    ?= 1
 
 SIMFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j $(THREADS)
 BENCH    := $(BUILD)/obj/Vtb_mud_weights
-SOURCES  := $(ROOT)/tests/unit/weights/tb_mud_weights.sv $(wildcard $(ROOT)/rtl/mud_weights*.v) $(ROOT)/rtl/mud_sram_est.v
+SOURCES  := $(ROOT)/tests/unit/weights/tb_mud_weights.sv $(wildcard $(ROOT)/rtl/mud_weights*.v) $(ROOT)/rtl/mud_sram_est.v $(ROOT)/rtl/mud_clock_gate.v
 
 # Runs, each a name and its plusargs
-RUNS := groups groups-ideal groups-seed2 frame frame-ideal ports w1 hazards reset
+RUNS := groups groups-ideal groups-seed2 frame frame-ideal ports w1 hazards reset gate-drain gate-clear gate-reset
 groups_ARGS       := +test=groups
 groups-ideal_ARGS := +test=groups +ideal
 groups-seed2_ARGS := +test=groups
@@ -20,6 +20,9 @@ ports_ARGS        := +test=ports
 w1_ARGS           := +test=w1
 hazards_ARGS      := +test=hazards
 reset_ARGS        := +test=reset
+gate-drain_ARGS   := +test=gate_drain
+gate-clear_ARGS   := +test=gate_clear
+gate-reset_ARGS   := +test=gate_reset
 
 .PHONY: all build
 
@@ -27,7 +30,7 @@ reset_ARGS        := +test=reset
 define run_one
 if timeout 300 $(BENCH) $($(1)_ARGS) +verilator+seed+$(or $($(1)_SEED),$(SEED)) > $(BUILD)/$(1).log 2>&1 \
 	&& grep -qx 'BENCH PASS' $(BUILD)/$(1).log; then \
-	echo "PASS $(1): $$(grep '^tb_mud_weights' $(BUILD)/$(1).log)"; \
+	echo "PASS $(1): $$(grep '^tb_mud_weights' $(BUILD)/$(1).log | tr '\n' ' ')"; \
 else \
 	echo "FAIL $(1): $(BUILD)/$(1).log"; grep -m 5 'ERROR\|Fatal\|timeout' $(BUILD)/$(1).log; \
 	failed=$$((failed + 1)); \

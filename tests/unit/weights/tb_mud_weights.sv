@@ -63,12 +63,16 @@ module tb_mud_weights;
   wire [7:0] sets_accepted;
   wire [7:0] sets_discarded;
   wire ce_framing_error;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #4.34 clk = ~clk;
 
   mud_weights u_dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .ce_data(ce_data),
     .ce_last(ce_last),
     .ce_valid(ce_valid),
@@ -654,6 +658,65 @@ module tb_mud_weights;
     armed_before <= armed;
   end
 
+  // Clock gate of the pair pipeline. The gate's enable is a register, so its value before an edge
+  // says whether that edge reaches the data registers. While it is closed the pair may drive no
+  // strobe or request, and no pair may be in flight or taken. The last pair of a job keeps age[6]
+  // after its gains word until the next job shifts it out, so that bit counts only at offsets 36
+  // and 37. A job counts as started early when its start pulse comes at most one cycle after the
+  // first edge that the gate held back.
+  wire gate_enable = u_dut.u_pair.u_gate.enable;
+  wire [5:0] pair_at = u_dut.u_pair.at;
+  wire [6:0] pair_age = u_dut.u_pair.age;
+  wire pair_strobes = u_dut.take_even | u_dut.take_odd | u_dut.w_strobe | u_dut.wb_even_open | u_dut.wb_odd_open |
+                      u_dut.b_strobe;
+  wire pair_live = (pair_age[5:0] != 6'd0) | (pair_age[6] & (pair_at[0] | pair_at[1]));
+  wire pair_taking = u_dut.pair_advance & pair_at[5] & u_dut.pair_start;
+  wire job_starting = u_dut.job_start | u_dut.pass_start;
+
+  longint clock_edges = 0;
+  longint gated_edges = 0;
+  longint data_edges = 0;
+  int gate_windows = 0;
+  int closed_length = 0;
+  int shortest_window = 0;
+  int early_starts = 0;
+  bit gate_before = 1'b0;
+
+  always @(posedge u_dut.u_pair.data_clk) data_edges++;
+
+  always @(posedge clk) begin
+    clock_edges++;
+    if (!gate_enable) begin
+      gated_edges++;
+      closed_length++;
+      if (gate_before) gate_windows++;
+      if (closed_length <= 2 && job_starting) early_starts++;
+      if (pair_strobes) begin
+        fail($sformatf("gate closed with a pair strobe or request: at %b age %b", pair_at, pair_age));
+      end
+      if (pair_live || u_dut.pair_advance) begin
+        fail($sformatf("gate closed with a pair in flight or the pipeline advancing: at %b age %b advance %b taking %b",
+                       pair_at, pair_age, u_dut.pair_advance, pair_taking));
+      end
+    end else begin
+      if (!gate_before && gate_windows > 0 && (shortest_window == 0 || closed_length < shortest_window)) begin
+        shortest_window = closed_length;
+      end
+      closed_length = 0;
+    end
+    if (!rst_n && gate_enable && !test_mode) fail("gate open in reset");
+    gate_before = gate_enable;
+  end
+
+  // Gate figures of the run, with a check that the gated clock really stopped
+  task automatic report_gate();
+    check(gated_edges > 0, "the pair's clock gate never closed");
+    check(data_edges + gated_edges == clock_edges,
+          $sformatf("gated clock gave %0d edges, expected %0d", data_edges, clock_edges - gated_edges));
+    $display("tb_mud_weights gate: %0d of %0d cycles gated off (%0.1f%%), %0d closed windows, shortest %0d cycles, %0d jobs started early",
+             gated_edges, clock_edges, 100.0 * real'(gated_edges) / real'(clock_edges), gate_windows, shortest_window,
+             early_starts);
+  endtask
 
   // Core reset in mid traffic. Everything of the arm in progress is given up, as the partitions
   // are reset too, so the sets finished so far get their final checks now.
@@ -1344,10 +1407,139 @@ module tb_mud_weights;
     disarm();
   endtask
 
+  // Clock gate scenarios. Each one checks that the case it is named for really happened, counting
+  // closed windows and the gate's value in the cycles that matter.
+  task automatic expect_closed(string what);
+    check(!gate_enable, $sformatf("gate open %s", what));
+  endtask
+
+  // Two converts back to back, so the gate closes while the first job's last pair drains and
+  // opens again for the next. Then a convert that waits behind a held pass-through and is
+  // dispatched in the first cycle after the gate closes, which is as early as the engine allows.
+  task automatic run_gate_drain();
+    int a;
+    int b;
+    int c;
+    int d;
+    int windows;
+    int starts;
+    step = "gate: converts back to back";
+    arm();
+    a = add(0, 1, FIRE);
+    b = add(1, 4, FIRE);
+    wait_taken(a, 256);
+    wait_taken(b, 256);
+    windows = gate_windows;
+    resolve_range(a, b);
+    wait_b(a, 256);
+    wait_b(b, 256);
+    settle(60);
+    expect_closed("after both converts");
+    check(gate_windows >= windows + 2, "no closed window between the two converts");
+    $display("cycle %0d: %0d closed windows over the two converts, shortest %0d cycles", cycle, gate_windows - windows,
+             shortest_window);
+    burst(4'b0011);
+    wait_all_delivered();
+
+    step = "gate: convert queued behind a pass-through";
+    c = add(2, 5, FIRE, GOOD, -1, 0);
+    d = add(3, 8, FIRE);
+    resolve(c);
+    burst(4'b0100);
+    offer_later(c);
+    wait_taken(c, 256);
+    hold(2, cycle, 900);
+    wait_taken(d, 256);
+    resolve(d);
+    starts = early_starts;
+    wait_b(d, 256);
+    check(passed_through(c), "set did not pass through");
+    check(early_starts > starts, "the convert did not start in the first cycle after the gate closed");
+    burst(4'b1000);
+    wait_all_delivered();
+    disarm();
+  endtask
+
+  // Synchronous clears while the gate is closed: a disarm with a set partly loaded and its entry
+  // fired, which the engine completes with zero words, and a cut pass-through that opens the gate
+  // from closed
+  task automatic run_gate_clear();
+    int a;
+    int b;
+    step = "gate: disarm while closed";
+    arm();
+    a = add(0, 2, FIRE, CUT, 100);
+    wait_taken(a, 100);
+    resolve(a);
+    settle(30);
+    expect_closed("before the disarm");
+    disarm();
+    burst(4'b0001);
+    wait_complete(a);
+    settle(50);
+    expect_closed("after the zero words");
+
+    step = "gate: cut pass-through from a closed gate";
+    arm();
+    b = add(1, 8, FIRE, SHORT, 60, 0);
+    resolve(b);
+    settle(20);
+    expect_closed("before the pass-through");
+    burst(4'b0010);
+    offer_later(b);
+    wait_all_delivered();
+    check(passed_through(b), "cut set did not pass through");
+    disarm();
+  endtask
+
+  // Test mode on an idle engine, then a core reset with the gate closed, and an arm and an
+  // estimate word in the first cycle after the reset
+  task automatic run_gate_reset();
+    int a;
+    int b;
+    int c;
+    longint edges;
+    step = "gate: test mode";
+    expect_closed("on the idle engine");
+    edges = data_edges;
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (16) begin
+      @(negedge clk);
+      check(gate_enable, "gate closed in test mode");
+    end
+    test_mode = 1'b0;
+    check(data_edges - edges == 16, $sformatf("%0d edges of the gated clock in 16 cycles of test mode", data_edges - edges));
+
+    step = "gate: core reset with the gate closed";
+    arm();
+    a = add(1, 3, FIRE);
+    wait_taken(a, 256);
+    resolve(a);
+    wait_b(a, 256);
+    settle(40);
+    expect_closed("before the reset");
+    reset_assert(4);
+    expect_closed("in reset");
+    b = add(2, 6, FIRE);
+    c = add(0, 7, FIRE, GOOD, -1, 0);
+    reset_release(b);
+    step = "gate: first access after the reset";
+    wait_taken(b, 256);
+    resolve_range(b, c);
+    wait_b(b, 256);
+    burst(4'b0101);
+    offer_later(c);
+    wait_all_delivered();
+    check(passed_through(c), "set did not pass through");
+    disarm();
+  endtask
+
   // Run
   task automatic finish_run();
     string run_name = test_name;
     if (ideal) run_name = {test_name, " ideal"};
+    report_gate();
     $display("tb_mud_weights test=%s: %0d checks, %0d errors, %0d cycles", run_name, checks, errors, cycle);
     if (errors != 0) begin
       $display("BENCH FAIL");
@@ -1392,6 +1584,9 @@ module tb_mud_weights;
       "w1": run_w1();
       "hazards": run_hazards();
       "reset": run_reset();
+      "gate_drain": run_gate_drain();
+      "gate_clear": run_gate_clear();
+      "gate_reset": run_gate_reset();
       default: $fatal(1, "unknown test %s", test_name);
     endcase
     epilogue();
