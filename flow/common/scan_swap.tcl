@@ -37,11 +37,15 @@ foreach inst [$block getInsts] {
 # Test enables of the clock gates that synthesis inferred
 # Synthesis ties each inferred gate's SCE low. On scan_en the gate stays open while the chains
 # shift, as the gates of mud_clock_gate do. A tie cell that is left without a load goes.
-set gates 0
+set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-        continue
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
     }
+}
+set joined 0
+set ties {}
+foreach inst $gates {
     set test_enable [$inst findITerm SCE]
     set tied [$test_enable getNet]
     if {$tied eq $scan_enable} {
@@ -49,16 +53,23 @@ foreach inst [$block getInsts] {
     }
     $test_enable disconnect
     $test_enable connect $scan_enable
-    incr gates
-    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
-        set driver [[lindex [$tied getITerms] 0] getInst]
-        if {[string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $tied
-        }
+    incr joined
+    if {$tied ne "NULL" && $tied ni $ties} {
+        lappend ties $tied
     }
 }
-puts "Scan swap: $gates clock gates joined to scan_en"
+foreach tied $ties {
+    set pins [$tied getITerms]
+    if {[llength $pins] != 1} {
+        continue
+    }
+    set driver [[lindex $pins 0] getInst]
+    if {[string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+    }
+}
+puts "Scan swap: $joined clock gates joined to scan_en"
 
 set left 0
 foreach inst [$block getInsts] {
