@@ -96,7 +96,7 @@ reacher_mud-place: $(REACHER_MUD_RESULTS)/3_place.odb
 
 # Clock tree and repair against the port budgets
 $(REACHER_MUD_RESULTS)/4_cts.odb: $(REACHER_MUD_RESULTS)/3_place.odb flow/reacher_mud/cts.mk \
-		flow/reacher_mud/clock_tree.tcl flow/common/cts_repair.tcl tools/tools.mk
+		flow/reacher_mud/clock_tree.tcl flow/reacher_mud/clock_balance.tcl flow/common/cts_repair.tcl tools/tools.mk
 	$(REACHER_MUD_ORFS) do-cts
 
 reacher_mud-cts: $(REACHER_MUD_RESULTS)/4_cts.odb

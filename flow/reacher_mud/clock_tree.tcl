@@ -122,13 +122,19 @@ foreach inst $partitions {
 # Stretches
 # Every other sink goes to the tap of its stretch. The SRAMs read and write at their clock pins,
 # with 6.6 ns from clock to output at the slow corner, so each is clocked from the net ahead of its
-# stretch's tap, three stages before the registers. The register clock gate joins the same net,
-# since its own tree of two levels follows it.
+# stretch's tap, three stages before the registers. The register clock gate drives about 50 sinks,
+# inferred gates among them, and its registers came 0.5 ns after the others when it was clocked
+# there too, so it is clocked from the trunk's centre instead.
 set early_nets {}
 foreach name $level_names {
     lappend early_nets [get_name [get_nets -of_objects [get_pins $name/A]]]
 }
 set root_net_object [$block findNet $root_net]
+set wide_gates {}
+
+# A stretch with clock gates has a second tap beside the first for them, so that the gates' own
+# trees can be balanced against the free registers by delaying the register tap as a whole.
+set gate_nets {}
 foreach iterm [$root_net_object getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || [string match clock_* [$inst getName]]} {
@@ -140,11 +146,44 @@ foreach iterm [$root_net_object getITerms] {
     if {$is_gate} {
         set gated_loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
     }
-    if {[lsearch -exact $srams $inst] >= 0 || $gated_loads > 9} {
+    if {$gated_loads > 9 && [[[[$inst findITerm GCLK] getNet] getTermBBox] dx] > $stretch_width * $dbu} {
+        lappend wide_gates $inst
+    } elseif {$gated_loads > 9} {
+        move_sink $iterm $centre
+    } elseif {[lsearch -exact $srams $inst] >= 0} {
         move_sink $iterm [lindex $early_nets $index]
+    } elseif {$is_gate} {
+        if {![dict exists $gate_nets $index]} {
+            set location [[$block findInst [lindex $level_names $index]] getLocation]
+            dict set gate_nets $index [trunk_buffer clock_gates_$index sg13g2_buf_8 \
+                [microns [lindex $location 0]] [microns [lindex $location 1]] [lindex $early_nets $index]]
+        }
+        move_sink $iterm [dict get $gate_nets $index]
     } else {
         move_sink $iterm [lindex $tap_nets $index]
     }
+}
+
+# Gates over several stretches
+# The weight engine's coarse gate feeds about 260 inferred gates spread over 2.4 mm, and its own
+# tree takes some 1.4 ns. Such a gate is moved to the middle of its sinks on the trunk's row and
+# clocked from the root, ahead of the whole trunk, so that its registers end near the others. The
+# POST hook mends the enable wires that the move stretches.
+foreach inst $wide_gates {
+    set west 1e12
+    set east -1e12
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+            set load_x [lindex [[$load getInst] getLocation] 0]
+            set west [expr {min($west, $load_x)}]
+            set east [expr {max($east, $load_x)}]
+        }
+    }
+    set x [expr {int(($west + $east) / 2)}]
+    $inst setLocation $x [expr {int($trunk_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    move_sink [$inst findITerm CLK] $root_net
+    puts "Clock trunk: [$inst getName] at x [microns $x] um, clocked from the root"
 }
 
 # Gated nets
@@ -167,7 +206,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Clock trunk: [llength $gated_nets] gated nets get a tree"
-foreach net $tap_nets {
+foreach net [concat $tap_nets [dict values $gate_nets]] {
     puts "Clock trunk: tree on $net, [expr {[llength [[$block findNet $net] getITerms]] - 1}] sinks"
 }
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $tap_nets $gated_nets]}"
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[concat $tap_nets [dict values $gate_nets] $gated_nets]}"
