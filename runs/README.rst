@@ -416,6 +416,15 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - as above
      - DRC 0
      - -
+   * - clock-2
+     - reacher_mud
+     - closing round, sign-off clocks, electrical and slack
+     - aecbb53
+     - +0.343
+     - 0
+     - +0.061
+     - -
+     - die 8.226 mm2
 
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
@@ -447,3 +456,5 @@ Records
 * ``release_1_1_1.rst``: the top's input port buffers moved to their pins, the clean ``make
   signoff`` of release 1.1.1 (``release-4``), the hand-off's model check passing, the top's new
   clock tree and its power, the analysis of the surviving mutants and the release bars
+* ``top_clock_balance.rst``: the top's clock tree with the weight engine's coarse gate, its
+  branches delayed to balance gated and free registers, and its arrivals by group (``clock-2``)
