@@ -781,8 +781,9 @@ Test
      - ``clk`` 40 ns, every register on it
 
 The design uses full scan. Every register is a scan flip-flop of the ``sg13g2_sdfrbp_1`` family,
-and every clock gate is an ``sg13g2_slgcp_1`` behind ``mud_clock_gate``, with its test enable on
-``scan_en``. In test mode the divider's clock gate is forced open, so ``clk_reg`` equals ``clk``, and
+and every clock gate is an ``sg13g2_slgcp_1``, written in the RTL through ``mud_clock_gate`` or
+inferred by synthesis at the top (see Power), with its test enable on ``scan_en``. In test mode the
+divider's clock gate and the coarse gates are forced open, so ``clk_reg`` equals ``clk``, and
 the reset synchronizers are bypassed so that both resets come straight from their pins. The tester
 holds both reset pins high while it shifts.
 
@@ -793,6 +794,162 @@ none ends on the first stage of a synchronizer. The RTL ties ``scan_out`` to zer
 replaces the ties. Shift runs at 25 MHz.
 
 The SRAMs are not scan tested, and their BIST ports are tied off.
+
+Power
+-----
+
+Release 1.1.1 took 31.7 mW a partition and 175.3 mW with its partitions at the typical corner over
+the sustained workload (run ``release-4``, the sign-off command's figure). The partition's 2,950
+registers and the top's 5,397 all ran on the free clock, and the top's tree of 975 cells took
+18.9 mW on its own. Release 1.2 stops the clock of register groups while they cannot load, and
+builds the top's tree by script. The function at every port is cycle for cycle that of release
+1.1.1.
+
+Clock gates
+~~~~~~~~~~~
+
+Two kinds of gate are used, both ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Coarse gates
+are written in the RTL through ``mud_clock_gate`` in front of a unit whose registers load every
+cycle but idle for long stretches. Fine gates are inferred by synthesis at the top only, one for
+each group of at least eight registers that share a load enable, with at most eight registers
+behind one gate (the library's fanout limit), so a gate takes the place of a leaf buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 14 52
+
+   * - Level
+     - Gate
+     - Registers
+     - Enable, opening and closing
+   * - top
+     - ``u_clkrst.u_gate``
+     - 211
+     - the divider's ``phase``, so ``clk_reg`` runs at half rate (see Clocks)
+   * - top
+     - ``u_weights.u_pair.u_gate``
+     - 2,100
+     - the OR of two registers, the stream's ``computing`` and the pass-through's ``active``. Both
+       are set at the edge that starts a computing job and cleared at the edge after its last
+       gains word (offset 37 of bin pair 127). The pair pipeline advances only while one of them
+       is set, so every load of a gated register sees an edge.
+   * - top
+     - 563 inferred gates
+     - 4,192 bits
+     - the load enable of each group, as the RTL writes it. A group's clock runs only in the
+       cycles in which it loads.
+   * - partition
+     - ``u_datapath_gate``
+     - 1,386
+     - ``datapath_hold != 0``, a four-bit count on the free clock that a block marker or an issued
+       operation loads with 8 and that counts down to 0. It clocks the complex multipliers, the
+       operand, result and pass-decode registers and the port B read data.
+   * - partition
+     - ``u_crossbar_gate``
+     - 256
+     - the datapath gate's enable, or either of two readout tags (``readout_fetch`` and
+       ``readout_cross``). It clocks the port A read data and the crossbar's A words, which also
+       carry the symbol readout.
+
+What a gate holds back never drives a memory enable, a valid, a strobe or a request. The weight
+engine's slot phase ``at`` and pair ages ``age``, which make every strobe, request and window of
+the pair pipeline, stay on the free clock, as do the partition's sequencer and its bank enables.
+A memory's clock pin is never gated: a gated memory clock would stop a write half done, and a
+free memory clock with an enable held high by a stopped register would repeat the last access in
+every cycle. Also free-running are the reset synchronizers and the partition reset registers in
+``mud_clkrst``, the divider, the crossing synchronizers, the register domain (on ``clk_reg``),
+and the partition's enable registers, of which there are about 980 (see below).
+
+An operation issued in cycle i loads gated registers from the third edge after its issue to the
+ninth (the result of a late pass: the w1 pass with three multipliers, every butterfly pass with
+two), and the datapath gate passes the second to ninth edges after the count is loaded, so 8 is
+the least count that covers the pipeline. A readout group granted in cycle g needs the third and
+fourth edges after its grant, which its two tags open one cycle ahead. The weight engine's gate
+opens at least three cycles before the first entry of a job is taken, because between jobs the slot
+phase rests in the third cycle of its slot, and it closes for at least two cycles between jobs.
+
+A coarse gate's enable is a register, or an OR of a few, because the gate sits earlier in the clock
+tree than its registers and its enable has less time. The latch in the gate passes the edge after
+the one that loads its enable register, so each enable is set one cycle ahead of the first load.
+Reset clears the weight engine's job flags, so its gate is closed in reset and opens with the first
+job after it. Reset loads the partition's count, so its gates are open in reset and for eight cycles
+after it.
+
+In test mode every coarse gate is held open by ``test_mode``, so capture clocks every register, and
+``scan_en`` opens every gate, inferred ones too, while the chains shift. The layout joins the
+inferred gates' test enables to ``scan_en`` when it swaps in the scan flip-flops.
+
+The partition keeps its 980 registers with a load enable (mainly the weight store in ``u_wgt``) on
+multiplexers. Gating them would remove about 14,000 um2 of multiplexers and bring the partition's
+starting utilization to about 50.3% in the frozen outline, outside the 52% target. Their gating
+waits for a derivative with a new partition outline.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree is built by ``flow/reacher_mud/clock_tree.tcl`` before the tree builder runs. A trunk
+of strong buffers runs from the ``clk`` pin along the strip of the top's own logic, branching in
+halves and quarters to eight taps, one for each stretch of about 500 um. The tree builder then
+clusters each stretch's sinks by location and builds its leaves from ``sg13g2_buf_2``, ``_4`` and
+``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 0.9 ns ahead
+of the top's registers, which is the latency of the partition's own tree. The SRAMs and the
+divider's gate are tapped ahead of their stretch's leaves. The partition keeps its own tree
+structure from release 1.1.1, with the gated branch balanced against the free one under the same
+skew bound.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The estimate takes each group's figures from release 1.1.1's power run at the typical corner. A
+scan flip-flop takes about 3.2 uW at its clock pin at 115.2 MHz (28 fJ a cycle) and about 5.8 uW in
+all in the partition's pipeline. A leaf buffer (``sg13g2_buf_4``, 8.8 uW) serves about 6.5
+registers, so about 1.35 uW a register. While a gate is closed its registers hold their data, so
+they save their clock-pin share and their leaf buffers' share. A gate costs about 2 uW at its own
+clock pin. The closed share of each gate is its share of the sustained workload's cycles
+(``make sram-estimate`` counts it for the RTL gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 18 26
+
+   * - Group
+     - Registers
+     - Closed share
+     - Expected saving
+     - Basis
+   * - partition, datapath and crossbar gates
+     - 1,642
+     - about 0.22
+     - about 1.6 mW
+     - registers x closed share x (3.2 + 1.35) uW
+   * - top, inferred gates
+     - 4,192
+     - about 0.85
+     - about 11 mW, less 1.3 mW for the gates
+     - registers x 3.2 uW x closed share; the removed multiplexers save a little more
+   * - top, weight engine coarse gate
+     - 2,100
+     - about 0.3
+     - about 0.8 mW
+     - the inferred gates and leaf buffers behind it, in its closed cycles
+   * - top, designed tree
+     - -
+     - -
+     - about 8 mW
+     - release 1.1.1's 18.9 mW tree against the 10.9 mW of release 1.1's
+
+The goals are at most 30.5 mW a partition and at most 157 mW with the top, 10% below release
+1.1.1, on the sign-off command's figure for the frozen design.
+
+SRAM power
+~~~~~~~~~~
+
+The sign-off command weighs each SRAM access by the product of the enable pins' probabilities, as if
+they were independent, and so gives about 1.25 mW a bank where the access counts give about 3.3 mW.
+``make sram-estimate`` runs the workload on the RTL with a counter on every SRAM port and prices each
+cycle's port state with the typical Liberty's energy (36.0 pJ a read and 42.3 pJ a write on a bank).
+It gives about 13 mW for a partition's four banks. Gating changes no access, so the saving is the same
+in both figures, and the power figures of this design are estimates of that kind.
 
 Sizes
 -----
