@@ -8,6 +8,7 @@
     "rtl/mud_part_seq.v",
     "rtl/mud_part_smp.v",
     "rtl/mud_part_wgt.v",
+    "rtl/mud_clock_gate.v",
     "rtl/mud_sram_2p.v",
     "rtl/mud_xform_add4.v",
     "rtl/mud_xform_cmul.v",
@@ -32,7 +33,6 @@
     "top": "reacher_mud_tb",
     "files": [
       "rtl/mud_clkrst.v",
-      "rtl/mud_clock_gate.v",
       "rtl/mud_collect.v",
       "rtl/mud_dist.v",
       "rtl/mud_regs.v",

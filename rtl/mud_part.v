@@ -4,15 +4,18 @@
 // symbols of block N-1 are read out of that buffer ahead of the refill with block
 // N+1. Sample groups, symbol readout and weight groups use bank port A on cycles
 // stolen from the butterfly, which otherwise reads on port A and writes on port B.
+// The butterfly datapath and the bank read-data registers sit behind two clock gates,
+// open while a block is processed and, for the crossbar's A words, while a readout
+// group passes.
 module mud_part #(
   parameter CMUL_COUNT = 3
 ) (
   input         clk,
   input         rst_n,
   // Test ports serve the scan chains stitched in layout
-  /* verilator lint_off UNUSEDSIGNAL */
   input         test_mode,
   input         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [3:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output [3:0]  scan_out,
@@ -144,6 +147,7 @@ module mud_part #(
   wire [7:0]   cross_select;
   wire [1:0]   cross_select_b;
   wire [5:0]   op_twiddle;
+  wire         readout_fetch;
   wire         readout_cross;
   wire         readout_capture;
   wire         next_valid;
@@ -195,6 +199,7 @@ module mud_part #(
     .cross_select    (cross_select),
     .cross_select_b  (cross_select_b),
     .op_twiddle      (op_twiddle),
+    .readout_fetch   (readout_fetch),
     .readout_cross   (readout_cross),
     .readout_capture (readout_capture),
     .next_valid      (next_valid),
@@ -309,6 +314,41 @@ module mud_part #(
     end
   end
 
+  // Datapath clock gates. The datapath gate stays open from a block's marker until
+  // DATAPATH_DRAIN edges after its last busy cycle. The last register that an
+  // operation loads is the result of a late pass, nine edges after its issue, and
+  // the gate passes edges two to DRAIN + 1 after the cycle that loads the counter.
+  // The crossbar gate also opens for the two edges that load a readout group's read
+  // data and crossbar words. No bank enable, valid or request is behind either gate.
+  localparam [3:0] DATAPATH_DRAIN = 4'd8;
+  reg  [3:0] datapath_hold;
+  wire       datapath_open = datapath_hold != 4'd0;
+  wire       datapath_clock;
+  wire       crossbar_clock;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      datapath_hold <= DATAPATH_DRAIN;
+    else if (marker || busy)
+      datapath_hold <= DATAPATH_DRAIN;
+    else if (datapath_open)
+      datapath_hold <= datapath_hold - 4'd1;
+  end
+
+  mud_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_open | test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clock)
+  );
+
+  mud_clock_gate u_crossbar_gate (
+    .clk         (clk),
+    .enable      (datapath_open | readout_fetch | readout_cross | test_mode),
+    .test_enable (scan_en),
+    .gated_clk   (crossbar_clock)
+  );
+
   // Banks with read data registered at each macro
   wire [127:0] port_a_din = port_a_weight ? weight_words : sample_words;
   wire [127:0] result;
@@ -317,8 +357,11 @@ module mud_part #(
   reg  [127:0] read_data_a;
   reg  [127:0] read_data_b;
 
-  always @(posedge clk) begin
+  always @(posedge crossbar_clock) begin
     read_data_a <= port_a_dout;
+  end
+
+  always @(posedge datapath_clock) begin
     read_data_b <= port_b_dout;
   end
 
@@ -392,7 +435,8 @@ module mud_part #(
   mud_xform_core #(
     .CMUL_COUNT (CMUL_COUNT)
   ) u_core (
-    .clk             (clk),
+    .clk             (datapath_clock),
+    .crossbar_clk    (crossbar_clock),
     .pass            (pass),
     .ampl            (block_ampl),
     .read_data_a     (read_data_a),

@@ -56,6 +56,7 @@ module mud_part_seq #(
   output     [7:0]  cross_select,
   output     [1:0]  cross_select_b,
   output     [5:0]  op_twiddle,
+  output            readout_fetch,
   output            readout_cross,
   output            readout_capture,
   output            next_valid,
@@ -300,6 +301,7 @@ module mud_part_seq #(
       readout_pipe <= {readout_pipe[3:1], readout_grant};
   end
 
+  assign readout_fetch = readout_pipe[2];
   assign readout_cross = readout_pipe[3];
   assign readout_capture = readout_pipe[4];
 

@@ -3,11 +3,14 @@
 // complex multipliers and the DIT additions or weighting sums, one register stage
 // each. One radix-4 adder serves both the DIF and the DIT passes. With fewer than
 // four multipliers an operation may spread its products over two cycles (beats),
-// and the operand and result delay registers line them up again.
+// and the operand and result delay registers line them up again. The crossbar's A
+// words also carry the readout, so that stage has a clock of its own, which runs
+// for readout groups while the rest of the datapath is stopped between blocks.
 module mud_xform_core #(
   parameter CMUL_COUNT = 3
 ) (
   input              clk,
+  input              crossbar_clk,
   input      [4:0]   pass,
   input      [7:0]   ampl,
   input      [127:0] read_data_a,
@@ -73,9 +76,12 @@ module mud_xform_core #(
       crossed[m * 32 +: 32] = read_data_a[cross_select[m * 2 +: 2] * 32 +: 32];
   end
 
-  always @(posedge clk) begin
+  always @(posedge crossbar_clk) begin
     for (m = 0; m < 8; m = m + 1)
       cross_a[m * 16 +: 16] <= mapping ? clamp(crossed[m * 16 +: 16], limit) : crossed[m * 16 +: 16];
+  end
+
+  always @(posedge clk) begin
     cross_b[31:0] <= read_data_b[cross_select_b * 32 +: 32];
     cross_b[63:32] <= read_data_b[select_far * 32 +: 32];
   end
