@@ -30,6 +30,13 @@ module mud_part_tb;
   //   early    the engine's order for a set whose entry fires a block ahead: all B words
   //            from the marker before its burst, all W words once the burst has started
   //   engine   early and late sets in turn
+  //   drain    each block's marker waits for the finish of the block before it, by a
+  //            different number of cycles each time, so that markers meet the datapath
+  //            gate while it drains, in its first closed cycle and after a longer close
+  //   clear    clearing writes to STATUS, DROPS, WAITS and OVERRUNS while the datapath
+  //            gate is closed
+  //   quiet    rst_n pulsed while the datapath gate is closed, released one cycle before
+  //            the marker of block 7, with a register write in that first cycle
   // The last three use every allowance and check that no word and no group write
   // waits longer than its own hold-off needs.
   // Each scenario also clears a register in the cycle of one of its events, which
@@ -94,6 +101,43 @@ module mud_part_tb;
     .reg_rdata   (reg_rdata)
   );
 
+  // Reference device with its clock gates held open by test_mode. Every output must
+  // match the gated device in every cycle.
+  logic [47:0] reference_sym_data;
+  logic        reference_sym_last;
+  logic        reference_sym_valid;
+  logic        reference_wgt_ready;
+  logic [7:0]  reference_reg_rdata;
+  logic [3:0]  reference_scan_out;
+
+  mud_part #(
+    .CMUL_COUNT (CMUL_COUNT)
+  ) u_reference (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (1'b1),
+    .scan_en     (1'b0),
+    .scan_in     (4'd0),
+    .scan_out    (reference_scan_out),
+    .smp_i       (smp_i),
+    .smp_q       (smp_q),
+    .smp_valid   (smp_valid),
+    .smp_block   (smp_block),
+    .burst_start (burst_start),
+    .wgt_data    (wgt_data),
+    .wgt_addr    (wgt_addr),
+    .wgt_valid   (wgt_valid),
+    .wgt_ready   (reference_wgt_ready),
+    .sym_data    (reference_sym_data),
+    .sym_last    (reference_sym_last),
+    .sym_valid   (reference_sym_valid),
+    .sym_ready   (sym_ready),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_write   (reg_write),
+    .reg_rdata   (reference_reg_rdata)
+  );
+
   int errors = 0;
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
@@ -117,6 +161,26 @@ module mud_part_tb;
 
   // Sample stream with block markers and burst starts
   int marker_block = -1;
+  int finishes = 0;
+  always @(posedge clk) begin
+    if (u_dut.finished)
+      finishes <= finishes + 1;
+  end
+
+  // In drain, blocks 1, 2, 9 and 10 come at six cycles a sample, faster than they are
+  // processed. The first sample of the block after each then goes DRAIN_WAIT[b] falling
+  // edges after the finish of block b - 2, and its marker follows two cycles later. The
+  // datapath gate closes in the eighth cycle after a finish, so a wait of 5 puts the
+  // marker there. The fast blocks stay inside one burst, because a set whose blocks
+  // come faster than the specification's rate can be overwritten before it is read.
+  localparam int DRAIN_WAIT [0:BLOCKS + PAD_BLOCKS - 1] = '{0, 0, 3, 5, 0, 0, 0, 0, 0, 0, 12, 0};
+
+  function automatic bit drain_fast(int b);
+    return scenario == "drain" && (b == 1 || b == 2 || b == 9 || b == 10);
+  endfunction
+  // In quiet, rst_n is low for the last cycles before the marker of block 7
+  localparam int QUIET_RESET = 8;
+  bit quiet_reset = 1'b0;
 
   initial begin : samples_drive
     @(posedge rst_n);
@@ -125,7 +189,26 @@ module mud_part_tb;
       for (int n = 0; n < 256; n++) begin
         logic [23:0] word;
         word = b < BLOCKS ? samples[256 * b + n] : 24'd0;
+        if (n == 0 && drain_fast(b - 1)) begin
+          wait (finishes >= b - 1);
+          repeat (DRAIN_WAIT[b]) @(negedge clk);
+        end
+        if (scenario == "quiet" && n == 0 && b == RESTART_BLOCK) begin
+          if (u_dut.datapath_open)
+            fail("datapath gate open when the quiet reset starts");
+          quiet_reset <= 1'b1;
+          rst_n <= 1'b0;
+          repeat (QUIET_RESET) @(negedge clk);
+          rst_n <= 1'b1;
+          reg_addr <= 4'd0;
+          reg_wdata <= blocks[RESTART_BLOCK][7:0];
+          reg_write <= 1'b1;
+        end
         @(negedge clk);
+        if (scenario == "quiet" && quiet_reset) begin
+          reg_write <= 1'b0;
+          quiet_reset <= 1'b0;
+        end
         smp_i <= word[11:0];
         smp_q <= word[23:12];
         smp_valid <= 1'b1;
@@ -137,7 +220,7 @@ module mud_part_tb;
         smp_valid <= 1'b0;
         smp_block <= 1'b0;
         burst_start <= 1'b0;
-        repeat (SPACING - 2) @(negedge clk);
+        repeat ((drain_fast(b) ? 6 : SPACING) - 2) @(negedge clk);
       end
     end
   end
@@ -337,6 +420,126 @@ module mud_part_tb;
   always @(posedge clk) begin
     if (rst_n && $isunknown({sym_valid, sym_last, wgt_ready, reg_rdata, scan_out}))
       fail("control output unknown");
+  end
+
+  // Outputs against the reference device
+  always @(posedge clk) begin
+    if ({sym_data, sym_last, sym_valid, wgt_ready, reg_rdata, scan_out} !==
+        {reference_sym_data, reference_sym_last, reference_sym_valid, reference_wgt_ready, reference_reg_rdata,
+         reference_scan_out})
+      fail($sformatf("outputs differ from the ungated reference: sym_data %h/%h, valid %b/%b, rdata %h/%h",
+                     sym_data, reference_sym_data, sym_valid, reference_sym_valid, reg_rdata, reference_reg_rdata));
+  end
+
+  // Clock gates. The latch holds the enable of the low phase for the next rising edge,
+  // so each gate's pass flag is taken at the falling edge.
+  bit     datapath_pass = 1'b1;
+  bit     crossbar_pass = 1'b1;
+  longint datapath_stops = 0;
+  longint crossbar_stops = 0;
+  longint datapath_edges = 0;
+  longint crossbar_edges = 0;
+  longint gate_cycles = 0;
+  longint busy_stops = 0;
+  longint busy_cycles = 0;
+  longint first_marker = -1;
+  longint last_finish = -1;
+
+  always @(negedge clk) begin
+    datapath_pass = u_dut.u_datapath_gate.enable;
+    crossbar_pass = u_dut.u_crossbar_gate.enable;
+  end
+
+  always @(posedge u_dut.datapath_clock) datapath_edges++;
+  always @(posedge u_dut.crossbar_clock) crossbar_edges++;
+
+  // Bench copies of the pipeline tags, one bit a cycle back: issue_tag[j - 1] is the
+  // issue of cycle E - j at rising edge E. An operation loads gated registers from its
+  // read data (edge 3 after its issue) to its late-pass result (edge 9), a readout group
+  // loads the read data and crossbar words (edges 3 and 4), and a marker's pass reaches
+  // the pass decode at edge 2.
+  bit [8:0] issue_tag = '0;
+  bit [3:0] readout_tag = '0;
+  bit [1:0] marker_tag = '0;
+
+  always @(posedge clk) begin
+    issue_tag = {issue_tag[7:0], u_dut.u_seq.issue};
+    readout_tag = {readout_tag[2:0], u_dut.readout_grant};
+    marker_tag = {marker_tag[0], u_dut.marker};
+    if (rst_n) begin
+      gate_cycles++;
+      if (!datapath_pass)
+        datapath_stops++;
+      if (!crossbar_pass)
+        crossbar_stops++;
+      if (first_marker >= 0 && last_finish < 0) begin
+        busy_cycles++;
+        if (!datapath_pass)
+          busy_stops++;
+      end
+    end
+
+    // Nothing that the butterfly's own operations drive is asserted behind a closed
+    // datapath gate: bank port B enables, the sequencer's operation valids and its
+    // port A reads other than a readout group's
+    if (rst_n && !datapath_pass) begin
+      for (int k = 0; k < 4; k++) begin
+        if (u_dut.port_b_read[k % 2] || u_dut.port_b_write[k % 2])
+          fail($sformatf("bank %0d port B enabled behind the closed datapath gate", k));
+      end
+      if (u_dut.u_seq.valid_pipe != 8'd0 || u_dut.write_valid || u_dut.u_seq.issue)
+        fail("an operation is valid behind the closed datapath gate");
+      if (u_dut.port_a_read != 4'd0 && !u_dut.u_seq.readout_pipe[1])
+        fail("a port A read of an operation behind the closed datapath gate");
+    end
+
+    // Every edge that a valid tag needs is passed
+    if (rst_n && !datapath_pass && (issue_tag[8:2] != 7'd0 || marker_tag[1]))
+      fail("the datapath gate stops an edge that an operation or a pass decode needs");
+    if (rst_n && !crossbar_pass && readout_tag[3:2] != 2'd0)
+      fail("the crossbar gate stops an edge that a readout group needs");
+  end
+
+  always @(posedge clk) begin
+    if (u_dut.marker && first_marker < 0)
+      first_marker <= cycle;
+    if (u_dut.finished && finishes == BLOCKS - 1)
+      last_finish <= cycle;
+  end
+
+  // Clearing writes while the datapath gate is closed, once in every gap between blocks
+  int gap_clears = 0;
+  bit gap_cleared = 1'b0;
+  always @(negedge clk) begin
+    if (u_dut.marker)
+      gap_cleared <= 1'b0;
+    if (scenario == "clear" && !gap_cleared && !u_dut.u_datapath_gate.enable && finishes > 0 && !reg_write) begin
+      gap_cleared <= 1'b1;
+      fork
+        begin
+          reg_write_word(4'd1, 8'h07);
+          reg_write_word(4'd4, 8'd0);
+          reg_write_word(4'd5, 8'd0);
+          reg_write_word(4'd6, 8'd0);
+        end
+      join_none
+      gap_clears <= gap_clears + 1;
+    end
+  end
+
+  // Markers against the datapath gate: while it drains, in its first closed cycle, later
+  int markers_draining = 0;
+  int markers_first_closed = 0;
+  int markers_closed = 0;
+  bit datapath_was_open = 1'b1;
+  always @(posedge clk) begin
+    datapath_was_open <= u_dut.datapath_open;
+    if (u_dut.marker && !u_dut.busy && u_dut.datapath_open)
+      markers_draining <= markers_draining + 1;
+    if (u_dut.marker && !u_dut.datapath_open && datapath_was_open)
+      markers_first_closed <= markers_first_closed + 1;
+    if (u_dut.marker && !u_dut.datapath_open && !datapath_was_open)
+      markers_closed <= markers_closed + 1;
   end
 
   // Block cycle counts, and the largest since the clearing write of the event check
@@ -665,6 +868,22 @@ module mud_part_tb;
     reg_read_word(4'd0, value);
     if (value != blocks[BLOCKS - 1][7:0])
       fail($sformatf("AMPL %h", value));
+
+    // Clock gates
+    $display("clock gates: datapath stopped %0d of %0d edges (%.1f%%), crossbar %0d (%.1f%%), datapath from the first marker to the last finish %0d of %0d (%.1f%%)",
+             datapath_stops, gate_cycles, 100.0 * datapath_stops / gate_cycles,
+             crossbar_stops, 100.0 * crossbar_stops / gate_cycles,
+             busy_stops, busy_cycles, 100.0 * busy_stops / (busy_cycles > 0 ? busy_cycles : 1));
+    $display("markers: %0d while the datapath gate drained, %0d in its first closed cycle, %0d later",
+             markers_draining, markers_first_closed, markers_closed);
+    if (datapath_stops == 0 || crossbar_stops == 0)
+      fail("a clock gate never stopped its clock");
+    if (datapath_edges + datapath_stops < gate_cycles || crossbar_edges + crossbar_stops < gate_cycles)
+      fail($sformatf("gated clock edges %0d and %0d do not match the enables", datapath_edges, crossbar_edges));
+    if (scenario == "drain" && (markers_draining == 0 || markers_first_closed == 0 || markers_closed == 0))
+      fail("the drain scenario missed a marker position");
+    if (scenario == "clear" && gap_clears < BLOCKS - 1)
+      fail($sformatf("%0d clears while the datapath gate was closed", gap_clears));
 
     $display("%0d pairs checked, %0d errors", received, errors);
     if (errors != 0)
