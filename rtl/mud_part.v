@@ -314,12 +314,12 @@ module mud_part #(
     end
   end
 
-  // Datapath clock gates. The datapath gate stays open from a block's marker until
-  // DATAPATH_DRAIN edges after its last busy cycle. The last register that an
-  // operation loads is the result of a late pass, nine edges after its issue, and
-  // the gate passes edges two to DRAIN + 1 after the cycle that loads the counter.
-  // The crossbar gate also opens for the two edges that load a readout group's read
-  // data and crossbar words. No bank enable, valid or request is behind either gate.
+  // Datapath clock gates. A marker or an issued operation opens the datapath gate for
+  // DATAPATH_DRAIN edges, from the second edge after that cycle. An operation loads
+  // gated registers from its read data, three edges after its issue, to the result
+  // of a late pass, nine edges after it, so the drain is eight. The crossbar gate
+  // also opens for the two edges that load a readout group's read data and crossbar
+  // words. No bank enable, valid or request is behind either gate.
   localparam [3:0] DATAPATH_DRAIN = 4'd8;
   reg  [3:0] datapath_hold;
   wire       datapath_open = datapath_hold != 4'd0;
@@ -329,7 +329,7 @@ module mud_part #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       datapath_hold <= DATAPATH_DRAIN;
-    else if (marker || busy)
+    else if (marker || issue)
       datapath_hold <= DATAPATH_DRAIN;
     else if (datapath_open)
       datapath_hold <= datapath_hold - 4'd1;
