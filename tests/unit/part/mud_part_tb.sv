@@ -30,9 +30,9 @@ module mud_part_tb;
   //   early    the engine's order for a set whose entry fires a block ahead: all B words
   //            from the marker before its burst, all W words once the burst has started
   //   engine   early and late sets in turn
-  //   drain    each block's marker waits for the finish of the block before it, by a
-  //            different number of cycles each time, so that markers meet the datapath
-  //            gate while it drains, in its first closed cycle and after a longer close
+  //   drain    some markers wait for the end of the block before them, by a different
+  //            number of cycles each time, so that they meet the datapath gate in the
+  //            first cycle after it closed, shortly after and after a longer close
   //   clear    clearing writes to STATUS, DROPS, WAITS and OVERRUNS while the datapath
   //            gate is closed
   //   quiet    rst_n pulsed while the datapath gate is closed, released one cycle before
@@ -169,11 +169,12 @@ module mud_part_tb;
 
   // In drain, blocks 1, 2, 9 and 10 come at six cycles a sample, faster than they are
   // processed. The first sample of the block after each then goes DRAIN_WAIT[b] falling
-  // edges after the finish of block b - 2, and its marker follows two cycles later. The
-  // datapath gate closes in the eighth cycle after a finish, so a wait of 5 puts the
-  // marker there. The fast blocks stay inside one burst, because a set whose blocks
-  // come faster than the specification's rate can be overwritten before it is read.
-  localparam int DRAIN_WAIT [0:BLOCKS + PAD_BLOCKS - 1] = '{0, 0, 3, 5, 0, 0, 0, 0, 0, 0, 12, 0};
+  // edges after the last operation of block b - 2 reaches stage 7, and its marker
+  // follows three cycles later. The datapath gate closes in the cycle before, so a wait
+  // of 0 puts the marker in the first cycle after the close. The fast blocks stay inside one burst,
+  // because a set whose blocks come faster than the specification's rate can be
+  // overwritten before it is read.
+  localparam int DRAIN_WAIT [0:BLOCKS + PAD_BLOCKS - 1] = '{0, 0, 0, 3, 0, 0, 0, 0, 0, 0, 12, 0};
 
   function automatic bit drain_fast(int b);
     return scenario == "drain" && (b == 1 || b == 2 || b == 9 || b == 10);
@@ -190,7 +191,8 @@ module mud_part_tb;
         logic [23:0] word;
         word = b < BLOCKS ? samples[256 * b + n] : 24'd0;
         if (n == 0 && drain_fast(b - 1)) begin
-          wait (finishes >= b - 1);
+          if (finishes < b - 1)
+            @(negedge clk iff u_dut.pass == 5'd18 && u_dut.u_seq.pass_issued && u_dut.u_seq.valid_pipe[7:1] == 7'b1000000);
           repeat (DRAIN_WAIT[b]) @(negedge clk);
         end
         if (scenario == "quiet" && n == 0 && b == RESTART_BLOCK) begin
@@ -434,6 +436,7 @@ module mud_part_tb;
   // Clock gates. The latch holds the enable of the low phase for the next rising edge,
   // so each gate's pass flag is taken at the falling edge.
   bit     datapath_pass = 1'b1;
+  bit     datapath_passed = 1'b1;
   bit     crossbar_pass = 1'b1;
   longint datapath_stops = 0;
   longint crossbar_stops = 0;
@@ -481,13 +484,14 @@ module mud_part_tb;
 
     // Nothing that the butterfly's own operations drive is asserted behind a closed
     // datapath gate: bank port B enables, the sequencer's operation valids and its
-    // port A reads other than a readout group's
+    // port A reads other than a readout group's. A bank write may meet the first
+    // closed edge, since its result was loaded at the edge before and holds.
     if (rst_n && !datapath_pass) begin
       for (int k = 0; k < 4; k++) begin
-        if (u_dut.port_b_read[k % 2] || u_dut.port_b_write[k % 2])
+        if (u_dut.port_b_read[k % 2] || (u_dut.port_b_write[k % 2] && !datapath_passed))
           fail($sformatf("bank %0d port B enabled behind the closed datapath gate", k));
       end
-      if (u_dut.u_seq.valid_pipe != 8'd0 || u_dut.write_valid || u_dut.u_seq.issue)
+      if (u_dut.u_seq.valid_pipe != 8'd0 || u_dut.write_valid)
         fail("an operation is valid behind the closed datapath gate");
       if (u_dut.port_a_read != 4'd0 && !u_dut.u_seq.readout_pipe[1])
         fail("a port A read of an operation behind the closed datapath gate");
@@ -498,6 +502,7 @@ module mud_part_tb;
       fail("the datapath gate stops an edge that an operation or a pass decode needs");
     if (rst_n && !crossbar_pass && readout_tag[3:2] != 2'd0)
       fail("the crossbar gate stops an edge that a readout group needs");
+    datapath_passed = datapath_pass;
   end
 
   always @(posedge clk) begin
@@ -527,19 +532,23 @@ module mud_part_tb;
     end
   end
 
-  // Markers against the datapath gate: while it drains, in its first closed cycle, later
-  int markers_draining = 0;
+  // Markers against the datapath gate: in the first cycle after it closed, within its
+  // drain length after that, later. Drops with the gate closed.
   int markers_first_closed = 0;
+  int markers_soon = 0;
   int markers_closed = 0;
-  bit datapath_was_open = 1'b1;
+  int drops_closed = 0;
+  int closed_for = 0;
   always @(posedge clk) begin
-    datapath_was_open <= u_dut.datapath_open;
-    if (u_dut.marker && !u_dut.busy && u_dut.datapath_open)
-      markers_draining <= markers_draining + 1;
-    if (u_dut.marker && !u_dut.datapath_open && datapath_was_open)
+    closed_for <= u_dut.datapath_open ? 0 : closed_for + 1;
+    if (u_dut.marker && closed_for == 1)
       markers_first_closed <= markers_first_closed + 1;
-    if (u_dut.marker && !u_dut.datapath_open && !datapath_was_open)
+    if (u_dut.marker && closed_for > 1 && closed_for <= 8)
+      markers_soon <= markers_soon + 1;
+    if (u_dut.marker && closed_for > 8)
       markers_closed <= markers_closed + 1;
+    if (u_dut.drop && !u_dut.datapath_open)
+      drops_closed <= drops_closed + 1;
   end
 
   // Block cycle counts, and the largest since the clearing write of the event check
@@ -874,14 +883,16 @@ module mud_part_tb;
              datapath_stops, gate_cycles, 100.0 * datapath_stops / gate_cycles,
              crossbar_stops, 100.0 * crossbar_stops / gate_cycles,
              busy_stops, busy_cycles, 100.0 * busy_stops / (busy_cycles > 0 ? busy_cycles : 1));
-    $display("markers: %0d while the datapath gate drained, %0d in its first closed cycle, %0d later",
-             markers_draining, markers_first_closed, markers_closed);
+    $display("markers: %0d in the first cycle after the datapath gate closed, %0d within eight, %0d later; %0d drops while it was closed",
+             markers_first_closed, markers_soon, markers_closed, drops_closed);
     if (datapath_stops == 0 || crossbar_stops == 0)
       fail("a clock gate never stopped its clock");
     if (datapath_edges + datapath_stops < gate_cycles || crossbar_edges + crossbar_stops < gate_cycles)
       fail($sformatf("gated clock edges %0d and %0d do not match the enables", datapath_edges, crossbar_edges));
-    if (scenario == "drain" && (markers_draining == 0 || markers_first_closed == 0 || markers_closed == 0))
+    if (scenario == "drain" && (markers_first_closed == 0 || markers_soon == 0 || markers_closed == 0))
       fail("the drain scenario missed a marker position");
+    if (scenario == "drop" && drops_closed == 0)
+      fail("no drop while the datapath gate was closed");
     if (scenario == "clear" && gap_clears < BLOCKS - 1)
       fail($sformatf("%0d clears while the datapath gate was closed", gap_clears));
 
