@@ -5,8 +5,8 @@
 // N+1. Sample groups, symbol readout and weight groups use bank port A on cycles
 // stolen from the butterfly, which otherwise reads on port A and writes on port B.
 // The butterfly datapath and the bank read-data registers sit behind two clock gates,
-// open while a block is processed and, for the crossbar's A words, while a readout
-// group passes.
+// open while operations are in flight and, for the crossbar's A words, while a
+// readout group passes.
 module mud_part #(
   parameter CMUL_COUNT = 3
 ) (

@@ -5,7 +5,7 @@
 // four multipliers an operation may spread its products over two cycles (beats),
 // and the operand and result delay registers line them up again. The crossbar's A
 // words also carry the readout, so that stage has a clock of its own, which runs
-// for readout groups while the rest of the datapath is stopped between blocks.
+// for readout groups while the rest of the datapath is stopped.
 module mud_xform_core #(
   parameter CMUL_COUNT = 3
 ) (
