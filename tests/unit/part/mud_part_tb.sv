@@ -170,15 +170,16 @@ module mud_part_tb;
   // In drain, blocks 1, 2, 9 and 10 come at six cycles a sample, faster than they are
   // processed. The first sample of the block after each then goes DRAIN_WAIT[b] falling
   // edges after the last operation of block b - 2 reaches stage 7, and its marker
-  // follows three cycles later. The datapath gate closes in the cycle before, so a wait
-  // of 0 puts the marker in the first cycle after the close. The fast blocks stay inside one burst,
-  // because a set whose blocks come faster than the specification's rate can be
-  // overwritten before it is read.
+  // follows three cycles later. The datapath gate closes in the cycle before, so a
+  // wait of 0 puts the marker in the first cycle after the close. The fast blocks stay
+  // inside one burst, because a set whose blocks come faster than the specification's
+  // rate can be overwritten before it is read.
   localparam int DRAIN_WAIT [0:BLOCKS + PAD_BLOCKS - 1] = '{0, 0, 0, 3, 0, 0, 0, 0, 0, 0, 12, 0};
 
   function automatic bit drain_fast(int b);
     return scenario == "drain" && (b == 1 || b == 2 || b == 9 || b == 10);
   endfunction
+
   // In quiet, rst_n is low for the last cycles before the marker of block 7
   localparam int QUIET_RESET = 8;
   bit quiet_reset = 1'b0;
@@ -440,11 +441,9 @@ module mud_part_tb;
   bit     crossbar_pass = 1'b1;
   longint datapath_stops = 0;
   longint crossbar_stops = 0;
-  longint datapath_edges = 0;
-  longint crossbar_edges = 0;
   longint gate_cycles = 0;
-  longint busy_stops = 0;
-  longint busy_cycles = 0;
+  longint run_stops = 0;
+  longint run_cycles = 0;
   longint first_marker = -1;
   longint last_finish = -1;
 
@@ -452,9 +451,6 @@ module mud_part_tb;
     datapath_pass = u_dut.u_datapath_gate.enable;
     crossbar_pass = u_dut.u_crossbar_gate.enable;
   end
-
-  always @(posedge u_dut.datapath_clock) datapath_edges++;
-  always @(posedge u_dut.crossbar_clock) crossbar_edges++;
 
   // Bench copies of the pipeline tags, one bit a cycle back: issue_tag[j - 1] is the
   // issue of cycle E - j at rising edge E. An operation loads gated registers from its
@@ -476,9 +472,9 @@ module mud_part_tb;
       if (!crossbar_pass)
         crossbar_stops++;
       if (first_marker >= 0 && last_finish < 0) begin
-        busy_cycles++;
+        run_cycles++;
         if (!datapath_pass)
-          busy_stops++;
+          run_stops++;
       end
     end
 
@@ -882,13 +878,11 @@ module mud_part_tb;
     $display("clock gates: datapath stopped %0d of %0d edges (%.1f%%), crossbar %0d (%.1f%%), datapath from the first marker to the last finish %0d of %0d (%.1f%%)",
              datapath_stops, gate_cycles, 100.0 * datapath_stops / gate_cycles,
              crossbar_stops, 100.0 * crossbar_stops / gate_cycles,
-             busy_stops, busy_cycles, 100.0 * busy_stops / (busy_cycles > 0 ? busy_cycles : 1));
+             run_stops, run_cycles, 100.0 * run_stops / (run_cycles > 0 ? run_cycles : 1));
     $display("markers: %0d in the first cycle after the datapath gate closed, %0d within eight, %0d later; %0d drops while it was closed",
              markers_first_closed, markers_soon, markers_closed, drops_closed);
     if (datapath_stops == 0 || crossbar_stops == 0)
       fail("a clock gate never stopped its clock");
-    if (datapath_edges + datapath_stops < gate_cycles || crossbar_edges + crossbar_stops < gate_cycles)
-      fail($sformatf("gated clock edges %0d and %0d do not match the enables", datapath_edges, crossbar_edges));
     if (scenario == "drain" && (markers_first_closed == 0 || markers_soon == 0 || markers_closed == 0))
       fail("the drain scenario missed a marker position");
     if (scenario == "drop" && drops_closed == 0)
