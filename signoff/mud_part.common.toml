@@ -34,8 +34,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties scan_out low"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no clock gate and no reset bypass of its own; test_mode stays a pin so that every level has the same test interface, and the top's reset synchronizers already bypass in test mode"
