@@ -11,6 +11,9 @@ weight port per partition and the pass-through of late sets), and rows W4 to W8 
 hazards of that change that the release had to settle. Rows V1 to V5 come from a review of the
 revised specification by a reader who had no part in the change and was given only the requirements
 and the specification. The reader worked concrete cases and reported at most five serious faults.
+Rows G1 to G4 are faults found on the plan of release 1.2's power change (clock gates and a designed
+top clock tree), and rows P1 to P5 come from a review of the revised specification by a reader who
+had no part in that change and was given only the requirements and the specification.
 Each row gives the fix now in the Reacher-MUD specification or interface and the runs or checks that
 cover it, and says so where no run covers a case yet. A ``test=`` name is a run of the top-level
 testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
@@ -334,3 +337,91 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
      - Scenario ``w1`` of the engine's unit bench: DISARM at entry 150, an early ``ce_last`` at
        entry 100, no ``ce_last`` on entry 255, and DISARM before any word, each checked word by
        word with zeros after the cut
+   * - G1
+     - The sign-off command weighs each SRAM access by the product of the enable pins' probabilities.
+       Bank 0's port A reads in about a third of the cycles, but the product gives about 12%, so
+       the command's 1.25 mW a bank is far below what the access counts give.
+     - high
+     - ``make sram-estimate`` counts every port's state at every clock edge on the RTL workload and
+       prices it with the typical Liberty. The specification (Power, SRAM power) gives both figures,
+       and the release record gives them for every level, before and after. The README marks the
+       power figures as estimates.
+     - ``make sram-estimate``, release record of release 1.2
+   * - G2
+     - A coarse gate that closes once its pipeline has drained leaves the last stage's SRAM enables
+       as they were, and the free SRAM clock then repeats the last write in every cycle (about
+       4.9 mW a bank, 80 pJ a cycle on the estimate memory).
+     - high
+     - No register behind a coarse gate drives a memory enable, a valid, a strobe or a request.
+       Bank enables, valids and requests stay in the partition's sequencer and port registers, and
+       the weight engine's slot phase, pair ages, job flags and memory port stay on the free clock.
+     - Partition unit bench: no bank read or operation valid behind the closed datapath gate, and the
+       gates must stop in every run. Engine unit bench: no pair strobe or request and no pair in
+       flight while the gate is closed, and the gate must close. Each check was seen to fail on an
+       RTL copy whose gate closes one cycle early.
+   * - G3
+     - Gating the partition's 980 enable registers removes about 14,000 um2 of multiplexers, and the
+       starting utilization in the frozen outline would fall to about 50.3%, outside the 52% target.
+     - medium
+     - The partition's enable registers stay on multiplexers, and the partition gets only coarse
+       gates on its free-running pipeline. Their gating is left for a derivative with a new
+       outline (Power, Clock gates).
+     - The partition's floorplan check (``make mud_part-floorplan-check``) in every sign-off run
+   * - G4
+     - The locked top-level testbench cannot reach the gates' hazards: a gate closing while its
+       pipeline drains, a clear while a gate is closed, a job in the first cycle after the gate
+       closed, each reset alone with gates closed, and the first access after each reset.
+     - medium
+     - Unit-bench scenarios at each gated unit. The partition's bench runs a second partition with
+       its gates held open by ``test_mode`` and compares every output in every cycle.
+     - Partition scenarios ``drain``, ``clear``, ``quiet`` and ``drop``; engine scenarios
+       ``gate-drain``, ``gate-clear`` and ``gate-reset`` (``make bench-part-unit``, ``make
+       bench-weights``, both in CI)
+   * - P1
+     - The specification's SRAM estimate of 3.3 mW a bank was taken over the whole run. In a block,
+       each bank reads and writes about a thousand words on each port, about 4 mW a bank from the
+       butterfly passes alone, so the figure understated the sustained power.
+     - medium
+     - The estimate prices port A and port B at each edge and is given both over the whole run (the
+       span of the command's figure, about 13 mW a partition) and over the sustained window (about
+       21.5 mW a partition).
+     - ``make sram-estimate``
+   * - P2
+     - The rule for what a gate holds back named only enables, valids, strobes and requests. A
+       sample group written on port A while the datapath gate is closed, or a load into the
+       estimate memory between computing jobs, would store stale data if its write data or address
+       came from a stopped register.
+     - high
+     - The specification lists the registers behind each coarse gate and those that stay free: the
+       sample and weight groups' write paths, the bank port registers, the sequencer and the
+       readout, and in the engine the load path, the stream, the pass-through control and queue and
+       the memory port. A coarse gate stops its registers only in cycles in which, in the ungated
+       design, their new value is never used.
+     - Partition unit bench, whose ungated reference partition checks every output in every cycle
+       while sample and weight groups are written with the gate closed; the engine's unit bench,
+       whose runs check every word at the ports with the gate closing between jobs; the locked
+       top-level testbench
+   * - P3
+     - An inferred gate sits a leaf stage earlier than its registers, but its enable is any logic
+       the RTL writes, such as ``so_ready`` straight from its pin into the collector's output
+       register, and no timing rule was stated for it.
+     - medium
+     - Every inferred gate's enable is timed as a clock-gating check at both corners with OCV in every
+       mode. The one enable from a pin is ``so_ready``, whose 4.3 ns input delay leaves about 4.3 ns.
+     - Sign-off slack check (gating slack) at both levels, frozen and ECO
+   * - P4
+     - The table of gates counted 211 + 2,100 + 4,192 registers against the top's 5,397, because the
+       gates nest, and the expected saving applied a closed share of 0.85 that no run measured.
+     - medium
+     - The specification states the nesting and each inferred gate's registers by unit. The closed
+       shares are expectations, and the measured ones are recorded with the release.
+     - ``make sram-estimate`` (coarse gates), the sign-off power run's activity (inferred gates),
+       release record of release 1.2
+   * - P5
+     - The top drove the partitions' clock pins 0.9 ns early, release 1.1.1's partition latency,
+       though the partition's gates add a stage to its gated branch. The weight engine's gate feeds
+       registers spread over three stretches of the strip, and the plan did not say where it sits.
+     - medium
+     - The partitions are tapped by the latency of the partition's release 1.2 timing views, and the
+       engine's gate is tapped from the trunk with a tree of its own behind it.
+     - Flat timing of both levels (``make timing``) and the clock tree report of release 1.2

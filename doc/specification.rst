@@ -835,9 +835,11 @@ behind one gate (the library's fanout limit), so a gate takes the place of a lea
        is set, so every load of a gated register sees an edge.
    * - top
      - 563 inferred gates
-     - 4,192 bits
-     - the load enable of each group, as the RTL writes it. A group's clock runs only in the
-       cycles in which it loads.
+     - 4,192
+     - the load enable of each group, as the RTL writes it, so a group's clock runs only in the
+       cycles in which it loads. They take 2,871 registers of the weight engine (nested behind its
+       coarse gate where they are in the pair pipeline), 836 of the collector, 346 of the register
+       domain (behind the divider's gate) and 139 of the scheduler.
    * - partition
      - ``u_datapath_gate``
      - 1,386
@@ -851,9 +853,20 @@ behind one gate (the library's fanout limit), so a gate takes the place of a lea
        ``readout_cross``). It clocks the port A read data and the crossbar's A words, which also
        carry the symbol readout.
 
-What a gate holds back never drives a memory enable, a valid, a strobe or a request. The weight
-engine's slot phase ``at`` and pair ages ``age``, which make every strobe, request and window of
-the pair pipeline, stay on the free clock, as do the partition's sequencer and its bank enables.
+The two kinds nest: of the top's 5,397 registers, 4,192 sit behind an inferred gate, and some of
+these also behind the weight engine's or the divider's gate. A coarse gate holds back only data registers, and none of them drives a memory
+enable, a valid, a strobe or a request, or feeds a path that runs while the gate is closed.
+Behind the partition's gates are the butterfly's operand, multiplier, result and pass-decode
+registers and the bank read-data registers. The sample and weight groups' write data and
+addresses, the bank port registers, the sequencer and ``u_out`` stay on the free clock, so a
+sample or weight group written while the datapath gate is closed never reads a stopped register.
+Behind the weight engine's gate are the data registers of ``mud_weights_pair`` and all of
+``mud_weights_recip``. The slot phase ``at``, the pair ages ``age``, the job flags, the stream and
+the pass-through control and queue, the load path into the estimate memory and its port
+registers stay on the free clock, so loads and streams that run between computing jobs are
+unaffected. The gated data registers have no reset, and they are read only under a strobe that a
+free register makes. A coarse gate's registers load in the original design in cycles in which
+their value is never used, and only there is the clock stopped.
 A memory's clock pin is never gated: a gated memory clock would stop a write half done, and a
 free memory clock with an enable held high by a stopped register would repeat the last access in
 every cycle. Also free-running are the reset synchronizers and the partition reset registers in
@@ -869,14 +882,19 @@ opens at least three cycles before the first entry of a job is taken, because be
 phase rests in the third cycle of its slot, and it closes for at least two cycles between jobs.
 
 A coarse gate's enable is a register, or an OR of a few, because the gate sits earlier in the clock
-tree than its registers and its enable has less time. The latch in the gate passes the edge after
+tree than its registers and its enable has less time. An inferred gate's enable is the logic that
+the RTL writes, and it is timed as a clock-gating check at both corners with OCV in every mode, as
+every path is. The one enable that comes from a pin is ``so_ready`` on the collector's output
+register, whose 4.3 ns input delay leaves about 4.3 ns to the gate. The latch in the gate passes the edge after
 the one that loads its enable register, so each enable is set one cycle ahead of the first load.
 Reset clears the weight engine's job flags, so its gate is closed in reset and opens with the first
 job after it. Reset loads the partition's count, so its gates are open in reset and for eight cycles
 after it.
 
-In test mode every coarse gate is held open by ``test_mode``, so capture clocks every register, and
-``scan_en`` opens every gate, inferred ones too, while the chains shift. The layout joins the
+In test mode every coarse gate is held open by ``test_mode``, and ``scan_en`` opens every gate,
+inferred ones too, while the chains shift. In capture an inferred gate follows its enable, which
+the shifted data set, as a multiplexer would have. The partitions' reset registers are bypassed in
+test mode, as the reset synchronizers are, so shifting does not reset a partition. The layout joins the
 inferred gates' test enables to ``scan_en`` when it swaps in the scan flip-flops.
 
 The partition keeps its 980 registers with a load enable (mainly the weight store in ``u_wgt``) on
@@ -892,7 +910,9 @@ of strong buffers runs from the ``clk`` pin along the strip of the top's own log
 halves and quarters to eight taps, one for each stretch of about 500 um. The tree builder then
 clusters each stretch's sinks by location and builds its leaves from ``sg13g2_buf_2``, ``_4`` and
 ``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 0.9 ns ahead
-of the top's registers, which is the latency of the partition's own tree. The SRAMs and the
+of the top's registers, which is the latency of the partition's own tree as its release 1.2 timing
+views give it (its gates add a stage to the gated branch). The weight engine's gate is tapped from
+the trunk ahead of the stretches that its registers span, and its output gets a tree of its own. The SRAMs and the
 divider's gate are tapped ahead of their stretch's leaves. The partition keeps its own tree
 structure from release 1.1.1, with the gated branch balanced against the free one under the same
 skew bound.
@@ -938,18 +958,24 @@ clock pin. The closed share of each gate is its share of the sustained workload'
      - about 8 mW
      - release 1.1.1's 18.9 mW tree against the 10.9 mW of release 1.1's
 
-The goals are at most 30.5 mW a partition and at most 157 mW with the top, 10% below release
-1.1.1, on the sign-off command's figure for the frozen design.
+The goals are at most 157 mW with the top, 10% below release 1.1.1's 175.3 mW, and at most 30.5 mW
+a partition (4% below 31.7 mW), on the sign-off command's figure for the frozen design. The
+closed shares above are expectations. The measured shares of the coarse gates come from
+``make sram-estimate`` and those of the inferred gates from the sign-off power run's activity, and
+both are recorded with the release.
 
 SRAM power
 ~~~~~~~~~~
 
 The sign-off command weighs each SRAM access by the product of the enable pins' probabilities, as if
-they were independent, and so gives about 1.25 mW a bank where the access counts give about 3.3 mW.
-``make sram-estimate`` runs the workload on the RTL with a counter on every SRAM port and prices each
-cycle's port state with the typical Liberty's energy (36.0 pJ a read and 42.3 pJ a write on a bank).
-It gives about 13 mW for a partition's four banks. Gating changes no access, so the saving is the same
-in both figures, and the power figures of this design are estimates of that kind.
+they were independent, and gives 5.0 mW for a partition's four banks over the workload. ``make
+sram-estimate`` runs the workload on the RTL with a counter on every SRAM port and prices each port's
+state at each clock edge with the typical Liberty's energy (36.0 pJ a read and 42.3 pJ a write on a
+bank port). Over the whole run, the span of the command's figure, it gives about 13 mW for a
+partition's banks. Over the sustained part of the run, where blocks follow each other, each bank
+reads and writes about a thousand words on each port a block and takes about 5.4 mW, so about
+21.5 mW a partition. Gating changes no access, so the saving is the same in every figure, and the
+power figures of this design are estimates of that kind.
 
 Sizes
 -----
