@@ -21,7 +21,7 @@ include flow/model_check.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all model cases lint bench bench-part bench-weights mutant-proofs ci signoff clean
+.PHONY: all model cases lint bench bench-part bench-part-unit bench-weights mutant-proofs sram-estimate ci signoff clean
 
 all: model lint
 
@@ -43,16 +43,24 @@ bench:
 bench-part:
 	signoff run signoff/mud_part.toml --only lock,design,bench --out build/signoff/mud_part.bench
 
+# Unit bench of the partition, every scenario, with its clock gates against an ungated copy
+bench-part-unit:
+	$(MAKE) --no-print-directory -C tests/unit/part
+
 # Unit bench of the weight engine, every scenario
 bench-weights:
 	$(MAKE) --no-print-directory -C tests/unit/weights
+
+# SRAM power of the sustained workload from access counts, and the open share of the RTL's clock gates
+sram-estimate:
+	$(SHELL) scripts/sram_estimate.sh build/power/estimate
 
 # Mutants that no test can catch, each proved equivalent with a bad case that must fail
 mutant-proofs:
 	$(SHELL) tests/mutants/twiddle_exponent.sh
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS ?= model lint bench-weights mutant-proofs ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
+CI_STEPS ?= model lint bench-weights bench-part-unit mutant-proofs ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
 	mud_part-early mud_part-floorplan-check reacher_mud-early reacher_mud-floorplan-check \
 	mud_part-final reacher_mud-final scan-part scan-top xcheck-part xcheck-top check-cases
 
