@@ -271,6 +271,8 @@ def scenarios():
         entry(4, 3), entry(5, 0)])
     yield build_scenario("band0_two_block", 16, 10, [
         entry(2, 0), entry(4, 0), entry(6, 0), entry(8, 0)], active_bands=(0,))
+    yield build_scenario("cut_passthrough", 17, 13, [
+        entry(2, 0), entry(2, 1), entry(4, 0), entry(9, 0)], active_bands=(0, 1))
 
 
 def main():
