@@ -24,6 +24,21 @@ gds = "$part/final.gds"
 lib = { slow = "$part/views/mud_part_slow.lib", fast = "$part/views/mud_part_fast.lib", typical = "$part/views/mud_part_typ.lib" }
 report = "$part_report"
 
+# A fired pass-through set cut by DISARM, an early ce_last or a missing ce_last, with the partition's
+# next burst against the model
+[[extra_bench]]
+top = "cut_passthrough_tb"
+files = [
+  "tb/mud_tb_pkg.sv",
+  "tb/mud_tb_axi_master.sv",
+  "tb/mud_tb_estimate_source.sv",
+  "tb/mud_tb_sample_source.sv",
+  "tests/cut_passthrough/cut_symbol_sink.sv",
+  "tests/cut_passthrough/cut_passthrough_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+cut=disarm +cut_entry=150", "+cut=early_last +cut_entry=100", "+cut=early_last +cut_entry=0", "+cut=no_last"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/reacher_mud.func.sdc"]
