@@ -47,9 +47,16 @@ bench-part:
 bench-weights:
 	$(MAKE) --no-print-directory -C tests/unit/weights
 
-# Mutants that no test can catch, each proved equivalent with a bad case that must fail
+# Mutants that no test can catch, each proved equivalent with a bad case that must fail. Every
+# script runs, and the target fails if any of them fails.
+MUTANT_PROOFS := $(sort $(wildcard tests/mutants/*.sh))
+
 mutant-proofs:
-	$(SHELL) tests/mutants/twiddle_exponent.sh
+	status=0; \
+	for script in $(MUTANT_PROOFS); do \
+		$(SHELL) $$script || { echo "FAILED $$script"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration: every step runs, and the summary line counts them
 CI_STEPS ?= model lint bench-weights mutant-proofs ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
