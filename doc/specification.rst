@@ -911,9 +911,14 @@ halves and quarters to eight taps, one for each stretch of about 500 um. The tre
 clusters each stretch's sinks by location and builds its leaves from ``sg13g2_buf_2``, ``_4`` and
 ``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 0.9 ns ahead
 of the top's registers, which is the latency of the partition's own tree as its release 1.2 timing
-views give it (its gates add a stage to the gated branch). The weight engine's gate is tapped from
-the trunk ahead of the stretches that its registers span, and its output gets a tree of its own. The SRAMs and the
-divider's gate are tapped ahead of their stretch's leaves. The partition keeps its own tree
+views give it (its gates add a stage to the gated branch). The weight engine's gate feeds registers
+over 2.4 mm of the strip, so it is placed in the middle of them and tapped from the root, ahead of
+the whole trunk, and its output gets a tree of its own. The divider's gate is tapped from the
+trunk's centre and the SRAMs ahead of their stretch's leaves. Each stretch's inferred gates have a
+tap of their own beside the register tap. Once the tree is built, ``flow/reacher_mud/clock_balance.tcl``
+splits any clock net with more than eight loads and delays every branch of 32 registers or more
+that arrives early, a buffer at a time after the branch's driver, so that gated and free registers
+arrive together. The partition keeps its own tree
 structure from release 1.1.1, with the gated branch balanced against the free one under the same
 skew bound.
 

@@ -419,10 +419,10 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
    * - clock-2
      - reacher_mud
      - closing round, sign-off clocks, electrical and slack
-     - aecbb53
-     - +0.343
+     - 14f5514
+     - +0.363
      - 0
-     - +0.061
+     - +0.081
      - -
      - die 8.226 mm2
 
