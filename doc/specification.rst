@@ -909,9 +909,9 @@ The top's tree is built by ``flow/reacher_mud/clock_tree.tcl`` before the tree b
 of strong buffers runs from the ``clk`` pin along the strip of the top's own logic, branching in
 halves and quarters to eight taps, one for each stretch of about 500 um. The tree builder then
 clusters each stretch's sinks by location and builds its leaves from ``sg13g2_buf_2``, ``_4`` and
-``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 0.9 ns ahead
-of the top's registers, which is the latency of the partition's own tree as its release 1.2 timing
-views give it (its gates add a stage to the gated branch). The weight engine's gate feeds registers
+``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 1.1 ns ahead
+of the top's registers. That is about the latency of the partition's own tree as its release 1.2
+timing views give it, 1.29 ns at the slow corner, since its gates add a stage to the gated branch. The weight engine's gate feeds registers
 over 2.4 mm of the strip, so it is placed in the middle of them and tapped from the root, ahead of
 the whole trunk, and its output gets a tree of its own. The divider's gate is tapped from the
 trunk's centre and the SRAMs ahead of their stretch's leaves. Each stretch's inferred gates have a
