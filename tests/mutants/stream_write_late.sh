@@ -7,7 +7,8 @@
 #      Bad case: ce_ready without its hold-off while a job wants the port.
 #   2. mud_weights_stream with the pair pipeline, under that rule: the even word is never still due
 #      in its window's last cycle. Bad case: the load rule left out.
-# The second proof also assumes that a convert job finds the pipeline empty (see the harness).
+# The second proof also assumes that a convert job finds the pipeline empty (see the harness), and
+# holds the pair pipeline's clock gate open, which leaves the engine's function as it is.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/mutants/stream_write_late}
@@ -73,8 +74,10 @@ abc pdr
 [script]
 proof: read_verilog -formal stream_write_back.sv
 bad: read_verilog -DNO_LOAD_RULE -formal stream_write_back.sv
-read_verilog mud_weights_stream.v mud_weights_pair.v mud_weights_recip.v
+read_verilog mud_weights_stream.v mud_weights_pair.v mud_weights_recip.v open_clock_gate.v
 prep -top stream_write_back
+flatten
+opt_clean
 memory_map
 cutpoint mud_weights_stream/entry_missing mud_weights_stream/bus_blocked mud_weights_stream/reads_left
 setundef -zero -init
@@ -85,14 +88,15 @@ $root/tests/mutants/stream_write_back.sv
 $work/mud_weights_stream.v
 $work/mud_weights_pair.v
 $root/rtl/mud_weights_recip.v
+$root/tests/mutants/open_clock_gate.v
 SCRIPT
 
 cd "$work"
 for proof in load_rule write_back; do
     sby -f $proof.sby proof > $proof.log 2>&1 || true
-    grep -q "DONE (PASS" $proof.log
+    grep -q "DONE (PASS" $proof.log || { echo "Mutant 19 of the top: proof $proof did not pass, log $work/$proof.log"; exit 1; }
     sby -f $proof.sby bad > $proof.bad.log 2>&1 || true
-    grep -q "DONE (FAIL" $proof.bad.log
+    grep -q "DONE (FAIL" $proof.bad.log || { echo "Mutant 19 of the top: bad case of $proof did not fail, log $work/$proof.bad.log"; exit 1; }
 done
 echo "Mutant 19 of the top: the load rule holds, and under it no even write-back is late"
 echo "Bad cases: without the hold-off the rule fails ($(grep -m1 'failed assertion' load_rule.bad.log | grep -o 'step [0-9]*')), without the rule the bound fails ($(grep -m1 'failed assertion' write_back.bad.log | grep -o 'step [0-9]*'))"
