@@ -125,8 +125,9 @@ case-handoff-sdc-helper: $(call handoff_inputs,$(HANDOFF_CASE_FOLDER),mud_part)
 	mkdir -p $(BAD)/$@
 	@$(call expect_fail,$(call handoff_sdc_case,mud_part.helper.sdc),names /opt/signoff)
 
-# Hand-off netlists that must not pass: the flow's netlist without antenna diodes against the
-# parasitics, and the timing netlist, which has no supply pins or fill cells, against the GDS
+# Hand-off netlists that must not pass: the flow's netlist without antenna diodes (the port diodes
+# and the antenna repair's) against the parasitics, and the timing netlist, which has no supply pins
+# or fill cells, against the GDS
 .PHONY: case-handoff-spef-names case-handoff-lvs-netlist
 check-cases: case-handoff-spef-names case-handoff-lvs-netlist
 
@@ -135,7 +136,7 @@ case-handoff-spef-names: $(call handoff_inputs,$(HANDOFF_CASE_FOLDER),mud_part) 
 	mkdir -p $(BAD)/$@
 	@$(call expect_fail,$(call handoff_env,$(HANDOFF_CASE_FOLDER),mud_part) HANDOFF_NETLIST=$(MUD_PART_BUILD)/final.v \
 		HANDOFF_SDC=$(HANDOFF_CASE_FOLDER)/mud_part.func.sdc HANDOFF_CHECK_OUT=$(BAD)/$@/check \
-		$(HANDOFF_SESSION) scripts/handoff_sdc_check.tcl,instance port_diode_.* not found)
+		$(HANDOFF_SESSION) scripts/handoff_sdc_check.tcl,instance \(port_diode_\|ANTENNA_\).* not found)
 
 case-handoff-lvs-netlist: $(HANDOFF_CASE_FOLDER)/mud_part.v $(HANDOFF_CASE_FOLDER)/mud_part.gds
 	mkdir -p $(BAD)

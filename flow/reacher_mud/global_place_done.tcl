@@ -14,4 +14,5 @@ foreach region [$block getRegions] {
 }
 
 source [file join [file dirname [info script]] port_buffers.tcl]
+source [file join [file dirname [info script]] burst_start_wires.tcl]
 source [file join [file dirname [info script]] .. common setup_report.tcl]
