@@ -28,6 +28,11 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# The scan outputs of a north partition cross the south one to the top's strip, and the top's
+# extraction gives such a net up to 0.35 pF. Their budget is loose, so only this load makes repair
+# size their port buffers for the 1.263 ns transition at the top's end of the wire.
+set_load 0.4 [get_ports {scan_out[*]}]
+
 # Data transition
 # Every net is held to 1.263 ns, the last index of the slow Liberty's delay tables, because the
 # tables step from there straight to the library's own limit of 2.507 ns, and a slower edge would

@@ -23,6 +23,7 @@ set_timing_derate -late -net_delay 1.05
 # Port environment
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
+set_load 0.4 [get_ports {scan_out[*]}]
 
 # Data transition
 # Every net is held to 1.263 ns, the last index of the slow Liberty's delay tables, because the
