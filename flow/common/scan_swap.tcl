@@ -58,15 +58,28 @@ foreach inst $gates {
         lappend ties $tied
     }
 }
+# Synthesis drives the ties through buffers, so each net left without a load loses its driver, and
+# so on back to the tie cell.
 foreach tied $ties {
-    set pins [$tied getITerms]
-    if {[llength $pins] != 1} {
-        continue
-    }
-    set driver [[lindex $pins 0] getInst]
-    if {[string match "sg13g2_tie*" [[$driver getMaster] getName]]} {
+    set net $tied
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "" || ![regexp {^sg13g2_(tie|buf_|inv_)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [$driver findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
         odb::dbInst_destroy $driver
-        odb::dbNet_destroy $tied
+        odb::dbNet_destroy $net
+        set net $next
     }
 }
 puts "Scan swap: $joined clock gates joined to scan_en"
