@@ -460,11 +460,15 @@ module mud_part_tb;
   bit [8:0] issue_tag = '0;
   bit [3:0] readout_tag = '0;
   bit [1:0] marker_tag = '0;
+  bit [8:0] reload_tag = '0;
+  int       since_reset = 0;
 
   always @(posedge clk) begin
     issue_tag = {issue_tag[7:0], u_dut.u_seq.issue};
     readout_tag = {readout_tag[2:0], u_dut.readout_grant};
     marker_tag = {marker_tag[0], u_dut.marker};
+    reload_tag = {reload_tag[7:0], u_dut.u_seq.issue | u_dut.marker};
+    since_reset = rst_n ? since_reset + 1 : 0;
     if (rst_n) begin
       gate_cycles++;
       if (!datapath_pass)
@@ -498,6 +502,10 @@ module mud_part_tb;
       fail("the datapath gate stops an edge that an operation or a pass decode needs");
     if (rst_n && !crossbar_pass && readout_tag[3:2] != 2'd0)
       fail("the crossbar gate stops an edge that a readout group needs");
+
+    // The datapath gate closes eight cycles after its last marker or issue, and after reset
+    if (since_reset > 9 && datapath_pass && reload_tag[8:1] == 8'd0)
+      fail("the datapath gate stays open past its drain of eight cycles");
     datapath_passed = datapath_pass;
   end
 
