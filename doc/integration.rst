@@ -253,6 +253,18 @@ The library allows 2.507 ns on data and 0.595 ns at the SRAM pins. Every net of 
 to 1.263 ns, the last step of the slow library's delay tables, by the constraints of every mode, and
 the clock tree report fails on any data net above it (``runs/data_transitions.rst``).
 
+Release 1.2 (run ``release-5``, not tagged) changes the trees. The macro's tree is built by script:
+a trunk of 18 buffers from the ``clk`` pin along the strip, leaves of ``sg13g2_buf_2`` to ``_8``,
+563 inferred clock gates (``sg13g2_slgcp_1``) each driving up to eight registers, and the weight
+engine's coarse gate tapped from the root. The partitions' clock pins are driven about 1.1 ns ahead
+of the macro's registers, and each partition's own tree, now with two clock gates, adds 1.29 ns at
+the slow corner. Latency at the macro's registers is 1.97 ns and port skew 0.435 ns; the clock
+tree and gates take 7.35 mW at the typical corner, against 18.85 mW in release 1.1.1. Every gate's
+test enable is on ``scan_en``, and ``test_mode`` holds the coarse gates open. The macro takes
+130.8 mW with its partitions on the sign-off command's figure over the testbench's workload
+(typical corner). That figure prices the SRAMs low; from their access counts the macro would take
+about 161 mW (``runs/release_1_2.rst``, SRAMs).
+
 Port budgets
 ------------
 
