@@ -134,7 +134,8 @@ proc master {pin} {
 
 # Clock tree from the clock port
 # Buffers, inverters and clock gates make up the tree. Registers, SRAMs and partitions are its
-# sinks, and antenna diodes hang on it without a clock pin. Any other load stops the run, because
+# sinks, and antenna diodes hang on it without a clock pin. Gates can nest, so each cell and sink
+# carries the list of gates in front of it, and a gate's sinks are all those behind it. Any other load stops the run, because
 # the tree would then be cut short.
 set tree_nets {}
 set tree_cells {}
@@ -192,8 +193,8 @@ while {[llength $pending]} {
             }
             set next_gate $gate
             if {$kind eq "gate"} {
-                set next_gate [get_full_name $cell]
-                dict set gates $next_gate [list [expr {$depth + 1}] $driver $pin $outputs]
+                set next_gate [concat $gate [list [get_full_name $cell]]]
+                dict set gates [get_full_name $cell] [list [expr {$depth + 1}] $driver $pin $outputs]
             }
             lappend tree_cells [list $cell $kind [expr {$depth + 1}] $gate]
             lappend pending [list [get_nets -of_objects $outputs] [expr {$depth + 1}] $next_gate]
@@ -333,13 +334,13 @@ dict for {gate figures} $gates {
     lassign $figures depth driver clock_pin gated_pin
     set behind {}
     foreach sink $sinks {
-        if {[lindex $sink 3] eq $gate} {
+        if {$gate in [lindex $sink 3]} {
             lappend behind [lindex $sink 0]
         }
     }
     set cells_behind 0
     foreach entry $tree_cells {
-        if {[lindex $entry 3] eq $gate} {
+        if {$gate in [lindex $entry 3]} {
             incr cells_behind
         }
     }
