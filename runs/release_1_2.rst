@@ -64,12 +64,23 @@ partition's chains are stitched by placement, its new layout starts them at othe
 ``scripts/flat_unconstrained.txt`` still named release 1.1.1's. Commit e44e93d names the new ones,
 ``make -k timing timing-eco`` ran again in the same clone with it. Flat timing of the frozen
 layouts then passed in every mode and corner, and the summed IR drop passed for both sets of
-layouts. Two checks still fail. Flat hold of the ECO layouts misses by 6 ps (below), and the
-project's clock tree report fails on the top (``no sinks behind clock gate
-u_weights.u_pair.u_gate.u_cell``), because it counts registers right behind a gate and those of
-the weight engine's coarse gate all sit behind inferred gates too. Both are rows of
-``signoff/pending``. The partition's clock tree report passed: worst sink transition 0.100 ns
-(0.104 ns after the ECO), and no data net past 1.263 ns (worst 1.032 and 0.950 ns).
+layouts. Two checks still failed. Flat hold of the ECO layouts misses by 6 ps (below). The project's
+clock tree report failed on the top (``no sinks behind clock gate u_weights.u_pair.u_gate.u_cell``),
+because it counted only the registers right behind a gate, and those of the weight engine's coarse
+gate all sit behind inferred gates too. It now follows nested gates (commit after e44e93d), and
+``make timing-clock-tree timing-clock-tree-eco`` in the same clone passed on both levels::
+
+   Clock tree reacher_mud: transition at every sink: 5404 pins, worst 0.192 ns at u_part3/clk, mean 0.052 ns
+   Clock tree reacher_mud: transition at tree loads: 7049 pins, worst 0.364 ns at u_clkrst.u_gate.u_cell/CLK, mean 0.060 ns
+   Clock tree reacher_mud: insertion of ungated registers: 1207 pins, 1.916 to 2.102 ns, mean 2.023 ns
+   Clock tree reacher_mud: insertion of sinks behind u_weights.u_pair.u_gate.u_cell: 2068 pins, 1.812 to 2.563 ns, mean 2.008 ns
+   Clock tree reacher_mud: clock gate u_weights.u_pair.u_gate.u_cell: its sinks are -0.015 ns from the ungated registers' mean
+   Clock tree reacher_mud: 39080 data nets, 0 of them past the delay tables' last step at 1.263 ns
+
+After the ECO the top's worst data transition is 1.067 ns, and no net of either level passes
+1.263 ns. The partition's report passed: worst sink transition 0.100 ns (0.104 ns after the ECO),
+worst data transition 1.032 and 0.950 ns. The divider gate's clock pin sees 0.364 ns at the slow
+corner, the slowest edge of the top's tree; the sign-off clocks check passes its clock slew.
 
 Release bars and hand-off
 -------------------------
@@ -306,7 +317,7 @@ Not run or open
 * A clean ``make signoff`` of the final commit. Run ``release-5`` failed one step, flat timing, on
   a list of chain heads made stale by the new layout (mended in commit e44e93d, timing steps run
   again in the same clone), so release 1.2 has no tag.
-* The ECO's flat hold miss above.
+* The ECO's flat hold miss above (``signoff/pending``, row ``flat_hold_eco``).
 * Some 15 inferred gates in the weight engine drive registers up to 2 mm apart and arrive up to
   0.9 ns late at the top. Cloning them by location would bring them in line.
 * Power is the command's typical-corner estimate over the whole testbench run, lead-in included;
