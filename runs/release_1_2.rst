@@ -67,7 +67,7 @@ layouts then passed in every mode and corner, and the summed IR drop passed for 
 layouts. Two checks still failed. Flat hold of the ECO layouts misses by 6 ps (below). The project's
 clock tree report failed on the top (``no sinks behind clock gate u_weights.u_pair.u_gate.u_cell``),
 because it counted only the registers right behind a gate, and those of the weight engine's coarse
-gate all sit behind inferred gates too. It now follows nested gates (commit after e44e93d), and
+gate all sit behind inferred gates too. It now follows nested gates (commit 88392a3), and
 ``make timing-clock-tree timing-clock-tree-eco`` in the same clone passed on both levels::
 
    Clock tree reacher_mud: transition at every sink: 5404 pins, worst 0.192 ns at u_part3/clk, mean 0.052 ns
