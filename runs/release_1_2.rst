@@ -280,7 +280,12 @@ their multiplexers (review row G3).
 
 Flat hold of the ECO layouts misses by 6 ps at the top's output ``s_axi_arready`` in shift and
 capture modes at the fast corner, where the top's own sign-off of the same layout passes. It is
-listed as ``flat_hold_eco`` in ``signoff/pending``. Its cause is not analysed yet.
+listed as ``flat_hold_eco`` in ``signoff/pending``. In flat timing the output's budget counts from
+the register nearest the mean clock arrival of all registers, which is now a partition register
+(``u_part2/u_core.held_coef2[0]``, clocked at 1.008 ns at the fast corner behind the partition's
+new gate), where the top's own timing takes one of the top's registers. The output launches from
+``u_regs.read_ready`` behind the divider's gate at 0.717 ns. The flat check should take the top's
+own reference, or the ECO round a hold margin at the ports; neither was done.
 
 Verification
 ------------
