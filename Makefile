@@ -67,19 +67,28 @@ mutant-proofs:
 	exit $$status
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS ?= model lint bench-weights bench-part-unit mutant-proofs ci-part-function ci-top-function mud_part-flow-gate mud_part-equiv \
-	mud_part-early mud_part-floorplan-check reacher_mud-early reacher_mud-floorplan-check \
-	mud_part-final reacher_mud-final scan-part scan-top xcheck-part xcheck-top check-cases
+# Steps joined by '+' run side by side: the function checks, which read no layout, beside the
+# partition's flow and then beside the top's layout (which builds the partition's on the way), and
+# the checks that only read the built layouts together. Steps that build the same file stay apart.
+# Threads: 8 for the layout, 6 for the top's function checks, 4 for the partition's.
+CI_STEPS ?= model+lint+bench-weights+bench-part-unit+mutant-proofs+ci-part-function+mud_part-flow-gate \
+	ci-top-function+reacher_mud-final \
+	mud_part-equiv+reacher_mud-early+scan-part+scan-top+xcheck-part+xcheck-top \
+	mud_part-early mud_part-floorplan-check reacher_mud-floorplan-check mud_part-final check-cases
+CI_PART_THREADS ?= 4
+CI_TOP_THREADS ?= 6
 
 ci:
 	$(SHELL) scripts/run_steps.sh $(CI_STEPS)
 
 .PHONY: ci-part-function ci-top-function
 ci-part-function:
-	signoff run signoff/mud_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/mud_part.ci
+	signoff run signoff/mud_part.toml --only lock,design,bench,mutants,coverage -j $(CI_PART_THREADS) \
+		--out build/signoff/mud_part.ci
 
 ci-top-function:
-	signoff run signoff/reacher_mud.toml --only lock,design,bench,mutants,coverage --out build/signoff/reacher_mud.ci
+	signoff run signoff/reacher_mud.toml --only lock,design,bench,mutants,coverage -j $(CI_TOP_THREADS) \
+		--out build/signoff/reacher_mud.ci
 
 # Constraints and taps before routing
 .PHONY: mud_part-early reacher_mud-early
