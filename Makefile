@@ -68,15 +68,16 @@ mutant-proofs:
 
 # Continuous integration: every step runs, and the summary line counts them
 # Steps joined by '+' run side by side: the function checks, which read no layout, beside the
-# partition's flow and then beside the top's layout (which builds the partition's on the way), and
-# the checks that only read the built layouts together. Steps that build the same file stay apart.
-# Threads: 8 for the layout, 6 for the top's function checks, 4 for the partition's.
+# partition's flow and then beside the top's layout (which routes the partition on the way but
+# leaves its netlist to mud_part-final), and the checks that only read the built layouts together.
+# Steps that build the same file stay apart. Threads: 8 for the layout and 8 for the function
+# checks beside it.
 CI_STEPS ?= model+lint+bench-weights+bench-part-unit+mutant-proofs+ci-part-function+mud_part-flow-gate \
-	ci-top-function+reacher_mud-final \
+	ci-top-function+reacher_mud-final mud_part-final \
 	mud_part-equiv+reacher_mud-early+scan-part+scan-top+xcheck-part+xcheck-top \
-	mud_part-early mud_part-floorplan-check reacher_mud-floorplan-check mud_part-final check-cases
-CI_PART_THREADS ?= 4
-CI_TOP_THREADS ?= 6
+	mud_part-early mud_part-floorplan-check reacher_mud-floorplan-check check-cases
+CI_PART_THREADS ?= 8
+CI_TOP_THREADS ?= 8
 
 ci:
 	$(SHELL) scripts/run_steps.sh $(CI_STEPS)
