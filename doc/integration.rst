@@ -253,7 +253,7 @@ The library allows 2.507 ns on data and 0.595 ns at the SRAM pins. Every net of 
 to 1.263 ns, the last step of the slow library's delay tables, by the constraints of every mode, and
 the clock tree report fails on any data net above it (``runs/data_transitions.rst``).
 
-Release 1.2 (run ``release-5``, not tagged) changes the trees. The macro's tree is built by script:
+Release 1.2 (tag ``v1.2``, run ``release-6``) changes the trees. The macro's tree is built by script:
 a trunk of 18 buffers from the ``clk`` pin along the strip, leaves of ``sg13g2_buf_2`` to ``_8``,
 563 inferred clock gates (``sg13g2_slgcp_1``) each driving up to eight registers, and the weight
 engine's coarse gate tapped from the root. The partitions' clock pins are driven about 1.1 ns ahead

@@ -463,6 +463,43 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - DRC 0
      - -
 
+   * - release-6
+     - mud_part
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 6b29fbe
+     - +0.454 / +0.306
+     - 0
+     - +0.113 / +0.103
+     - DRC 0
+     - die 1.529 mm2
+   * - release-6
+     - reacher_mud
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 6b29fbe
+     - +0.400 / +0.538
+     - 0
+     - +0.082 / +0.083
+     - DRC 0
+     - die 8.226 mm2
+   * - release-6
+     - both, flat
+     - own flat timing, frozen / ECO
+     - 6b29fbe
+     - +0.327 / +0.198
+     - 0
+     - +0.089 / +0.053
+     - -
+     - -
+   * - release-6
+     - all four
+     - release bars, SIGNOFF PASS
+     - 6b29fbe
+     - as above
+     - 0
+     - as above
+     - DRC 0
+     - -
+
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
 endpoints. ``flat-3`` ran on the top of ``top-2`` with each level's own extracted parasitics, and
@@ -496,6 +533,7 @@ Records
 * ``top_clock_balance.rst``: the top's clock tree with the weight engine's coarse gate, its
   branches delayed to balance gated and free registers, and its arrivals by group (``clock-2``)
 * ``release_1_2.rst``: release 1.2's clock gates and designed top clock tree, the clean ``make
-  signoff`` of run ``release-5`` and the two builds before it that stopped, power by kind and unit
+  signoff`` runs ``release-5`` and ``release-6`` and the two builds before them that stopped, flat
+  timing's port budgets on the top's own registers, power by kind and unit
   and the SRAM estimate against release 1.1.1, clock trees, timing, cells, the ECO, the surviving
   mutants and what is still open

@@ -38,37 +38,89 @@ Changes
 Run
 ---
 
-Run ``release-5`` is one ``make signoff`` in a clean clone of commit 3f0f34d with an empty build
-folder and an empty home folder, on 15 cores. It took 131 minutes, beside the release bars' runs
-of the levels already done, and 24 of its 26 steps passed::
+Run ``release-6`` is one ``make signoff`` in a clean clone of commit 6b29fbe with an empty build
+folder and an empty home folder, on 15 cores, beside two CI rehearsals at the lowest priority and
+the release bars' runs of the levels already done. It took 133 minutes, and all 26 steps passed::
 
-   PASS  mud_part-layout                 82s  build/signoff/mud_part-layout.log
-   PASS  signoff-part                  1328s  build/signoff/signoff-part.log
-   PASS  reacher_mud-final              615s  build/signoff/reacher_mud-final.log
-   PASS  signoff-top                   3174s  build/signoff/signoff-top.log
-   PASS  signoff-eco                   4972s  build/signoff/signoff-eco.log
-   PASS  antenna-top                   1435s  build/signoff/antenna-top.log
-   FAIL  timing                          40s  build/signoff/timing.log
-   FAIL  timing-eco                      41s  build/signoff/timing-eco.log
+   PASS  mud_part-layout                 72s  build/signoff/mud_part-layout.log
+   PASS  signoff-part                  1263s  build/signoff/signoff-part.log
+   PASS  reacher_mud-final              522s  build/signoff/reacher_mud-final.log
+   PASS  signoff-top                   2869s  build/signoff/signoff-top.log
+   PASS  signoff-eco                   5068s  build/signoff/signoff-eco.log
+   PASS  antenna-part                   610s  build/signoff/antenna-part.log
+   PASS  antenna-top                   1521s  build/signoff/antenna-top.log
+   PASS  antenna-part-eco               570s  build/signoff/antenna-part-eco.log
+   PASS  antenna-top-eco               1481s  build/signoff/antenna-top-eco.log
+   PASS  timing                          63s  build/signoff/timing.log
+   PASS  timing-eco                      63s  build/signoff/timing-eco.log
+   PASS  mud_part-floorplan-check         0s  build/signoff/mud_part-floorplan-check.log
    ...
-   PASS  eco-check-top                   15s  build/signoff/eco-check-top.log
-   signoff: 24 passed, 2 failed
+   PASS  banned-cells-top                 4s  build/signoff/banned-cells-top.log
+   signoff: 26 passed, 0 failed
 
    SIGNOFF PASS mud_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS reacher_mud: 30 passed; not applicable: frozen, rebuilt, faults, record
    SIGNOFF PASS mud_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS reacher_mud_eco: 31 passed; not applicable: rebuilt, faults, record
 
-Both timing steps failed in flat timing's functional mode on the partition's scan chain heads: the
-partition's chains are stitched by placement, its new layout starts them at other flip-flops, and
+The layouts are those of run ``release-5`` to the figure: the RTL, constraints and layout scripts
+did not change, the thread counts are pinned, and ``signoff run --record`` left
+``runs/signoff.csv`` unchanged at all four configurations. The commits after 6b29fbe change CI's
+step list and thread counts in the ``Makefile`` (targets ``ci``, ``ci-part-function`` and
+``ci-top-function``, which ``make signoff`` does not use), add the proof of partition mutant 28
+(``tests/mutants/part_grant_history.sh``, below) and change the documents.
+
+Flat timing's port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 6b29fbe mended the one check that run ``release-5`` left failing. The top's port budgets
+count from the mean clock arrival at the registers. In the top's own sign-off and in its timing
+view a partition is a block, so the mean is that of the top's registers. Flat timing read the same
+constraints over both netlists, where the partitions' registers, three quarters of all, moved the
+mean by their own insertion and put the reference on a partition register
+(``u_part2/u_core.held_coef2[0]``, clock at 1.008 ns at the fast corner, against the top's mean of
+0.904 ns). With that later reference the ECO layouts read -0.006 ns of hold at ``s_axi_arready``
+in shift and capture modes, where the top's own sign-off of the same layout read +0.083 ns.
+``scripts/flat_load.tcl`` now points each ``at_mean_arrival`` of the constraints at the top's
+registers that the clock reaches on its rising edge, without macros, clock gates and dividers, and
+prints the pin it takes (for ``clk`` at the fast corner, ``u_regs.ar_addr_sampled[10]``, 0.904 ns,
+among 5,189 registers; the 211 registers of ``clk_reg`` have their own). A first version took
+every register that ``all_registers -rise_clock clk`` lists, which includes those behind the
+divider, and in functional mode at the slow corner picked one of ``clk_reg``'s, whose ``clk``
+arrival is undefined: hold read -1.779 ns at ``ce_valid``'s register. The clock's own rising edge
+is now read from each pin's arrival. Every timing case still fails on its bad input
+(``make timing-cases``, on run ``release-5``'s layouts).
+
+Flat timing of run ``release-6`` (ns, worst of each mode; setup at the slow corner, hold at the
+fast one):
+
+==============  ==============  ==============  ==============  ==============
+Mode            Setup, frozen   Hold, frozen    Setup, ECO      Hold, ECO
+==============  ==============  ==============  ==============  ==============
+func            +0.327          +0.089          +0.198          +0.080
+shift           +24.717         +0.089          +24.772         +0.053
+capture         +2.805          +0.089          +2.823          +0.053
+==============  ==============  ==============  ==============  ==============
+
+The ECO's worst hold, +0.053 ns, is at ``s_axi_arready`` in the test modes, against +0.083 ns in
+the top's own sign-off. The clock tree reports of both levels and the summed IR drop (0.112% VDD
+and VSS frozen, 0.115% and 0.114% after the ECO) passed in the same steps.
+
+Earlier runs
+~~~~~~~~~~~~
+
+Run ``release-5`` was one ``make signoff`` in a clean clone of commit 3f0f34d, in 131 minutes,
+with the same four ``SIGNOFF PASS`` lines and 24 of its 26 steps passing. Both timing steps failed
+in flat timing's functional mode on the partition's scan chain heads: the partition's chains are
+stitched by placement, its new layout starts them at other flip-flops, and
 ``scripts/flat_unconstrained.txt`` still named release 1.1.1's. Commit e44e93d names the new ones,
-``make -k timing timing-eco`` ran again in the same clone with it. Flat timing of the frozen
+and ``make -k timing timing-eco`` ran again in the same clone with it. Flat timing of the frozen
 layouts then passed in every mode and corner, and the summed IR drop passed for both sets of
-layouts. Two checks still failed. Flat hold of the ECO layouts misses by 6 ps (below). The project's
-clock tree report failed on the top (``no sinks behind clock gate u_weights.u_pair.u_gate.u_cell``),
-because it counted only the registers right behind a gate, and those of the weight engine's coarse
-gate all sit behind inferred gates too. It now follows nested gates (commit 88392a3), and
-``make timing-clock-tree timing-clock-tree-eco`` in the same clone passed on both levels::
+layouts. Two checks still failed: flat hold of the ECO layouts (above), and the project's clock
+tree report on the top (``no sinks behind clock gate u_weights.u_pair.u_gate.u_cell``), because it
+counted only the registers right behind a gate, and those of the weight engine's coarse gate all
+sit behind inferred gates too. It now follows nested gates (commit 88392a3). In run ``release-6``
+it reports::
 
    Clock tree reacher_mud: transition at every sink: 5404 pins, worst 0.192 ns at u_part3/clk, mean 0.052 ns
    Clock tree reacher_mud: transition at tree loads: 7049 pins, worst 0.364 ns at u_clkrst.u_gate.u_cell/CLK, mean 0.060 ns
@@ -85,21 +137,33 @@ corner, the slowest edge of the top's tree; the sign-off clocks check passes its
 Release bars and hand-off
 -------------------------
 
-``make release``'s four runs went in the same clone, each as soon as its level's sign-off had
-passed::
+``make release``'s four runs went in the clone of run ``release-6``, each as soon as its level's
+sign-off had passed::
 
    SIGNOFF PASS mud_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS mud_part_eco: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS reacher_mud: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS reacher_mud_eco: 32 passed; not applicable: rebuilt, faults
 
-``make handoff`` passed: every view written and read back, and all 52 lines of the timing model
-check passed for both levels, frozen and ECO.
+``make handoff`` in the same clone passed: every view written and read back, and all 52 lines of
+the timing model check passed for both levels, frozen and ECO. Run ``release-5``'s clone gave the
+same lines.
 
-A CI rehearsal (``.ci/run`` in a clean clone of commit 76e4424 with an empty home folder, beside
-the sign-off runs and at the lowest priority) passed all 20 steps in 24 minutes 35 seconds. Its
-two longest steps, the top's function checks (507 s) and the top's layout (428 s), ran slower for
-the load; an earlier rehearsal of commit 94562b4, also under load, took 27 minutes.
+The real CI of the previous landing took 1,394 s with every step in a row, over the 20 minutes
+it should keep to, and rehearsals of commits 76e4424 and 6b29fbe in that form took 24 minutes 35
+seconds and 23 minutes 16 seconds beside the sign-off runs, at the lowest priority. CI's steps now run side by side where they read different files (commits
+f676fde and 0d32aea): the benches, mutant proofs and the partition's function checks beside the
+partition's flow, the top's function checks beside the top's layout, and the checks that read the
+built layouts together. A rehearsal of f676fde under the load of run ``release-6`` failed four
+steps, because the top's layout does not write the partition's routed netlist, which
+``mud_part-final`` now writes before the checks that read it. A rehearsal of commit 0d32aea
+(``.ci/run`` in a clean clone with an empty home folder, beside the last release bars' run) passed
+all 20 steps in 12 minutes 34 seconds::
+
+   PASS  ci-part-function               196s  build/ci/ci-part-function.log
+   PASS  ci-top-function                392s  build/ci/ci-top-function.log
+   PASS  reacher_mud-final              460s  build/ci/reacher_mud-final.log
+   ci: 20 passed, 0 failed
 
 Two earlier clean builds of the same release stopped on faults that the record keeps. In the
 first (commit 6b8f1a3) the top's floorplan check failed, because timing-driven global placement
@@ -117,8 +181,9 @@ Power
 -----
 
 Power is the sign-off command's figure at the typical corner over the testbench's workload
-(``test=workload``, 243.5 us), frozen design. Goals are set on ``power_mw`` in
-``signoff/mud_part.toml`` and ``signoff/reacher_mud.toml``.
+(``test=workload``, 243.5 us), frozen design, from runs ``release-5`` and ``release-6``, which
+give the same figures to the digit. Goals are set on ``power_mw`` in ``signoff/mud_part.toml`` and
+``signoff/reacher_mud.toml``.
 
 ==================================  ==============  ==============  ==============
 Level                               Goal            Release 1.1.1   Release 1.2
@@ -235,7 +300,7 @@ Flat timing is the project's own across both netlists (``make timing``).
 
    * - Figure
      - Release 1.1.1 (``release-4``)
-     - Release 1.2 (``release-5``)
+     - Release 1.2 (``release-6``)
    * - Setup, partition / top / flat
      - +0.477 / +0.512 / +0.436 ns
      - +0.454 / +0.400 / +0.327 ns
@@ -247,7 +312,7 @@ Flat timing is the project's own across both netlists (``make timing``).
      - +0.113 / +0.082 / +0.089 ns
    * - Same after the ECO
      - +0.092 / +0.095 / +0.061 ns
-     - +0.103 / +0.083 / +0.096 ns in func, -0.006 ns in shift and capture (see below)
+     - +0.103 / +0.083 / +0.053 ns (flat: shift and capture; +0.080 in func)
    * - Synthesized cells, partition / top (ceilings 51,000 / 42,000)
      - 30,336 / 41,223
      - 30,582 / 32,557
@@ -271,21 +336,15 @@ Flat timing is the project's own across both netlists (``make timing``).
      - 99.1 / 98.0%, 98.5 / 97.1%
    * - Mutants caught, all and control, top / partition
      - 93.3 / 90%, 96.7 / 100%
-     - 90.0 / 90%, 96.7 / 100%
+     - 90.0 / 90%, 93.3 / 100%
 
 The top's synthesized netlist is 21% smaller, since a gate takes the place of each group's
 multiplexers, and the top's placed cells fell by 8,250. The partition's floorplan check passed
 (``mud_part-floorplan-check``), at the 52% starting utilization, since its enable registers kept
 their multiplexers (review row G3).
 
-Flat hold of the ECO layouts misses by 6 ps at the top's output ``s_axi_arready`` in shift and
-capture modes at the fast corner, where the top's own sign-off of the same layout passes. It is
-listed as ``flat_hold_eco`` in ``signoff/pending``. In flat timing the output's budget counts from
-the register nearest the mean clock arrival of all registers, which is now a partition register
-(``u_part2/u_core.held_coef2[0]``, clocked at 1.008 ns at the fast corner behind the partition's
-new gate), where the top's own timing takes one of the top's registers. The output launches from
-``u_regs.read_ready`` behind the divider's gate at 0.717 ns. The flat check should take the top's
-own reference, or the ECO round a hold margin at the ports; neither was done.
+Sign-off and flat figures of run ``release-6`` equal run ``release-5``'s, except flat hold after
+the ECO, which run ``release-5`` read against another reference (above).
 
 Verification
 ------------
@@ -308,21 +367,24 @@ Verification
 * ``make mutant-proofs`` now keeps the proofs of top mutants 110 and 19 of release 1.1.1's draw,
   each with its bad case. The proof for 19 still assumes that a convert job finds the pair pipeline
   empty, which was argued, not proved, and holds the pipeline's clock gate open.
-* Survivors of release 1.2's draws: top 8 (the crossbar gate's enable stuck at 1), 16, 19, 98 (the
-  drain count kept from reaching zero) and 110 (``readout_due`` inverted, release 1.1.1's 108), and
-  partition 9 (the twiddle exponent, proved). 8 and 98 change only power; the partition's unit
+* Survivors of release 1.2's draws (run ``release-6``, as in ``release-5``): top 8 (the crossbar
+  gate's enable stuck at 1), 16, 19, 98 (the drain count kept from reaching zero) and 110
+  (``readout_due`` inverted, release 1.1.1's 108), and partition 9 (the twiddle exponent, proved)
+  and 28 (``u_wgt.grant_history`` never reset). 8 and 98 change only power; the partition's unit
   bench fails on both (run ``normal``: "a clock gate never stopped its clock" and "the datapath gate
-  stays open past its drain of eight cycles"). The draws' bars are met.
+  stays open past its drain of eight cycles"). Partition mutant 28 is new to this draw, and the
+  partition's rate is 93.3% (28 of 30), which an earlier version of this record gave as 96.7%.
+  ``tests/mutants/part_grant_history.sh`` (in ``make mutant-proofs``) proves it equivalent: the
+  partition grants a weight write exactly when it is requested, and nothing is writable in the
+  first cycle after reset, so the history takes a 0 at that edge and cannot read 11 in the next one.
+  The unbounded proof passes from a free start, and its bad case, a grant from a pin, fails at
+  step 3. The draws' bars are met.
 * The scan shift simulation through every chain and the four-state reset check passed on both
   levels, frozen and ECO, with the gates in.
 
 Not run or open
 ---------------
 
-* A clean ``make signoff`` of the final commit. Run ``release-5`` failed one step, flat timing, on
-  a list of chain heads made stale by the new layout (mended in commit e44e93d, timing steps run
-  again in the same clone), so release 1.2 has no tag.
-* The ECO's flat hold miss above (``signoff/pending``, row ``flat_hold_eco``).
 * Some 15 inferred gates in the weight engine drive registers up to 2 mm apart and arrive up to
   0.9 ns late at the top. Cloning them by location would bring them in line.
 * Power is the command's typical-corner estimate over the whole testbench run, lead-in included;
@@ -331,3 +393,5 @@ Not run or open
 * A fault the partition's unit bench showed with samples faster than the specification's rate
   (six cycles a sample): wrong symbols in the first block of a burst, gated or not. The rate is
   outside the contract, and the scenario keeps its fast blocks inside one burst.
+* Top mutants 8 and 98 change only power and are caught by the partition's unit bench, not by the
+  sign-off draw, which runs the locked top-level testbench.
