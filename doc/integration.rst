@@ -255,7 +255,7 @@ the clock tree report fails on any data net above it (``runs/data_transitions.rs
 
 Release 1.2 (tag ``v1.2``, run ``release-6``) changes the trees. The macro's tree is built by script:
 a trunk of 18 buffers from the ``clk`` pin along the strip, leaves of ``sg13g2_buf_2`` to ``_8``,
-563 inferred clock gates (``sg13g2_slgcp_1``) each driving up to eight registers, and the weight
+561 inferred clock gates (``sg13g2_slgcp_1``) each driving up to eight registers, and the weight
 engine's coarse gate tapped from the root. The partitions' clock pins are driven about 1.1 ns ahead
 of the macro's registers, and each partition's own tree, now with two clock gates, adds 1.29 ns at
 the slow corner. Latency at the macro's registers is 1.97 ns and port skew 0.435 ns; the clock

@@ -834,10 +834,10 @@ behind one gate (the library's fanout limit), so a gate takes the place of a lea
        gains word (offset 37 of bin pair 127). The pair pipeline advances only while one of them
        is set, so every load of a gated register sees an edge.
    * - top
-     - 563 inferred gates
-     - 4,192
+     - 561 inferred gates
+     - 4,179
      - the load enable of each group, as the RTL writes it, so a group's clock runs only in the
-       cycles in which it loads. They take 2,871 registers of the weight engine (nested behind its
+       cycles in which it loads. They take 2,858 registers of the weight engine (nested behind its
        coarse gate where they are in the pair pipeline), 836 of the collector, 346 of the register
        domain (behind the divider's gate) and 139 of the scheduler.
    * - partition
@@ -853,7 +853,7 @@ behind one gate (the library's fanout limit), so a gate takes the place of a lea
        ``readout_cross``). It clocks the port A read data and the crossbar's A words, which also
        carry the symbol readout.
 
-The two kinds nest: of the top's 5,397 registers, 4,192 sit behind an inferred gate, and some of
+The two kinds nest: of the top's 5,398 registers, 4,179 sit behind an inferred gate, and some of
 these also behind the weight engine's or the divider's gate. A coarse gate holds back only data registers, and none of them drives a memory
 enable, a valid, a strobe or a request, or feeds a path that runs while the gate is closed.
 Behind the partition's gates are the butterfly's operand, multiplier, result and pass-decode
@@ -948,7 +948,7 @@ clock pin. The closed share of each gate is its share of the sustained workload'
      - about 1.6 mW
      - registers x closed share x (3.2 + 1.35) uW
    * - top, inferred gates
-     - 4,192
+     - 4,179
      - about 0.85
      - about 11 mW, less 1.3 mW for the gates
      - registers x 3.2 uW x closed share; the removed multiplexers save a little more

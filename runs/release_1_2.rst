@@ -22,7 +22,7 @@ Changes
   reciprocal while a computing job or a pass-through is in progress. The slot phase, the pair ages
   and every register that makes a strobe, request or memory enable stay on the free clock.
 * Top synthesis infers a gate for each group of at least eight registers that share an enable,
-  at most eight behind one gate: 563 gates for 4,192 register bits, nested behind the coarse and
+  at most eight behind one gate: 561 gates for 4,179 register bits, nested behind the coarse and
   divider gates where they meet them. Their test enables are joined to ``scan_en`` at the scan
   swap. Synthesis reads ``constraints/reacher_mud.synth.sdc``, the functional mode with the resets
   and ``test_mode`` timed, because without it no gate is inferred (``tools/README.rst``).
@@ -196,7 +196,8 @@ After the ECO, top with partitions  -               179.32 mW       134.34 mW
 ==================================  ==============  ==============  ==============
 
 By kind of cell, summed from the command's ``power/instances.tsv`` with ``scripts/power_units.py``
-(mW; the top's clock gates are the 563 inferred ones and the divider's):
+(mW; the top's clock gates are the 561 inferred ones, the weight engine's coarse gate and the
+divider's):
 
 ===============  ===========  ===========  ===========  ===========
 Kind             mud_part     mud_part     top, own     top, own
@@ -233,9 +234,9 @@ that run the datapath gate is open for 42.7% of the edges and the crossbar gate 
 (``scripts/gate_shares.py`` on the command's activity, and the same from ``make sram-estimate`` on
 the RTL); over the sustained window of the run they are open for 71% and 77%. The weight engine's
 coarse gate is open for 27.5% of the edges over the run and 29% over the window. The inferred gates
-of the top are open for 35.6% of their input's edges in the weight engine (mean of 372 gates), 6.5%
-in the collector (119), 17.4% in the register domain (50) and 0.5% in the scheduler (21), against
-the specification's expected 15%. The top's own power fell by 26.6 mW against the expected 17 to
+of the top are open for 35.6% of their input's edges in the weight engine (mean of 372 gates, the
+coarse gate among them), 6.5% in the collector (119), 17.4% in the register domain (50) and 0.5% in
+the scheduler (21), against the specification's expected 15%. The top's own power fell by 26.6 mW against the expected 17 to
 20 mW, most of it in the registers (14.7 mW) and the tree (11.5 mW with the gates).
 
 SRAMs
@@ -271,7 +272,7 @@ Tree buffers and inverters             566             501             975      
 ``sg13g2_buf_16`` / ``_8``             1 / 14          30 / 236        504 / 428       6 / 962
 ``sg13g2_buf_4`` / ``_2`` / ``_1``     454 / 0 / 0     199 / 11 / 25   0 / 29 / 14     77 / 37 / 0
 Inverters                              97              0               0               0
-Clock gates                            0               2               1               564
+Clock gates                            0               2               1               563
 Clock power (command)                  5.54 mW         4.95 mW         18.85 mW        7.35 mW
 Latency, slow corner (command)         -               1.25 ns         -               1.97 ns
 Clock skew (command)                   -               0.147 ns        -               1.016 ns
