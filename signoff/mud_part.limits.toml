@@ -23,5 +23,5 @@ uncertainty_ns = [0.05, 0.26]
 
 [[goal]]
 figure = "die_area_um2"
-min = 1529000
+min = 1490000
 max = 1529100

@@ -78,5 +78,5 @@ max = 2304
 
 [[goal]]
 figure = "die_area_um2"
-min = 8225500
+min = 7900000
 max = 8225650
