@@ -8,6 +8,9 @@ SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 # least, and at most the library's fanout limit of eight
 TOP_CLOCK_GATE := sg13g2_slgcp_1
 TOP_CLOCK_GATE_BITS := 8 8
+# The partition infers the same gates (release 1.3)
+PART_CLOCK_GATE := sg13g2_slgcp_1
+PART_CLOCK_GATE_BITS := 8 8
 # The synthesis log's line with the worst slack at its layout estimate
 SYNTH_SUMMARY = grep -h "FLOW-040"
 
