@@ -28,14 +28,16 @@ MUD_PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Synthesis
 # Registers stay plain here and become scan flip-flops after the floorplan.
-$(MUD_PART_SYNTH)/mud_part.v: $(MUD_PART_RTL) constraints/mud_part.func.sdc tools/synth.tcl
+$(MUD_PART_SYNTH)/mud_part.v: $(MUD_PART_RTL) constraints/mud_part.func.sdc constraints/mud_part.synth.sdc \
+		tools/synth.tcl tools/tools.mk
 	mkdir -p $(MUD_PART_SYNTH)
 	SYNTH_TOP=mud_part SYNTH_OUT=$(MUD_PART_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_SOURCES="$(MUD_PART_RTL)" \
 	SYNTH_LIBS="$(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_VIEWS)/lib/$(PART_SRAM)_slow_1p08V_125C.lib" \
 	SYNTH_LEFS="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/$(PART_SRAM).lef" \
-	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*" \
-	SYNTH_SDC=constraints/mud_part.func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn*" \
+	SYNTH_CLOCK_GATE=$(PART_CLOCK_GATE) SYNTH_CLOCK_GATE_BITS="$(PART_CLOCK_GATE_BITS)" \
+	SYNTH_SDC=constraints/mud_part.synth.sdc SYNTH_SDC_DIR=/opt/signoff \
 	$(SYNTH_CMD) > $(MUD_PART_SYNTH)/synth.log 2>&1 || { tail -30 $(MUD_PART_SYNTH)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(MUD_PART_SYNTH)/synth.log
 
@@ -66,6 +68,7 @@ mud_part-floorplan: $(MUD_PART_RESULTS)/2_floorplan.odb
 
 # Global placement and scan stitching
 $(MUD_PART_RESULTS)/3_3_place_gp.odb: $(MUD_PART_RESULTS)/2_floorplan.odb flow/mud_part/place.mk \
+		flow/mud_part/global_place_done.tcl flow/mud_part/read_registers.tcl \
 		flow/common/global_place_done.tcl flow/common/port_drivers.tcl flow/common/scan_stitch.tcl \
 		flow/common/setup_report.tcl
 	$(MUD_PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
