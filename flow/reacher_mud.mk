@@ -183,7 +183,7 @@ reacher_mud_setting = $(shell sed -n 's/^export $(1) = //p' flow/reacher_mud/flo
 
 .PHONY: reacher_mud-floorplan-check
 reacher_mud-floorplan-check: $(REACHER_MUD_CHECK_DB)
-	CHECK_DB=$< CHECK_EDIT=$(REACHER_MUD_CHECK_EDIT) CHECK_DIE_WIDTH=4056.00 CHECK_STRIP_HEIGHT=374.22 \
+	CHECK_DB=$< CHECK_EDIT=$(REACHER_MUD_CHECK_EDIT) CHECK_DIE_WIDTH=$(word 3,$(call reacher_mud_setting,DIE_AREA)) CHECK_STRIP_HEIGHT=374.22 \
 	CHECK_SRAM_GAP=$(call reacher_mud_setting,SRAM_PARTITION_GAP) CHECK_PIN_LAYER=$(call reacher_mud_setting,PIN_LAYER) CHECK_MAX_LAYER=$(call reacher_mud_setting,MAX_ROUTING_LAYER) \
 	$(PNR_EXE) -exit -no_init scripts/top_floorplan_check.tcl
 
