@@ -105,7 +105,7 @@ reacher_mud-early: reacher_mud-views
 # the top's sign-off reads the partition's report, and the ECO's the frozen partition's layout.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_STEPS ?= mud_part-layout signoff-part+reacher_mud-final \
-	signoff-top+signoff-eco+antenna-part antenna-top+antenna-part-eco+antenna-top-eco+timing+timing-eco \
+	signoff-top+signoff-eco+antenna-part antenna-top+antenna-part-eco+antenna-top-eco+timing+timing-eco+power-whole-run \
 	mud_part-floorplan-check reacher_mud-floorplan-check mud_part-route-check \
 	scan-part scan-top scan-part-eco scan-top-eco xcheck-part xcheck-top xcheck-part-eco xcheck-top-eco \
 	eco-check-part eco-check-top banned-cells-part banned-cells-top
@@ -142,6 +142,22 @@ $(ECO_BUILD)/mud_part/frozen.def: $(MUD_PART_BUILD)/final.def
 
 $(ECO_BUILD)/reacher_mud/frozen.def: $(REACHER_MUD_BUILD)/final.def
 	$(eco_synth_copy)
+
+# Power over the whole workload run, for the record beside the sign-off runs' window figures
+# The top's run counts its own cells, and the record adds the partitions' whole-run figure.
+WHOLE_RUN_THREADS ?= 4
+.PHONY: power-whole-run
+power-whole-run: mud_part-layout reacher_mud-final eco-mud_part eco-reacher_mud
+	status=0; \
+	for name in mud_part mud_part_eco reacher_mud reacher_mud_eco; do \
+		signoff run signoff/$$name.whole_run.toml --only power -j $(WHOLE_RUN_THREADS) \
+			--out build/signoff/$$name.whole_run > build/signoff/$$name.whole_run.log 2>&1 & \
+	done; \
+	for name in mud_part mud_part_eco reacher_mud reacher_mud_eco; do \
+		wait -n || status=1; \
+	done; \
+	grep -H "^figures:" build/signoff/*.whole_run.log; \
+	exit $$status
 
 # Release bars of every level, on the layouts that make signoff built (nothing may be open)
 # The four runs go side by side, each in its own folder.
