@@ -80,9 +80,10 @@ $(REACHER_MUD_RESULTS)/2_floorplan.odb: $(REACHER_MUD_RESULTS)/1_synth.odb flow/
 
 reacher_mud-floorplan: $(REACHER_MUD_RESULTS)/2_floorplan.odb
 
-# Global placement in regions, and scan stitching
+# Global placement in regions, scan stitching and gate copies
 $(REACHER_MUD_RESULTS)/3_3_place_gp.odb: $(REACHER_MUD_RESULTS)/2_floorplan.odb flow/reacher_mud/place.mk \
-		flow/reacher_mud/regions.tcl flow/reacher_mud/global_place_done.tcl flow/reacher_mud/scan_stitch.tcl flow/reacher_mud/port_buffers.tcl flow/reacher_mud/burst_start_wires.tcl \
+		flow/reacher_mud/regions.tcl flow/reacher_mud/global_place_done.tcl flow/reacher_mud/scan_stitch.tcl flow/reacher_mud/gate_clones.tcl \
+		flow/reacher_mud/port_buffers.tcl flow/reacher_mud/burst_start_wires.tcl \
 		flow/common/setup_report.tcl
 	$(REACHER_MUD_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 

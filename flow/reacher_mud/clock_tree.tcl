@@ -191,7 +191,10 @@ foreach inst $wide_gates {
 # than the fanout limit. An inferred gate drives at most eight registers, but the registers of
 # one enable can lie up to 1.9 mm apart, and the gate (drive 1) keeps its edge under 0.15 ns at the
 # typical corner only up to about 34 fF, eight clock pins and some 60 um of wire. A gate whose
-# registers span more than 40 um, nearly every one, therefore gets a tree too.
+# registers span more than 40 um, nearly every one, therefore gets a tree too. So does every gate
+# behind another gate, however close its registers: the builder counts the registers behind an
+# unlisted gate as sinks of the tree above it, which took the weight engine's coarse tree from four
+# levels to seven once the gate copies gave some gates compact clusters.
 set gated_nets {}
 foreach inst [$block getInsts] {
     set output [$inst findITerm GCLK]
@@ -201,7 +204,13 @@ foreach inst [$block getInsts] {
     set net [$output getNet]
     set box [$net getTermBBox]
     set span [microns [expr {[$box dx] + [$box dy]}]]
-    if {[llength [$net getITerms]] > 9 || $span > 40} {
+    set nested 0
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            set nested 1
+        }
+    }
+    if {[llength [$net getITerms]] > 9 || $span > 40 || $nested} {
         lappend gated_nets [$net getName]
     }
 }

@@ -1,5 +1,6 @@
-# After global placement: scan chains, supplies of the new cells, reports
+# After global placement: scan chains, gate copies, supplies of the new cells, reports
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] gate_clones.tcl]
 global_connect
 
 # The regions guide global placement alone. The legalizer keeps every cell out of a region that
