@@ -3,6 +3,25 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port buffers
+# The repairs after the tree move cells along late paths and place a crowded die again, which took
+# eleven port buffers of release 1.2 up to 0.6 mm from their pins. The buffers that the placement
+# hook kept at their pins are legal since detailed placement and are made FIRM here.
+set held 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+}
+puts "Port buffers: $held held at their pins"
+
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
