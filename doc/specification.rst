@@ -798,12 +798,46 @@ The SRAMs are not scan tested, and their BIST ports are tied off.
 Power
 -----
 
-Release 1.1.1 took 31.7 mW a partition and 175.3 mW with its partitions at the typical corner over
-the sustained workload (run ``release-4``, the sign-off command's figure). The partition's 2,950
-registers and the top's 5,397 all ran on the free clock, and the top's tree of 975 cells took
-18.9 mW on its own. Release 1.2 stops the clock of register groups while they cannot load, and
-builds the top's tree by script. The function at every port is cycle for cycle that of release
-1.1.1.
+Power is the sign-off command's figure at the typical corner over the sustained window of the
+workload run, where blocks follow each other. The testbench prints the window as ``power_from_ns``
+and ``power_to_ns`` (68,199 to 213,476 ns of a 243,474 ns run), and both levels' sign-off
+configurations take it from there. Up to release 1.2 the figure spanned the whole run, which
+includes 68 us of lead-in with the datapath idle and a tail after the last block. Over the window
+the datapath gate is open about 71% of the edges against 43% over the whole run, so the whole-run
+figure understates the sustained power by about a third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Release 1.2 (run ``release-6-window``)
+     - Partition
+     - Top with partitions
+     - Goal of release 1.2
+   * - whole run, frozen
+     - 27.26 mW
+     - 130.82 mW
+     - 30.5 and 157 mW, met
+   * - sustained window, frozen
+     - 43.71 mW
+     - 197.60 mW
+     - both missed
+   * - sustained window, ECO
+     - 44.87 mW
+     - 202.81 mW
+     - both missed
+
+Release 1.2's goals of 30.5 and 157 mW therefore hold only over the whole run. Release 1.3 gates
+the partition's remaining enable registers, and its goals are set over the window: at most
+41.09 mW a partition (6% below 43.71 mW) and 187.72 mW with the top (5% below 197.60 mW), on the
+frozen design. The whole-run figure is still measured in a second power run and recorded beside
+the window figure.
+
+Release 1.1.1 took 31.7 mW a partition and 175.3 mW with its partitions over the whole run (run
+``release-4``). The partition's 2,950 registers and the top's 5,397 all ran on the free clock, and
+the top's tree of 975 cells took 18.9 mW on its own. Release 1.2 stops the clock of register
+groups while they cannot load, and builds the top's tree by script. Release 1.3 infers gates in
+the partition as well. The function at every port is cycle for cycle that of release 1.1.1.
 
 Clock gates
 ~~~~~~~~~~~
@@ -812,7 +846,9 @@ Two kinds of gate are used, both ``sg13g2_slgcp_1`` with the test enable on ``sc
 are written in the RTL through ``mud_clock_gate`` in front of a unit whose registers load every
 cycle but idle for long stretches. Fine gates are inferred by synthesis at the top only, one for
 each group of at least eight registers that share a load enable, with at most eight registers
-behind one gate (the library's fanout limit), so a gate takes the place of a leaf buffer.
+behind one gate (the library's fanout limit), so a gate takes the place of a leaf buffer. Up to
+release 1.2 the fine gates were inferred at the top only. From release 1.3 the partition infers
+them too.
 
 .. list-table::
    :header-rows: 1
@@ -840,6 +876,13 @@ behind one gate (the library's fanout limit), so a gate takes the place of a lea
        cycles in which it loads. They take 2,858 registers of the weight engine (nested behind its
        coarse gate where they are in the pair pipeline), 836 of the collector, 346 of the register
        domain (behind the divider's gate) and 139 of the scheduler.
+   * - partition
+     - 117 inferred gates
+     - 888
+     - the load enable of each group, as at the top. They take 520 registers of the weight store
+       (``u_wgt``), 196 of ``u_out``, 105 of the sample groups (``u_smp``), 44 of the register
+       port, 17 of the sequencer and 6 of the partition's top module. None of them sits behind a
+       coarse gate.
    * - partition
      - ``u_datapath_gate``
      - 1,386
@@ -871,7 +914,7 @@ A memory's clock pin is never gated: a gated memory clock would stop a write hal
 free memory clock with an enable held high by a stopped register would repeat the last access in
 every cycle. Also free-running are the reset synchronizers and the partition reset registers in
 ``mud_clkrst``, the divider, the crossing synchronizers, the register domain (on ``clk_reg``),
-and the partition's enable registers, of which there are about 980 (see below).
+and, up to release 1.2, the partition's enable registers (see below).
 
 An operation issued in cycle i loads gated registers from the third edge after its issue to the
 ninth (the result of a late pass: the w1 pass with three multipliers, every butterfly pass with
@@ -897,10 +940,16 @@ the shifted data set, as a multiplexer would have. The partitions' reset registe
 test mode, as the reset synchronizers are, so shifting does not reset a partition. The layout joins the
 inferred gates' test enables to ``scan_en`` when it swaps in the scan flip-flops.
 
-The partition keeps its 980 registers with a load enable (mainly the weight store in ``u_wgt``) on
-multiplexers. Gating them would remove about 14,000 um2 of multiplexers and bring the partition's
-starting utilization to about 50.3% in the frozen outline, outside the 52% target. Their gating
-waits for a derivative with a new partition outline.
+Release 1.2 kept the partition's registers with a load enable (mainly the weight store in
+``u_wgt``) on multiplexers, because removing the multiplexers would have brought the partition's
+starting utilization to about 50.3% in its outline, outside the 52% target. Release 1.3 gates them
+and cuts the outline to suit (see Partition floorplan). Synthesis makes 117 gates for 888
+registers, and no gated register keeps its multiplexer. The 104 registers whose enable groups
+have fewer than eight members keep their multiplexers, because a gate costs about as much clock
+power as the clock pins of two registers and the gates' bound is eight registers. The 326
+registers with no enable, among them the SRAM port registers, the valids and the sample and
+weight groups' write data, stay on the free clock as before. An inferred gate holds exactly what
+the multiplexer held, so no SRAM enable, valid or request changes in any cycle.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -918,9 +967,21 @@ trunk's centre and the SRAMs ahead of their stretch's leaves. Each stretch's inf
 tap of their own beside the register tap. Once the tree is built, ``flow/reacher_mud/clock_balance.tcl``
 splits any clock net with more than eight loads and delays every branch of 32 registers or more
 that arrives early, a buffer at a time after the branch's driver, so that gated and free registers
-arrive together. The partition keeps its own tree
-structure from release 1.1.1, with the gated branch balanced against the free one under the same
-skew bound.
+arrive together.
+
+Synthesis gives each enable one gate for up to eight registers wherever placement puts them, and
+in release 1.2 some weight-engine gates clocked registers up to 2 mm apart and 0.9 ns late. From
+release 1.3 every inferred top gate whose registers span more than 300 um (width plus height) is
+cloned by location after global placement (``flow/reacher_mud/gate_clones.tcl``). Its registers
+are clustered by position while a cluster spans at most 300 um, and each cluster gets a copy of
+the gate, with the same clock, enable and test enable, at the middle of its bounding box. A clone
+serves at least two registers, since a gate costs about as much as the clock pins of two
+registers, so a register left alone joins the nearest cluster. In release 1.2 the gates within
+300 um clocked their registers within 0.13 ns of the ungated ones, and every wider one came 0.15
+to 0.53 ns late. The clock tree report lists every clone with its sinks and its arrival. The
+partition keeps its own tree
+structure from release 1.1.1, with the gated branches balanced against the free one under the
+same skew bound, the inferred gates' branches among them.
 
 Expected saving
 ~~~~~~~~~~~~~~~
@@ -963,11 +1024,103 @@ clock pin. The closed share of each gate is its share of the sustained workload'
      - about 8 mW
      - release 1.1.1's 18.9 mW tree against the 10.9 mW of release 1.1's
 
-The goals are at most 157 mW with the top, 10% below release 1.1.1's 175.3 mW, and at most 30.5 mW
-a partition (4% below 31.7 mW), on the sign-off command's figure for the frozen design. The
-closed shares above are expectations. The measured shares of the coarse gates come from
+Release 1.2's goals were at most 157 mW with the top and 30.5 mW a partition over the whole run.
+Release 1.3's goals over the window are given under Power above. The closed shares in the first
+table are expectations. The measured shares of the coarse gates come from
 ``make sram-estimate`` and those of the inferred gates from the sign-off power run's activity, and
 both are recorded with the release.
+
+The partition's inferred gates of release 1.3 are priced from release 1.2's own window run
+(``release-6-window``) by ``scripts/enable_duty.py``. It traces each gated register's enable in
+release 1.2's routed netlist, takes the enable's duty over the window from the power run's
+activity, and prices the clock pin and the register's share of its leaf net with the typical
+Liberty and the extracted wire. A closed gate saves both while its enable is low, and the gate
+itself costs its own clock pin in every cycle. The last column scales the clock pins by the
+charge that the power run gives an idle register, about twice the Liberty's clock-pin energy. The
+table below is that script's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 16 11 11 9 9 10
+
+   * - Unit
+     - Gates
+     - Registers
+     - Enable duty, mean (range)
+     - Clock pins (mW)
+     - Leaf nets (mW)
+     - Gates (mW)
+     - Saving (mW)
+     - On the run's charge (mW)
+   * - partition top module
+     - 1
+     - 6
+     - 0.00
+     - 0.015
+     - 0.004
+     - 0.003
+     - 0.016
+     - 0.030
+   * - ``u_out``
+     - 28
+     - 196
+     - 0.13 (0.01 to 1.00)
+     - 0.414
+     - 0.127
+     - 0.070
+     - 0.471
+     - 0.852
+   * - ``u_regs``
+     - 6
+     - 44
+     - 0.12 (0.00 to 0.86)
+     - 0.095
+     - 0.026
+     - 0.015
+     - 0.106
+     - 0.194
+   * - ``u_seq``
+     - 3
+     - 17
+     - 0.43 (0.00 to 0.65)
+     - 0.023
+     - 0.007
+     - 0.008
+     - 0.023
+     - 0.042
+   * - ``u_smp``
+     - 14
+     - 105
+     - 0.09 (0.01 to 0.58)
+     - 0.233
+     - 0.069
+     - 0.035
+     - 0.267
+     - 0.484
+   * - ``u_wgt``
+     - 65
+     - 520
+     - 0.01 (0.00 to 0.02)
+     - 1.261
+     - 0.370
+     - 0.163
+     - 1.468
+     - 2.664
+   * - all
+     - 117
+     - 888
+     - 0.06 (0.00 to 1.00)
+     - 2.041
+     - 0.603
+     - 0.294
+     - 2.351
+     - 4.266
+
+The 888 registers drew 3.79 mW over the window in release 1.2, and 720 of them have an enable
+duty below 0.02. The expected saving is therefore 2.4 to 4.3 mW a partition, some 6 to 11% of
+43.71 mW, and 9 to 17 mW with the top. The 6% goal lies at the low end of that range, since the
+removed multiplexers and the leaf buffers that the tree builder no longer needs save a little
+more than the estimate counts.
 
 SRAM power
 ~~~~~~~~~~
@@ -976,9 +1129,9 @@ The sign-off command weighs each SRAM access by the product of the enable pins' 
 they were independent, and gives 5.0 mW for a partition's four banks over the workload. ``make
 sram-estimate`` runs the workload on the RTL with a counter on every SRAM port and prices each port's
 state at each clock edge with the typical Liberty's energy (36.0 pJ a read and 42.3 pJ a write on a
-bank port). Over the whole run, the span of the command's figure, it gives about 13 mW for a
-partition's banks. Over the sustained part of the run, where blocks follow each other, each bank
-reads and writes about a thousand words on each port a block and takes about 5.4 mW, so about
+bank port). Over the whole run, the span of release 1.2's figures, it gives about 13 mW for a
+partition's banks. Over the sustained window, the span of the command's figure from release 1.3 on, each
+bank reads and writes about a thousand words on each port a block and takes about 5.4 mW, so about
 21.5 mW a partition. Gating changes no access, so the saving is the same in every figure, and the
 power figures of this design are estimates of that kind.
 
@@ -1020,30 +1173,42 @@ target is 52%.
 The partition's SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``) is 685.49 by 219.77 um. Two lie along the
 north edge in R0 and two along the south edge in MX, flush with the west and east edges, so all four
 pin rows (Metal2, on the SRAM's south edge in R0) face a central band. The outline follows from the
-first synthesis:
+derivative's synthesis (release 1.3):
 
-* Synthesis of the current RTL gives 30,175 cells. After the swap to scan flip-flops and the
-  buffers of the floorplan step, placement starts with 33,947 cells and 0.478 mm2.
-* The outline is 1,917.12 by 797.58 um (211 rows of 3.78 um). The core stops 0.96 um short of the
-  die at the west and east and one row short at the south and north, so that no rail or stripe of
-  the grid reaches the edge and becomes a supply pin there. The SRAMs stay flush with the die.
-* The core is 1.513 mm2, of which the SRAMs cover 0.591 mm2, so the cells take 51.8% of the rest.
-  The width is set from this count, and a netlist that moves the figure by more than half a point
-  needs a new width (the floorplan check fails first).
+* Synthesis gives 29,394 cells, with the partition's inferred gates. After the swap to scan
+  flip-flops and the buffers of the floorplan step, placement starts with 33,005 cells and
+  467,678 um2.
+* The width stays 1,917.12 um, set by the four SRAMs and their gap. The core stops 0.96 um short of
+  the die at the west and east and one row short at the south and north, so that no rail or stripe
+  of the grid reaches the edge and becomes a supply pin there. The SRAMs stay flush with the die.
+* A row of core (1,915.20 by 3.78 um) is 7,239.5 um2. Release 1.2's outline of 211 rows (797.58 um)
+  leaves 921,640 um2 beside the SRAMs' 591,407 um2, on which the derivative would start at 50.7%.
+  Each row taken out raises the figure by about 0.4 point: 51.2% at 210 rows, 51.6% at 209 and
+  52.0% at 208. The outline is therefore 1,917.12 by 786.24 um (208 rows), and the cells take
+  51.97% of the 899,921 um2 beside the SRAMs. A netlist that moves the figure by more than half a
+  point needs a new height (the floorplan check fails first).
+* The three rows come out of the band between the north and south SRAM rows, not out of the gap
+  between the two SRAMs of a row. The band carries the four-bank read into the crossbar and
+  multipliers, and only the partition's height sets the top's outline. The central band between
+  the pin rows is 786.24 - 2 x 219.77 = 346.70 um high (358.04 um in release 1.2).
 * The gap between the two SRAMs of a row is 546.14 um, which stays inside the 600 um
   TopMetal1-free band (see Top floorplan), so that the top's wires drop straight onto the pins.
-  The central band between the pin rows is 797.58 - 2 x 219.77 = 358.04 um high.
 
 The 155 signal pins sit on Metal4 on the south edge, between the two south SRAMs. Their pitch is
 3.36 um (seven tracks), the widest whole number of tracks that fits between the SRAMs' 10 um
-keep-outs, and the row is centred there (x 712.80 to 1,230.24 um). West to east the pins run in
+keep-outs, and the row is centred there (pin centres x 699.84 to 1,217.28 um). West to east the pins run in
 the order of the neighbouring units in the top's strip: samples and ``burst_start``, the weight
 bus, clock, reset and test, the symbol link, and the register port, each bus LSB first.
 
 The butterfly, crossbars and multipliers sit in the middle of the central band. Each bank's read data
 is registered along its own pin row, and the crossbar gets the next cycle to itself, because the
 SRAM's clock-to-output is 6.6 ns at the slow corner. That leaves about 1.07 ns for the wire to the
-register at the slow corner with OCV and uncertainty. The gap between the south SRAMs holds the pin
+register at the slow corner with OCV and uncertainty. From release 1.3 the layout places every
+bank's port A and port B read-data registers by query in the first rows outside the bank's
+keep-out, port A nearer the pins, after global placement
+(``flow/mud_part/read_registers.tcl``), so that the long wire to the crossbar comes after the
+register. In release 1.2 timing-driven placement pulled them towards the crossbar, and the worst
+path ran from a bank's read data through 169 fF of wire to its register. The gap between the south SRAMs holds the pin
 field and the input and output registers.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes, which also cross the
@@ -1065,32 +1230,35 @@ next to its pin.
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle of 4,056.00 by 2,028.00 um. Partitions 0 and 1 form the south row and
+The top is a 2:1 rectangle of 4,010.64 by 2,005.32 um (release 1.2: 4,056.00 by 2,028.00 um).
+Partitions 0 and 1 form the south row and
 partitions 2 and 3 the north row, all in R0, flush with the core's north edge and centred on it from
 west to east. The sizes follow from the partition's outline and the top's own logic:
 
 * The core is inset from the die edge by about 20 um on every side for the power ring, rounded to
-  the placement grid, so x runs from 20.16 to 4,035.84 um and y from 18.90 to 2,007.18 um.
-* The row channel is 37.80 um (ten rows), so the south row starts at y = 2,007.18 - 2 x 797.58 -
+  the placement grid, so x runs from 20.16 to 3,990.24 um and y from 18.90 to 1,984.50 um.
+* The row channel is 37.80 um (ten rows), so the south row starts at y = 1,984.50 - 2 x 786.24 -
   37.80 = 374.22 um.
 * The strip below the south row is 355.32 um (94 rows) of core. The top's own logic comes to about
   38,000 cells after synthesis (the weight engine about 30,000 of them) and 43,300 placed, and the
   strip holds them at 60% of its rows, which leaves room for the repeaters of the long wires.
-* The height is therefore 2,028.00 um, and a 2:1 outline makes the die 4,056.00 um wide.
+* The height is therefore 2,005.32 um, and a 2:1 outline makes the die 4,010.64 um wide. Each row
+  cut from the partitions takes 7.56 um from the top's height and 15.12 um from its width. The
+  strip keeps its 374.22 um, since it is set from the top's own logic and not from the partitions.
 * Two partitions side by side and the 39.84 um column channel take 2 x 1,917.12 + 39.84 =
-  3,874.08 um of the core's 4,015.68 um, so the columns start at x = 90.72 um and 2,047.68 um, with
-  about 70 um to spare at either end. Both channels stay within the 40 um limit and hold no cells.
+  3,874.08 um of the core's 3,970.08 um, so the columns start at x = 68.16 um and 2,025.12 um, with
+  48 um to spare at either end. Both channels stay within the 40 um limit and hold no cells.
 
 West to east, the strip holds the sub-band registers and the distributor, the weight engine, the
 estimate SRAM (784.48 by 191.34 um), the collector, and then the registers, the scheduler and the
 plan SRAM (416.64 by 118.78 um) in the east. Both SRAMs sit in R0 against the south partitions'
 edge, with their pins facing south into the strip, so east-west traffic passes south of them on
-Metal1 to Metal4. The estimate SRAM ends 44 um short of the east pin field (x 1,918.56 to
-2,703.04 um), so that it and its TopMetal1 stripes stay clear of the 600 um band over partition 1. With the SRAM centred on the die, the engine lay on both sides of it and its own wires
+Metal1 to Metal4. The estimate SRAM ends 44 um short of the east pin field (x 1,896.00 to
+2,680.48 um), so that it and its TopMetal1 stripes stay clear of the 600 um band over partition 1. With the SRAM centred on the die, the engine lay on both sides of it and its own wires
 crowded the channel under the SRAM. West of the SRAM the engine lies in one piece, and the channel
 carries only the traffic between the two columns. The pin fields of the south partitions run from
-x 790.56 to 1,308.00 um and from 2,747.52 to 3,264.96 um, and the plan SRAM ends flush with the
-core's east edge (x 3,619.20 to 4,035.84 um).
+x 768.00 to 1,285.44 um and from 2,724.96 to 3,242.40 um, and the plan SRAM ends flush with the
+core's east edge (x 3,573.60 to 3,990.24 um).
 
 The 368 top pins lie on the south edge on Metal4, each interface under the units that serve it:
 sub-bands in the west, channel estimates under the estimate SRAM, clock and core reset east of it,
