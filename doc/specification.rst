@@ -782,7 +782,7 @@ Test
 
 The design uses full scan. Every register is a scan flip-flop of the ``sg13g2_sdfrbp_1`` family,
 and every clock gate is an ``sg13g2_slgcp_1``, written in the RTL through ``mud_clock_gate`` or
-inferred by synthesis at the top (see Power), with its test enable on ``scan_en``. In test mode the
+inferred by synthesis at both levels (see Power), with its test enable on ``scan_en``. In test mode the
 divider's clock gate and the coarse gates are forced open, so ``clk_reg`` equals ``clk``, and
 the reset synchronizers are bypassed so that both resets come straight from their pins. The tester
 holds both reset pins high while it shifts.
@@ -844,7 +844,7 @@ Clock gates
 
 Two kinds of gate are used, both ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Coarse gates
 are written in the RTL through ``mud_clock_gate`` in front of a unit whose registers load every
-cycle but idle for long stretches. Fine gates are inferred by synthesis at the top only, one for
+cycle but idle for long stretches. Fine gates are inferred by synthesis, one for
 each group of at least eight registers that share a load enable, with at most eight registers
 behind one gate (the library's fanout limit), so a gate takes the place of a leaf buffer. Up to
 release 1.2 the fine gates were inferred at the top only. From release 1.3 the partition infers
@@ -899,10 +899,12 @@ them too.
 The two kinds nest: of the top's 5,398 registers, 4,179 sit behind an inferred gate, and some of
 these also behind the weight engine's or the divider's gate. A coarse gate holds back only data registers, and none of them drives a memory
 enable, a valid, a strobe or a request, or feeds a path that runs while the gate is closed.
-Behind the partition's gates are the butterfly's operand, multiplier, result and pass-decode
-registers and the bank read-data registers. The sample and weight groups' write data and
-addresses, the bank port registers, the sequencer and ``u_out`` stay on the free clock, so a
-sample or weight group written while the datapath gate is closed never reads a stopped register.
+Behind the partition's coarse gates are the butterfly's operand, multiplier, result and
+pass-decode registers and the bank read-data registers. The sample and weight groups' write data
+and addresses, the bank port registers, the sequencer and ``u_out`` stay outside the coarse gates,
+so a sample or weight group written while the datapath gate is closed never reads a stopped
+register. From release 1.3 those of them that have a load enable sit behind inferred gates, which
+clock them in exactly the cycles in which they load.
 Behind the weight engine's gate are the data registers of ``mud_weights_pair`` and all of
 ``mud_weights_recip``. The slot phase ``at``, the pair ages ``age``, the job flags, the stream and
 the pass-through control and queue, the load path into the estimate memory and its port
@@ -914,7 +916,7 @@ A memory's clock pin is never gated: a gated memory clock would stop a write hal
 free memory clock with an enable held high by a stopped register would repeat the last access in
 every cycle. Also free-running are the reset synchronizers and the partition reset registers in
 ``mud_clkrst``, the divider, the crossing synchronizers, the register domain (on ``clk_reg``),
-and, up to release 1.2, the partition's enable registers (see below).
+and the partition's registers without a load enable.
 
 An operation issued in cycle i loads gated registers from the third edge after its issue to the
 ninth (the result of a late pass: the w1 pass with three multipliers, every butterfly pass with
@@ -945,10 +947,31 @@ Release 1.2 kept the partition's registers with a load enable (mainly the weight
 starting utilization to about 50.3% in its outline, outside the 52% target. Release 1.3 gates them
 and cuts the outline to suit (see Partition floorplan). Synthesis makes 117 gates for 888
 registers, and no gated register keeps its multiplexer. The 104 registers whose enable groups
-have fewer than eight members keep their multiplexers, because a gate costs about as much clock
-power as the clock pins of two registers and the gates' bound is eight registers. The 326
-registers with no enable, among them the SRAM port registers, the valids and the sample and
-weight groups' write data, stay on the free clock as before. An inferred gate holds exactly what
+have fewer than eight members keep their multiplexers, because the gates' lower bound is eight
+registers, as at the top. The partition's 2,954 registers are then clocked as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Clock
+     - Registers
+     - Load enable
+   * - behind ``u_datapath_gate``
+     - 1,386
+     - none, the gate stops them
+   * - behind ``u_crossbar_gate``
+     - 256
+     - none, the gate stops them
+   * - behind an inferred gate
+     - 888
+     - the gate, in place of the multiplexer
+   * - free clock, enable multiplexer kept
+     - 104
+     - groups of fewer than eight registers
+   * - free clock, no enable
+     - 320
+     - they load every cycle (SRAM port registers, valids, counters) An inferred gate holds exactly what
 the multiplexer held, so no SRAM enable, valid or request changes in any cycle.
 
 Top clock tree
@@ -959,8 +982,9 @@ of strong buffers runs from the ``clk`` pin along the strip of the top's own log
 halves and quarters to eight taps, one for each stretch of about 500 um. The tree builder then
 clusters each stretch's sinks by location and builds its leaves from ``sg13g2_buf_2``, ``_4`` and
 ``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 1.1 ns ahead
-of the top's registers. That is about the latency of the partition's own tree as its release 1.2
-timing views give it, 1.29 ns at the slow corner, since its gates add a stage to the gated branch. The weight engine's gate feeds registers
+of the top's registers. That is about the latency of the partition's own tree as its timing views
+give it at the slow corner, since its gates add a stage to the gated branch: 1.29 ns in release
+1.2 and 1.265 ns in release 1.3. The weight engine's gate feeds registers
 over 2.4 mm of the strip, so it is placed in the middle of them and tapped from the root, ahead of
 the whole trunk, and its output gets a tree of its own. The divider's gate is tapped from the
 trunk's centre and the SRAMs ahead of their stretch's leaves. Each stretch's inferred gates have a
@@ -1117,10 +1141,13 @@ table below is that script's output.
      - 4.266
 
 The 888 registers drew 3.79 mW over the window in release 1.2, and 720 of them have an enable
-duty below 0.02. The expected saving is therefore 2.4 to 4.3 mW a partition, some 6 to 11% of
-43.71 mW, and 9 to 17 mW with the top. The 6% goal lies at the low end of that range, since the
-removed multiplexers and the leaf buffers that the tree builder no longer needs save a little
-more than the estimate counts.
+duty below 0.02. The saving on the Liberty's clock-pin energy is 2.35 mW a partition (5.4% of
+43.71 mW). The last column cannot hold in full, since its clock-pin part (3.96 mW) exceeds what
+the 888 registers drew in all. Capped at that draw, the upper figure is about 3.87 mW (8.9%). The
+estimate leaves out the removed multiplexers, the leaf buffers that the tree builder no longer
+needs and the shorter wires of the smaller outline, so the 6% goal a partition (2.62 mW) and the
+5% goal with the top (9.88 mW, 2.47 mW a partition with the top's own power unchanged) rest on
+them in part. The record gives the measured saving beside this table.
 
 SRAM power
 ~~~~~~~~~~
@@ -1183,7 +1210,7 @@ derivative's synthesis (release 1.3):
   of the grid reaches the edge and becomes a supply pin there. The SRAMs stay flush with the die.
 * A row of core (1,915.20 by 3.78 um) is 7,239.5 um2. Release 1.2's outline of 211 rows (797.58 um)
   leaves 921,640 um2 beside the SRAMs' 591,407 um2, on which the derivative would start at 50.7%.
-  Each row taken out raises the figure by about 0.4 point: 51.2% at 210 rows, 51.6% at 209 and
+  Each row taken out raises the figure by about 0.4 point: 51.1% at 210 rows, 51.6% at 209 and
   52.0% at 208. The outline is therefore 1,917.12 by 786.24 um (208 rows), and the cells take
   51.97% of the 899,921 um2 beside the SRAMs. A netlist that moves the figure by more than half a
   point needs a new height (the floorplan check fails first).
@@ -1220,7 +1247,8 @@ to reach the grid. Narrow Metal4 straps (1.0 um wide, one every 12.6 um, VSS and
 full height of the partition and carry the rails up to the Metal5 stripes, which the TopMetal1
 stripes on either side of the band feed. They cover the whole partition and not only the band,
 because their two-cut vias onto the rails also set the drop in the busy rows outside it. Inside the
-pin field each strap is placed midway between two pins, since the pins are on Metal4 too. The
+pin field each strap moves to the midpoint between two pins nearest to its place on the 12.6 um
+pitch, since the pins are on Metal4 too. The
 partition's supply pins are on TopMetal1.
 
 The partition's timing budget gives the top 60% of the period on every boundary path (5.21 ns of
