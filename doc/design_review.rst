@@ -14,6 +14,10 @@ and the specification. The reader worked concrete cases and reported at most fiv
 Rows G1 to G4 are faults found on the plan of release 1.2's power change (clock gates and a designed
 top clock tree), and rows P1 to P5 come from a review of the revised specification by a reader who
 had no part in that change and was given only the requirements and the specification.
+Rows D1 to D5 are faults found on the plan of release 1.3, the power derivative (the partition's
+enable registers gated, both outlines cut, power judged over the sustained window), and rows Q1 to
+Q5 come from a review of the revised specification by a reader who had no part in that change and
+was given only the requirements and the specification.
 Each row gives the fix now in the Reacher-MUD specification or interface and the runs or checks that
 cover it, and says so where no run covers a case yet. A ``test=`` name is a run of the top-level
 testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
@@ -425,3 +429,92 @@ testbench, and a scenario is a run of a unit testbench under ``tests/unit``.
      - The partitions are tapped by the latency of the partition's release 1.2 timing views, and the
        engine's gate is tapped from the trunk with a tree of its own behind it.
      - Flat timing of both levels (``make timing``) and the clock tree report of release 1.2
+   * - D1
+     - A core cut given as a share of the core (1.5%) and taken from release 1.1.1's cell area
+       leaves 51.6%, and the floorplan check's half-point tolerance passes it without notice.
+     - medium
+     - The cut is counted in rows from the derivative's own synthesis: three rows out of the band,
+       1,917.12 by 786.24 um, 51.97% at the start of placement (Partition floorplan).
+     - The partition's floorplan check (``make mud_part-floorplan-check``) in every sign-off run,
+       and the utilization in the release record
+   * - D2
+     - Once a window is set, release 1.2's goals of 30.5 and 157 mW would apply to it, and release
+       1.2 already misses both there (43.71 and 197.60 mW), so a 6% cut would still fail.
+     - medium
+     - The window goals (41.09 and 187.72 mW) replace release 1.2's goals in
+       ``signoff/mud_part.toml`` and ``signoff/reacher_mud.toml``. The whole-run figures come from
+       a second power run without the window, in its own folder, and are recorded only.
+     - Both power goals in the release's ``make signoff``; ``make power-whole-run``; the record's
+       window and whole-run tables for releases 1.2 and 1.3
+   * - D3
+     - A cut from the centre gap between the SRAM pairs leaves the partition's height, and with it
+       the top's 2:1 outline, as it was, so the top gains nothing and one more strip row would
+       break its die-area maximum.
+     - low
+     - The cut comes from the band between the SRAM rows only. Each row takes 7.56 um off the
+       top's height and 15.12 um off its width (Top floorplan).
+     - The top's floorplan check (``make reacher_mud-floorplan-check``) and its die-area goal
+   * - D4
+     - The die-area ranges disagreed: an eight-row cut gives a partition inside its range but a 2:1
+       top below the top's minimum.
+     - low
+     - The ranges are derived together for up to five rows: 1,490,000 to 1,529,100 um2 a
+       partition, 7,900,000 to 8,225,650 um2 for the top.
+     - Both die-area goals in every sign-off run, frozen and ECO
+   * - D5
+     - Synthesis puts eight registers behind each gate, so cloning a far-apart gate would leave
+       clones of one register (one gate of the weight engine spans 2,051 um).
+     - low
+     - A clone serves at least two registers, and a register left alone joins its nearest
+       cluster (Top clock tree).
+     - The top's clock tree report (``make timing``), which lists every gate and clone with its
+       sinks and their arrival against the ungated registers
+   * - Q1
+     - The clone rule can leave a cluster wide. Three registers 1 mm apart end in one cluster, the
+       gate as before. Seven registers together and an eighth 1.5 mm away end in one cluster whose
+       copy sits in the middle of the box, 750 um from the seven.
+     - high
+     - The plan's rule of at least two registers a clone stays (row D5), since it bounds the
+       count of gates and the leaf load of each. Whether a wide cluster arrives late is measured
+       instead. The clock tree report gives
+       every gate's and clone's arrival against the ungated registers, and the balance step
+       delays any gate whose registers all arrive two steps early. The record lists the widest
+       clusters and their arrival.
+     - The top's clock tree report in ``make timing``, and sign-off's setup and hold at both levels
+       and flat
+   * - Q2
+     - The expected saving did not reach the 6% goal on its own figures: 2.35 mW is 5.4% of
+       43.71 mW, and the upper column (4.27 mW) counts more clock-pin power than the 888 registers
+       drew in all.
+     - medium
+     - The specification gives the range as 5.4% to 8.9%, with the upper figure capped at the
+       registers' measured draw, and says that the goals rest in part on the removed
+       multiplexers, the freed leaf buffers and the shorter wires. The goals stay, and the measured
+       saving is recorded beside the estimate.
+     - Both power goals in the release's ``make signoff``, and the record's table of estimate and
+       measurement
+   * - Q3
+     - The window, 68,199 to 213,476 ns, is 7.26 block periods, so the part period at its end moves
+       the absolute figure by up to about 2 mW.
+     - low
+     - None in the design. The window is the one that the testbench prints, and the testbench is
+       locked. Release 1.2's baseline and release 1.3 are measured over the same window, so the
+       6% and 5% comparisons hold, and the specification names the window.
+     - The window figures ``power_from_ns`` and ``power_to_ns`` in every sign-off run, equal for
+       both releases
+   * - Q4
+     - The specification listed the sample and weight write groups, the sequencer and ``u_out`` as
+       on the free clock and also behind inferred gates, and still said in two places that gates
+       are inferred at the top only.
+     - low
+     - One table gives the partition's 2,954 registers by clock: 1,386 and 256 behind the coarse
+       gates, 888 behind inferred gates, 104 on kept multiplexers and 320 without an enable. The
+       Test and Clock gates sections name inferred gates at both levels.
+     - The synthesis register table and its clock-gate summary, and the partition's scan check,
+       which shifts through every gated register with ``scan_en`` opening the gates
+   * - Q5
+     - Metal4 straps on a 12.6 um pitch cannot all lie midway between pins on a 3.36 um pitch.
+     - low
+     - The layout already moves each strap inside the pin field to the nearest midpoint between
+       two pins. The specification now says so.
+     - DRC, LVS and the IR-drop check of the partition in every sign-off run
