@@ -252,6 +252,55 @@ proc delay_branches {net target} {
     return $count
 }
 
+# Early gates
+# A gate's own branch is below the smallest branch that the balance delays, so the gates of one
+# stretch's gate tap can clock their registers well before the registers of a neighbouring
+# stretch tap (release 1.2's worst path at the top launched at 2.16 ns on stretch 2 and captured
+# at 1.78 ns behind a gate on the gate tap of stretch 1). A gate whose registers all arrive at
+# least two steps early gets a buffer in front of its clock pin, one a round. Gates behind another
+# gate are left to the gate in front.
+proc gate_registers_latest {net} {
+    set latest -1e9
+    foreach iterm [clock_loads $net] {
+        lassign [clock_load $iterm] kind next
+        switch $kind {
+            register {
+                set latest [expr {max($latest, [clock_arrival $iterm])}]
+            }
+            net {
+                set latest [expr {max($latest, [gate_registers_latest $next])}]
+            }
+            default {
+                return 1e9
+            }
+        }
+    }
+    return $latest
+}
+
+proc delay_gates {target} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        set output [$inst findITerm GCLK]
+        set input [$inst findITerm CLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set driver [clock_driver [$input getNet]]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        if {$target - [gate_registers_latest [$output getNet]] < 2 * $::step} {
+            continue
+        }
+        set location [lmap value [$inst getLocation] {expr {$value / double($::dbu)}}]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [pin_of $input] -location $location \
+            -buffer_name clock_gate_delay -net_name clock_gate_delay_net
+        incr count
+    }
+    return $count
+}
+
 set registers {}
 foreach net [clock_nets] {
     foreach iterm [clock_loads $net] {
@@ -266,9 +315,10 @@ for {set round 1} {$round <= 8} {incr round} {
     set earliness {}
     set registers_below {}
     set count [delay_branches [[$block findBTerm clk] getNet] $target]
-    puts [format "Clock balance: round %d, registers %.3f to %.3f ns, target %.3f ns, %d delay buffers" \
-        $round [lindex $arrivals 0] [lindex $arrivals end] $target $count]
-    if {$count == 0} {
+    set gate_count [delay_gates $target]
+    puts [format "Clock balance: round %d, registers %.3f to %.3f ns, target %.3f ns, %d delay buffers, %d in front of gates" \
+        $round [lindex $arrivals 0] [lindex $arrivals end] $target $count $gate_count]
+    if {$count + $gate_count == 0} {
         break
     }
     estimate_parasitics -placement
