@@ -144,19 +144,27 @@ $(ECO_BUILD)/reacher_mud/frozen.def: $(REACHER_MUD_BUILD)/final.def
 	$(eco_synth_copy)
 
 # Power over the whole workload run, for the record beside the sign-off runs' window figures
-# The top's run counts its own cells, and the record adds the partitions' whole-run figure.
+# The partitions run first, since each top run names its partition's report. The top's run counts
+# its own cells, and the record adds the partitions' whole-run figure.
 WHOLE_RUN_THREADS ?= 4
 .PHONY: power-whole-run
 power-whole-run: mud_part-layout reacher_mud-final eco-mud_part eco-reacher_mud
+	mkdir -p build/signoff
 	status=0; \
-	for name in mud_part mud_part_eco reacher_mud reacher_mud_eco; do \
-		signoff run signoff/$$name.whole_run.toml --only power -j $(WHOLE_RUN_THREADS) \
-			--out build/signoff/$$name.whole_run > build/signoff/$$name.whole_run.log 2>&1 & \
+	for pair in "mud_part mud_part_eco" "reacher_mud reacher_mud_eco"; do \
+		pids=; \
+		for name in $$pair; do \
+			signoff run signoff/$$name.whole_run.toml --only power -j $(WHOLE_RUN_THREADS) \
+				--out build/signoff/$$name.whole_run > build/signoff/$$name.whole_run.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do \
+			wait $$pid || status=1; \
+		done; \
 	done; \
 	for name in mud_part mud_part_eco reacher_mud reacher_mud_eco; do \
-		wait -n || status=1; \
+		grep -H "^figures:" build/signoff/$$name.whole_run.log || status=1; \
 	done; \
-	grep -H "^figures:" build/signoff/*.whole_run.log; \
 	exit $$status
 
 # Release bars of every level, on the layouts that make signoff built (nothing may be open)
