@@ -163,6 +163,11 @@ if {[llength $banned]} {
         }
     }
     puts "ECO round: banned cells before the swap: $banned_before"
+
+    # The top's port buffers are fixed at their pins and kept from repair. A banned one is still
+    # swapped in place, and it may move by a site or two when the legalizer makes room for its
+    # wider twin, after which it is fixed again.
+    set unfixed {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {$master ni $banned} {
@@ -170,7 +175,18 @@ if {[llength $banned]} {
         }
         lassign [dict get $replacements $master] replacement length
         set name [$inst getName]
+        set kept [$inst isDoNotTouch]
+        if {$kept} {
+            unset_dont_touch [get_cells $name]
+        }
+        if {[$inst getPlacementStatus] in {FIRM FIXED}} {
+            $inst setPlacementStatus PLACED
+            lappend unfixed $inst
+        }
         replace_cell $name $replacement
+        if {$kept} {
+            set_dont_touch [get_cells $name]
+        }
         set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
         for {set link 1} {$link < $length} {incr link} {
             insert_buffer -buffer_cell $replacement -net [get_nets -of_objects $output] \
@@ -205,6 +221,11 @@ dict for {name before} $start_instances {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+if {[info exists unfixed]} {
+    foreach inst $unfixed {
+        $inst setPlacementStatus FIRM
+    }
 }
 check_placement
 
