@@ -1,8 +1,11 @@
 Reacher-MUD integration notes
 =============================
 
-Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 4,056.00 by 2,028.00 um, which holds
-four copies of the hardened partition ``mud_part`` (1,917.12 by 797.58 um) and two SRAMs of its own.
+Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 4,010.64 by 2,005.32 um, which holds
+four copies of the hardened partition ``mud_part`` (1,917.12 by 786.24 um) and two SRAMs of its own.
+Release 1.3 made both smaller than release 1.2's 4,056.00 by 2,028.00 um, with the same pins in the
+same order on the same edge; their positions follow the new outline, so the chip's floorplan must
+take the new LEF view.
 It sits between the channelizer and the burst decoder, which abut its south edge, and every signal
 pin is on that edge. The macro uses every routing layer up to TopMetal2, so no chip-level wire may
 cross it. Its supply comes in on its TopMetal2 stripes. The ports are specified in Reacher-MUD
@@ -131,9 +134,9 @@ replaced by their measured clock arrivals, so both ways count from the same numb
 fails when a view promises more than 0.03 ns of slack beyond the layout's in any group, corner or
 check. That bound keeps most of the 0.05 ns hold uncertainty for the chip's own errors.
 
-The layouts of run ``release-4`` gave the differences below (view minus flat, worst over the
-three corners and both folders, positive where the view is optimistic). ``runs/release_1_1_1.rst``
-gives the lines of the check.
+The layouts of run ``release-7`` (release 1.3) gave the differences below (view minus flat, worst
+over the three corners and both folders, positive where the view is optimistic).
+``runs/release_1_3.rst`` gives the run, and each folder's ``timing_model_check.txt`` the lines.
 
 .. list-table::
    :header-rows: 1
@@ -146,33 +149,35 @@ gives the lines of the check.
    * - ``reacher_mud``
      - ``sb0_*`` to ``sb3_*``
      - +0.000 to +0.002
-     - -0.002 to +0.000
+     - -0.003 to -0.001
    * - ``reacher_mud``
      - ``ce_*``
-     - -0.003 to +0.001
-     - -0.002 to +0.002
+     - -0.003 to +0.002
+     - -0.003 to +0.002
    * - ``reacher_mud``
      - ``so_*``
-     - -0.003 to +0.001
-     - -0.001 to +0.001
+     - -0.003 to +0.002
+     - -0.002 to +0.002
    * - ``reacher_mud``
      - ``s_axi_*``, ``s_axi_phase``
-     - -0.003 to +0.001
-     - -0.001 to +0.002
+     - -0.004 to +0.002
+     - -0.002 to +0.002
    * - ``reacher_mud``
      - ``scan_in``, ``scan_out``, shift
-     - -0.005 to +0.001
-     - -0.002 to +0.002
+     - -0.005 to +0.006
+     - -0.006 to +0.002
    * - ``mud_part``
      - every group, func and shift
-     - -0.071 to +0.001
-     - -0.002 to +0.002
+     - -0.053 to +0.007
+     - -0.008 to +0.007
 
 Most of the difference comes from the boundary nets. A view holds each one as the pin's lumped
 capacitance, so the driver outside sees no wire resistance, and a long net reads slower at its
-pin than it is. The top's input port buffers therefore stand beside their pins, and 245 of its 256
-input pins load less than 0.02 pF. Eleven (``sb3_*`` bits and ``test_mode``) load 0.05 to
-0.12 pF, where a later repair moved the port buffer towards the logic. The partition keeps its
+pin than it is. The top's input port buffers therefore stand beside their pins, and from release
+1.3 they are fixed there and kept from every later repair, the ECO's included. Every input pin
+but ``clk`` loads at most 0.013 pF in the frozen views and 0.015 pF in the ECO's (``clk``
+0.021 and 0.022 pF). In release 1.2 eleven (``sb3_*`` bits and ``test_mode``) loaded 0.05 to
+0.12 pF, where a later repair had moved their port buffers. The partition keeps its
 long input nets, on which its views are pessimistic by up to 0.07 ns. In release 1.1 the top's
 port buffers stood next to their loads, up to 1.7 mm from the pins, and the view of the scan
 inputs' hold was up to 0.040 ns optimistic.
@@ -264,6 +269,15 @@ test enable is on ``scan_en``, and ``test_mode`` holds the coarse gates open. Th
 130.8 mW with its partitions on the sign-off command's figure over the testbench's workload
 (typical corner). That figure prices the SRAMs low; from their access counts the macro would take
 about 161 mW (``runs/release_1_2.rst``, SRAMs).
+
+Release 1.3 (run ``release-7``) infers gates in the partition too: 117 ``sg13g2_slgcp_1`` for 888
+registers beside its two coarse gates, with their test enables on ``scan_en``. The partition's
+tree now adds 1.265 ns at the slow corner. In the macro, 19 copies of far-apart inferred gates
+clock their registers within 0.08 ns of the free registers, and 89 buffers in front of early
+gates balance them against the strip's register taps. The macro's 582 gates clock their
+registers between 0.12 ns before and 0.40 ns after the free registers' mean of 1.888 ns, and
+the tree and gates take 7.99 mW of the macro's own power over the sustained window (release 1.2:
+7.45 mW).
 
 Port budgets
 ------------
@@ -417,14 +431,18 @@ Power and IR drop
 
 The specification limits static IR drop to 3% of each rail in all. Because the drops of the levels
 add, it shares the limit as 2.0% inside a partition and 1.0% in the top, with ideal sources at the
-macro's TopMetal2 supply pins. Summed over both levels at the typical corner (1.2 V), the ECO's layouts
-drop 0.115% on ``VDD`` and 0.117% on ``VSS`` (run ``release-4``), the partition alone about 0.10%. The chip may therefore take
-up to 2.88% (about 34.5 mV) of each rail between its bumps and the macro's supply pins and stay within 3% in
-all.
+macro's TopMetal2 supply pins. Summed over both levels at the typical corner (1.2 V) with the power
+of the sustained window, the ECO's layouts drop 0.138% on ``VDD`` and 0.140% on ``VSS`` (run
+``release-7``), the partition alone about 0.12%. The chip may therefore take up to 2.86% (about
+34.3 mV) of each rail between its bumps and the macro's supply pins and stay within 3% in all.
 
-The sustained workload draws 179.3 mW in the ECO macro, of which 32.5 mW in each partition, at the
-typical corner (175.3 and 31.7 mW frozen, run ``release-4``). The top's own clock tree takes
-18.9 mW of the frozen figure.
+Over the testbench's sustained window (68,199 to 213,476 ns of the workload run) the ECO macro draws
+183.5 mW, of which 39.94 mW in each partition, at the typical corner on the sign-off command's
+figure (178.28 and 38.77 mW frozen, run ``release-7``). Over the whole run, lead-in and tail
+included, it draws 114.4 mW (ECO) and 111.0 mW (frozen). Releases up to 1.2 gave only the
+whole-run figure. The command prices the SRAMs as if their enables were independent. From their
+access counts each partition's banks take about 21.5 mW over the window in place of 12.9 mW, so
+a supply budget should allow about 220 mW for the macro in sustained operation.
 
 Reaching the partitions
 -----------------------

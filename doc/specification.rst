@@ -971,8 +971,10 @@ registers, as at the top. The partition's 2,954 registers are then clocked as fo
      - groups of fewer than eight registers
    * - free clock, no enable
      - 320
-     - they load every cycle (SRAM port registers, valids, counters) An inferred gate holds exactly what
-the multiplexer held, so no SRAM enable, valid or request changes in any cycle.
+     - they load every cycle (SRAM port registers, valids, counters)
+
+An inferred gate holds exactly what the multiplexer held, so no SRAM enable, valid or request
+changes in any cycle.
 
 Top clock tree
 ~~~~~~~~~~~~~~
