@@ -499,6 +499,69 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - as above
      - DRC 0
      - -
+   * - release-6-window
+     - both
+     - power only, window, frozen / ECO
+     - 579a7b2
+     - -
+     - -
+     - -
+     - -
+     - partition 43.71 / 44.87 mW, top 197.60 / 202.81 mW
+   * - trial-13
+     - both
+     - sign-off of both frozen levels, ECO stopped
+     - 59aaf4f
+     - +0.512 / +0.485
+     - 0
+     - +0.116 / +0.075
+     - DRC 0
+     - partition 38.77 mW, top 178.24 mW
+   * - trial-r4
+     - reacher_mud
+     - closing round
+     - 32a2e39
+     - +0.521
+     - 0
+     - +0.088
+     - -
+     - -
+   * - release-7
+     - mud_part
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 750e509
+     - +0.512 / +0.314
+     - 0
+     - +0.116 / +0.070
+     - DRC 0
+     - die 1.507 mm2
+   * - release-7
+     - reacher_mud
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 750e509
+     - +0.521 / +0.718
+     - 0
+     - +0.088 / +0.101
+     - DRC 0
+     - die 8.043 mm2
+   * - release-7
+     - both, flat
+     - own flat timing, frozen / ECO (after e29f0ec)
+     - 750e509
+     - +0.440 / +0.233
+     - 0
+     - +0.063 / +0.076
+     - -
+     - -
+   * - release-7
+     - all four
+     - release bars, SIGNOFF PASS
+     - 750e509
+     - as above
+     - 0
+     - as above
+     - DRC 0
+     - -
 
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
@@ -537,3 +600,8 @@ Records
   timing's port budgets on the top's own registers, power by kind and unit
   and the SRAM estimate against release 1.1.1, clock trees, timing, cells, the ECO, the surviving
   mutants and what is still open
+* ``release_1_3.rst``: release 1.3's power derivative, release 1.2 measured over the sustained
+  window (``release-6-window``), the builds ``trial-13`` and ``trial-r4``, the clean ``make
+  signoff`` run ``release-7`` and its flat timing after the chain heads' update, power by kind and
+  unit over the window and the whole run, gates and clones, worst paths, cells, outlines, the ECO
+  and the release bars
