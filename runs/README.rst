@@ -553,6 +553,15 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - +0.063 / +0.076
      - -
      - -
+   * - release-8
+     - all four
+     - clean make signoff, 27 of 27 steps, SIGNOFF PASS
+     - e29f0ec
+     - as release-7
+     - 0
+     - as release-7
+     - DRC 0
+     - layouts equal to release-7's
    * - release-7
      - all four
      - release bars, SIGNOFF PASS
@@ -602,6 +611,6 @@ Records
   mutants and what is still open
 * ``release_1_3.rst``: release 1.3's power derivative, release 1.2 measured over the sustained
   window (``release-6-window``), the builds ``trial-13`` and ``trial-r4``, the clean ``make
-  signoff`` run ``release-7`` and its flat timing after the chain heads' update, power by kind and
+  signoff`` runs ``release-7`` and ``release-8``, flat timing after the chain heads' update, power by kind and
   unit over the window and the whole run, gates and clones, worst paths, cells, outlines, the ECO
   and the release bars

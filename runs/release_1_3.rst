@@ -100,8 +100,30 @@ other flip-flops (``read_data_b[64]``, ``u_out.data[37]``, ``u_regs.waits[5]`` a
 ``wgt_data_q[22]`` of each partition), and ``scripts/flat_unconstrained.txt`` still named release
 1.2's heads, as in run ``release-5``. Commit e29f0ec names the new ones, and ``make -k timing
 timing-eco`` in the same clone then passed in every mode and corner, with the clock tree reports
-and the summed IR drop. Run ``release-8``, a second clean ``make signoff`` of commit e29f0ec,
-was started at once (below).
+and the summed IR drop.
+
+Run ``release-8`` is a second clean ``make signoff``, of commit e29f0ec, in a new clone with empty
+build and home folders. It passed all 27 steps in 123 minutes::
+
+   PASS  signoff-part                  1169s  build/signoff/signoff-part.log
+   PASS  signoff-top                   2765s  build/signoff/signoff-top.log
+   PASS  signoff-eco                   4810s  build/signoff/signoff-eco.log
+   PASS  timing                          49s  build/signoff/timing.log
+   PASS  timing-eco                      50s  build/signoff/timing-eco.log
+   PASS  power-whole-run                437s  build/signoff/power-whole-run.log
+   ...
+   signoff: 27 passed, 0 failed
+
+   SIGNOFF PASS mud_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS reacher_mud: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS mud_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS reacher_mud_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The final DEF of every level, frozen and ECO, is byte for byte that of run ``release-7``, and
+``signoff run --record`` left ``runs/signoff.csv`` unchanged, so every figure in this record holds
+for both runs. The release bars and the hand-off were run once, in the clone of ``release-7``.
+A CI rehearsal of commit 630a63f (``.ci/run`` in a clean clone with an empty home folder, beside
+run ``release-8``) passed all 20 steps in 12 minutes 23 seconds.
 
 Two builds before it stopped and decided something. The first (``trial-13``, a ``make signoff``
 of commit 59aaf4f in the main checkout with an empty build folder) signed off both frozen levels
@@ -466,8 +488,7 @@ cycles (1,817) and the frame margin (+836 cycles) of the locked testbench are un
 ``scripts/enable_duty.py`` was seen to fail on a register table without rows and on an activity
 file with an unparsed line.
 
-A CI rehearsal (``.ci/run`` in a clean clone of commit 32a2e39 with an empty home folder, beside
-other runs) passed all 20 steps in 15 minutes 22 seconds.
+An earlier CI rehearsal, of commit 32a2e39, passed all 20 steps in 15 minutes 22 seconds.
 
 Open
 ----
