@@ -70,10 +70,10 @@ Run
 
 Run ``release-7`` is one ``make signoff`` in a clean clone of commit 750e509 with an empty build
 folder and an empty home folder, on 15 cores, beside the release bars of each level as soon as its
-sign-off had passed. The clone's folder had no ``../shared`` at first, so the partition's frozen
-sign-off found nothing to lock against and listed the lock check as not applicable; the lock was
-made reachable before the other configurations ran, and ``signoff run signoff/mud_part.toml
---only lock`` in the same clone (its own ``--out``) then passed. ``make release`` ran every
+sign-off had passed. At first the clone's folder had no copy of the locked limits beside it, so
+the partition's frozen sign-off listed the lock check as not applicable. The lock was reachable
+before the other configurations ran, and ``signoff run signoff/mud_part.toml --only lock`` in the
+same clone (its own ``--out``) then passed. ``make release`` ran every
 configuration again with every check, the lock among them.
 
 It took 132 minutes. Sign-off passed at all four configurations, and 25 of the 27 steps passed::
