@@ -3,7 +3,11 @@
 // on stolen cycles, mapped to 12 bits and queued for the output port. The readout
 // must stay ahead of the refill of its buffer. A sample group written over a group
 // not yet read cuts the block, which is then closed with a zero pair carrying
-// sym_last, and a dropped block sends only that closing pair.
+// sym_last, and a dropped block sends only that closing pair. A cut or dropped job
+// leaves the job queue as soon as its reads are back and becomes one owed closing
+// pair; owed pairs go out, in block order, ahead of the next job's reads. However
+// long the port stalls, every block thus ends with one pair carrying sym_last. The
+// count of owed pairs saturates at 65,535 blocks.
 module mud_part_out (
   input              clk,
   input              rst_n,
@@ -42,13 +46,14 @@ module mud_part_out (
   reg [6:0] next_group;
   reg [6:0] captured;
   reg [1:0] in_flight;
+  reg [15:0] owed;
 
   // Output queue
   reg [48:0] queue [0:3];
   reg [1:0]  queue_read;
   reg [2:0]  queue_count;
 
-  wire       head_reading = job_valid[0] && !job_closing[0] && !next_group[6];
+  wire       head_reading = job_valid[0] && !job_closing[0] && !next_group[6] && owed == 16'd0;
   wire [3:0] queue_need = {1'b0, queue_count} + {1'b0, in_flight, 1'b0} + 4'd2;
   wire       room_for_group = queue_need <= 4'd4;
 
@@ -65,8 +70,12 @@ module mud_part_out (
 
   // Head completion
   wire head_done = job_valid[0] && !job_closing[0] && captured[6];
-  wire closing_push = job_valid[0] && job_closing[0] && in_flight == 2'd0 && queue_count != 3'd4;
-  wire pop_job = head_done || closing_push;
+  wire closing_pop = job_valid[0] && job_closing[0] && in_flight == 2'd0;
+  wire pop_job = head_done || closing_pop;
+
+  // Owed closing pairs. No read is in flight while one is owed, so no capture shares the
+  // queue's write with a closing pair.
+  wire closing_push = owed != 16'd0 && queue_count != 3'd4;
 
   // Refill overtaking a readout
   wire cut_head = refill && job_valid[0] && !job_closing[0] && job_buffer[0] == refill_buffer && next_group <= {1'b0, refill_group};
@@ -90,6 +99,7 @@ module mud_part_out (
       next_group <= 7'd0;
       captured <= 7'd0;
       in_flight <= 2'd0;
+      owed <= 16'd0;
       queue_read <= 2'd0;
       queue_count <= 3'd0;
       shown <= 1'b0;
@@ -133,6 +143,12 @@ module mud_part_out (
           job_closing[1] <= dropped;
         end
       end
+
+      // Owed closing pairs
+      if (closing_pop && !closing_push && owed != 16'hFFFF)
+        owed <= owed + 16'd1;
+      else if (closing_push && !closing_pop)
+        owed <= owed - 16'd1;
 
       // Output queue and port
       shown <= valid;

@@ -66,6 +66,7 @@ module mud_weights (
   wire next_known;
   wire [2:0] next_slot;
   wire next_orphan;
+  wire [7:0] disarm_zero;
   wire [15:0] slot_part;
   wire [7:0] slot_resolved;
   wire [7:0] slot_fired;
@@ -87,6 +88,7 @@ module mud_weights (
     .next_known(next_known),
     .next_slot(next_slot),
     .next_orphan(next_orphan),
+    .disarm_zero(disarm_zero),
     .slot_part(slot_part),
     .slot_resolved(slot_resolved),
     .slot_fired(slot_fired),
@@ -129,6 +131,7 @@ module mud_weights (
     .next_known(next_known),
     .next_slot(next_slot),
     .next_orphan(next_orphan),
+    .disarm_zero(disarm_zero),
     .slot_part(slot_part),
     .slot_resolved(slot_resolved),
     .slot_fired(slot_fired),

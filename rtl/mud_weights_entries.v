@@ -23,6 +23,7 @@ module mud_weights_entries (
   output wire next_known,
   output wire [2:0] next_slot,
   output wire next_orphan,
+  output reg [7:0] disarm_zero,
 
   output reg [15:0] slot_part,
   output reg [7:0] slot_resolved,
@@ -151,6 +152,20 @@ module mud_weights_entries (
           slot_orphan[s] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Slots that a disarm in this cycle leaves fired and unclaimed, each of which will take a zero
+  // set. A resolution in the same cycle still counts, and an orphan of an earlier disarm does not.
+  reg [3:0] unclaimed_offset;
+  wire [3:0] unclaimed_count = tail - claim_pointer;
+  integer u;
+
+  always @* begin
+    for (u = 0; u < 8; u = u + 1) begin
+      unclaimed_offset = {1'b0, u[2:0] - claim_pointer[2:0]};
+      disarm_zero[u] = unclaimed_offset < unclaimed_count & ~slot_orphan[u] &
+                       (slot_fired[u] | (done_on_slot & oldest_open[u] & done_fired));
     end
   end
 

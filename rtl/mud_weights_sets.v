@@ -25,6 +25,7 @@ module mud_weights_sets (
   input wire next_known,
   input wire [2:0] next_slot,
   input wire next_orphan,
+  input wire [7:0] disarm_zero,
   input wire [15:0] slot_part,
   input wire [7:0] slot_resolved,
   input wire [7:0] slot_fired,
@@ -175,6 +176,19 @@ module mud_weights_sets (
 
   // A disarm cuts the open set. It becomes a zero set when its entry has fired.
   wire cut = disarm & set_open & ~set_resync;
+
+  // A disarm also cuts the set of every fired entry that is not yet claimed, which later takes a
+  // zero set, and a set whose first entry waits in the hold. Each counts once, at the disarm.
+  wire held_cut = disarm & hold_valid & ~(next_known & disarm_zero[next_slot]);
+  reg [3:0] zero_count;
+  integer z;
+
+  always @* begin
+    zero_count = 4'd0;
+    for (z = 0; z < 8; z = z + 1) begin
+      zero_count = zero_count + {3'd0, disarm & disarm_zero[z]};
+    end
+  end
   wire cut_zero = cut & set_store & slot_fired[set_slot];
   wire cut_drop = cut & ~cut_zero & ~set_pass;
 
@@ -362,7 +376,8 @@ module mud_weights_sets (
     end
   end
 
-  // Slots whose sets are finished, and discarded sets. A zero set was counted where it was cut.
+  // Slots whose sets are finished, and discarded sets. A zero set was counted at its cut, its
+  // framing error or the disarm that left its entry unclaimed.
   always @* begin
     for (h = 0; h < 2; h = h + 1) begin
       finish_mask[h] = 8'd0;
@@ -401,7 +416,8 @@ module mud_weights_sets (
   assign finish = finish_mask[0] | finish_mask[1] | drop_mask | pass_mask;
 
   // Counters, cleared by the arm
-  wire [1:0] discard_count = {1'b0, close_drop | cut} + {1'b0, half_discard[0]} + {1'b0, half_discard[1]};
+  wire [3:0] discard_count = {3'd0, close_drop | cut} + {3'd0, held_cut} + zero_count +
+                             {3'd0, half_discard[0]} + {3'd0, half_discard[1]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -415,7 +431,7 @@ module mud_weights_sets (
         sets_discarded <= 8'd0;
       end else begin
         sets_accepted <= sets_accepted + {7'd0, good_close};
-        sets_discarded <= sets_discarded + {6'd0, discard_count};
+        sets_discarded <= sets_discarded + {4'd0, discard_count};
       end
     end
   end
