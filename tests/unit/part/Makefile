@@ -14,13 +14,16 @@ LIBRARY  := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-RUNS ?= normal overrun drop mixed stall reset load late early engine drain clear quiet
+RUNS ?= normal overrun drop mixed stall reset load late early engine drain clear quiet outage
+
+# Extra plusargs for every run, such as +gaps=10,10,10,11
+PLUSARGS ?=
 
 .PHONY: all build
 
 # A run passes when it exits 0 and prints PASS; a crash or time-out fails it
 define run_one
-if timeout 600 $(BENCH) +scenario=$(1) +verilator+seed+$(SEED) > $(BUILD)/$(1).$(CMUL_COUNT).log 2>&1 \
+if timeout 600 $(BENCH) +scenario=$(1) +verilator+seed+$(SEED) $(PLUSARGS) > $(BUILD)/$(1).$(CMUL_COUNT).log 2>&1 \
 	&& grep -qx 'PASS' $(BUILD)/$(1).$(CMUL_COUNT).log; then \
 	echo "PASS $(1): $$(grep -m 1 '^clock gates' $(BUILD)/$(1).$(CMUL_COUNT).log)"; \
 else \

@@ -7,10 +7,10 @@ module mud_part_tb;
 
   localparam int BLOCKS = 9;
   localparam int PAD_BLOCKS = 3;
-  // Two multipliers need about 10.25 cycles a sample, so that build runs at 11
+  // Two multipliers need about 10.25 cycles a sample, so that build runs at 11. The
+  // plusarg +gaps=A,B,C,D sets the gaps of each group of four samples instead.
   localparam int SPACING = CMUL_COUNT == 2 ? 11 : 9;
   localparam int PAIRS = 128;
-  localparam int RUN_CYCLES = (BLOCKS + PAD_BLOCKS + 2) * 256 * SPACING;
   localparam int RESTART_BLOCK = 7;
 
   // Scenario, chosen with +scenario=NAME
@@ -37,6 +37,10 @@ module mud_part_tb;
   //            gate is closed
   //   quiet    rst_n pulsed while the datapath gate is closed, released one cycle before
   //            the marker of block 7, with a register write in that first cycle
+  //   outage   sym_ready held low from 1,500 to 2,500 cycles after the marker of block 1
+  //            for three block periods to just under five, so that the refill overtakes
+  //            several readouts in a row, each of which must still close with its zero
+  //            pair, and the blocks processed after it must come out whole
   // The last three use every allowance and check that no word and no group write
   // waits longer than its own hold-off needs.
   // Each scenario also clears a register in the cycle of one of its events, which
@@ -46,6 +50,10 @@ module mud_part_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   always #4.34 clk = !clk;
+
+  // Sample gaps and block period
+  int gap [0:3] = '{SPACING, SPACING, SPACING, SPACING};
+  int block_period = 256 * SPACING;
 
   // Vectors
   logic [23:0] samples [0:BLOCKS * 256 - 1];
@@ -138,13 +146,15 @@ module mud_part_tb;
     .reg_rdata   (reference_reg_rdata)
   );
 
+  // Only the first 20 errors of the run are shown, and every error of the final checks
   int errors = 0;
+  bit final_checks = 1'b0;
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= 20)
+    if (errors <= 20 || final_checks)
       $display("ERROR cycle %0d: %s", cycle, what);
   endfunction
 
@@ -223,7 +233,7 @@ module mud_part_tb;
         smp_valid <= 1'b0;
         smp_block <= 1'b0;
         burst_start <= 1'b0;
-        repeat ((drain_fast(b) ? 6 : SPACING) - 2) @(negedge clk);
+        repeat ((drain_fast(b) ? 6 : gap[n % 4]) - 2) @(negedge clk);
       end
     end
   end
@@ -345,12 +355,24 @@ module mud_part_tb;
     end
   end
 
-  // Symbol port backpressure
+  // Symbol port backpressure. The outage covers the rising edges outage_first to
+  // outage_last, and at a falling edge cycle already names the next rising edge.
+  localparam int OUTAGE_BLOCK = 1;
   int stall_left = 0;
   bit long_stall_done = 0;
+  int outage_offset;
+  int outage_length;
+  longint outage_first = -1;
+  longint outage_last = -1;
 
   always @(negedge clk) begin
-    if (scenario == "overrun" && !long_stall_done && u_dut.finished && u_dut.block_buffer == 1'b0 && marker_block == 3) begin
+    if (scenario == "outage" && outage_first < 0 && marker_block == OUTAGE_BLOCK) begin
+      outage_first = cycle + outage_offset;
+      outage_last = outage_first + outage_length - 1;
+    end
+    if (scenario == "outage" && cycle >= outage_first && cycle <= outage_last) begin
+      sym_ready <= 1'b0;
+    end else if (scenario == "overrun" && !long_stall_done && u_dut.finished && u_dut.block_buffer == 1'b0 && marker_block == 3) begin
       stall_left <= 900;
       long_stall_done <= 1;
       sym_ready <= 1'b0;
@@ -368,21 +390,40 @@ module mud_part_tb;
     end
   end
 
-  // Output check, on the rising edge where a transfer takes place
+  // Output check, on the rising edge where a transfer takes place. Pairs with sym_last
+  // are counted for the whole run, the blocks after the vectors included, and each
+  // vector block's ending is kept: whole, cut by the refill or dropped.
+  localparam int ENDED_WHOLE = 1;
+  localparam int ENDED_CUT = 2;
+  localparam int ENDED_DROPPED = 3;
   int received = 0;
   int pair_in_block = 0;
   int block_out = 0;
   int closings = 0;
+  int cut_closings = 0;
+  int last_pairs = 0;
+  int ending [0:BLOCKS - 1] = '{default: 0};
+  int outage_block = -1;
+  int outage_pairs = 0;
 
   always @(posedge clk) begin
     if (!rst_n && released) begin
       block_out = RESTART_BLOCK;
       pair_in_block = 0;
+      last_pairs = 0;
     end
+    if (cycle == outage_first) begin
+      outage_block = block_out;
+      outage_pairs = pair_in_block;
+    end
+    if (sym_valid && sym_ready && sym_last)
+      last_pairs++;
     if (sym_valid && sym_ready && block_out < BLOCKS) begin
       bit closing;
+      bit cut;
       logic [47:0] want;
-      closing = (scenario == "drop" && block_out == drop_block) || (scenario == "overrun" && sym_last && pair_in_block != PAIRS - 1);
+      cut = (scenario == "overrun" || scenario == "outage") && sym_last && pair_in_block != PAIRS - 1;
+      closing = (scenario == "drop" && block_out == drop_block) || cut;
       want = closing ? 48'd0 : expect_pairs[PAIRS * block_out + pair_in_block][47:0];
       if (sym_data !== want)
         fail($sformatf("block %0d pair %0d: got %h, expected %h", block_out, pair_in_block, sym_data, want));
@@ -392,6 +433,9 @@ module mud_part_tb;
       if (sym_last) begin
         if (closing)
           closings++;
+        if (cut)
+          cut_closings++;
+        ending[block_out] = cut ? ENDED_CUT : (closing ? ENDED_DROPPED : ENDED_WHOLE);
         block_out++;
         pair_in_block = 0;
       end else begin
@@ -432,6 +476,14 @@ module mud_part_tb;
          reference_scan_out})
       fail($sformatf("outputs differ from the ungated reference: sym_data %h/%h, valid %b/%b, rdata %h/%h",
                      sym_data, reference_sym_data, sym_valid, reference_sym_valid, reg_rdata, reference_reg_rdata));
+  end
+
+  // A block that finishes or is dropped always finds a readout job slot. Both slots
+  // taken with no job leaving would store it nowhere, and it would never close.
+  always @(posedge clk) begin
+    if (rst_n && (u_dut.u_out.finished || u_dut.u_out.dropped) && u_dut.u_out.job_valid[0]
+        && u_dut.u_out.job_valid[1] && !u_dut.u_out.pop_job)
+      fail("a block finished or was dropped while both readout jobs were taken and none left");
   end
 
   // Clock gates. The latch holds the enable of the low phase for the next rising edge,
@@ -765,6 +817,42 @@ module mud_part_tb;
     end
   end
 
+  // Endings around the outage. A block whose readout had not begun at the pins when the
+  // outage began, and whose buffer the next block but one had begun to refill a quarter
+  // of a block period before it ended, must be cut: its first sample groups are written
+  // over while no more than the output queue's few pairs can have been read. A block
+  // whose processing began after the outage must come out whole.
+  task automatic outage_check();
+    int overtaken;
+    int later;
+    string endings;
+    string name [0:3];
+    name = '{"none", "whole", "cut", "dropped"};
+    $display("outage of %0d cycles (%.2f block periods) from %0d cycles after the marker of block %0d",
+             outage_length, real'(outage_length) / block_period, outage_first - marker_seen[OUTAGE_BLOCK], OUTAGE_BLOCK);
+    overtaken = 0;
+    later = 0;
+    endings = "";
+    for (int b = 0; b < BLOCKS; b++) begin
+      bit begun;
+      begun = b < outage_block || (b == outage_block && outage_pairs > 0);
+      endings = {endings, $sformatf(" %0d %s", b, name[ending[b]])};
+      if (b + 2 < marker_count && !begun && marker_seen[b + 2] + block_period / 4 <= outage_last) begin
+        overtaken++;
+        if (ending[b] != ENDED_CUT)
+          fail($sformatf("block %0d not closed as cut, although the refill overtook its readout in the outage", b));
+      end
+      if (b + 1 < marker_count && marker_seen[b + 1] > outage_last) begin
+        later++;
+        if (ending[b] != ENDED_WHOLE)
+          fail($sformatf("block %0d, processed after the outage, not read out whole", b));
+      end
+    end
+    $display("block endings:%s; %0d must be cut, %0d must be whole", endings, overtaken, later);
+    if (overtaken < 2 || later < 2)
+      fail($sformatf("the outage left %0d blocks that must be cut and %0d that must be whole, expected two of each", overtaken, later));
+  endtask
+
   // Clearing writes in the cycle of an event. The write reaches the registers one
   // cycle after the pin, and so does each event after the state watched here: the
   // last block's finish (CYCLES_HI), the drop (DROPS) and the overrun (STATUS bit 0).
@@ -812,10 +900,21 @@ module mud_part_tb;
   initial begin
     logic [7:0] value;
     logic [7:0] status;
+    logic [7:0] drops;
+    logic [7:0] overruns;
+    logic [7:0] blocks_done;
     int cycles_max;
     string path;
+    string gaps;
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "normal";
+    if ($value$plusargs("gaps=%s", gaps) && $sscanf(gaps, "%d,%d,%d,%d", gap[0], gap[1], gap[2], gap[3]) != 4)
+      $fatal(1, "cannot read +gaps=%s", gaps);
+    block_period = 64 * (gap[0] + gap[1] + gap[2] + gap[3]);
+    if (scenario == "outage") begin
+      outage_offset = $urandom_range(1500, 2500);
+      outage_length = $urandom_range(3 * block_period, 5 * block_period - 1);
+    end
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
     load("samples.hex", path);
@@ -830,11 +929,13 @@ module mud_part_tb;
       drop_block = BLOCKS - 1;
     engine_order = scenario == "late" || scenario == "early" || scenario == "engine";
     all_allowances = scenario == "load" || engine_order;
-    $display("scenario %s, CMUL_COUNT %0d", scenario, CMUL_COUNT);
+    $display("scenario %s, CMUL_COUNT %0d, sample gaps %0d %0d %0d %0d, block period %0d cycles",
+             scenario, CMUL_COUNT, gap[0], gap[1], gap[2], gap[3], block_period);
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
-    wait (block_out == BLOCKS || cycle > longint'(RUN_CYCLES));
+    wait (block_out == BLOCKS || cycle > longint'(BLOCKS + PAD_BLOCKS + 2) * block_period);
     repeat (10) @(posedge clk);
+    final_checks = 1'b1;
     if (block_out != BLOCKS)
       fail($sformatf("only %0d of %0d blocks received", block_out, BLOCKS));
 
@@ -864,16 +965,22 @@ module mud_part_tb;
       fail("the weight port never took 512 words on consecutive cycles");
     if (scenario == "load" && (full_load_cycles == 0 || full_load_cycles > 2304))
       fail("no block of at most 2,304 cycles with all 192 weight groups written during it");
-    reg_read_word(4'd4, value);
-    if (value != (scenario == "drop" ? 1 : 0))
-      fail($sformatf("DROPS %0d", value));
-    reg_read_word(4'd6, value);
-    if ((value != 0) != (scenario == "overrun"))
-      fail($sformatf("OVERRUNS %0d", value));
-    if (status[0] != (scenario == "overrun") || status[1] != (scenario == "drop") || !status[3])
+    reg_read_word(4'd4, drops);
+    if (drops != (scenario == "drop" ? 1 : 0))
+      fail($sformatf("DROPS %0d", drops));
+    reg_read_word(4'd6, overruns);
+    if (int'(overruns) != (cut_closings > 255 ? 255 : cut_closings))
+      fail($sformatf("OVERRUNS %0d after %0d readouts closed early", overruns, cut_closings));
+    reg_read_word(4'd7, blocks_done);
+    $display("BLOCKS %0d, DROPS %0d, OVERRUNS %0d, %0d pairs with sym_last", blocks_done, drops, overruns, last_pairs);
+    if (8'(blocks_done + drops) != 8'(last_pairs))
+      fail($sformatf("BLOCKS %0d plus DROPS %0d against %0d pairs with sym_last", blocks_done, drops, last_pairs));
+    if (status[0] != (cut_closings != 0) || status[1] != (scenario == "drop") || !status[3])
       fail($sformatf("STATUS %b", status));
     if (scenario == "overrun" && closings != 1)
       fail($sformatf("%0d closing pairs", closings));
+    if (scenario == "outage")
+      outage_check();
     reg_write_word(4'd3, 8'd0);
     reg_read_word(4'd2, value);
     if (value != 0)
