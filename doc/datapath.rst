@@ -488,9 +488,10 @@ anywhere in the readout (the worst place is its start).
      - 502
      - 574
 
-For the default CMUL_COUNT of 3 the specification's figure is therefore 350 cycles: the receiver may
-hold so_ready low for at most 350 cycles in total during the readout of one block. With two
-multipliers at 10.25 cycles a sample only 94 cycles remain (FIFO depth 2).
+For the default CMUL_COUNT of 3 the interface therefore allows 350 cycles with so_ready low, counted
+from the latest start of a readout (Reacher-MUD interface, Soft-symbol output). With two
+multipliers at 10.25 cycles a sample only 62 cycles remain with a queue of one pair, and 94 with
+two.
 
 Reference model
 ---------------

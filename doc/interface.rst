@@ -266,9 +266,11 @@ output takes them in turn, round robin, one pair at a time.
 
 The decoder may hold ``so_ready`` low. The four partitions give 512 pairs in each block period, so
 ``so_ready`` must be high at least 22% of the time on average. Beyond that, ``so_ready`` may be low
-for at most 350 cycles in total during the readout of any one block. The figure comes from the
-cycle model for a block with a weight load, the latest that a readout can start (Datapath
-arithmetic, Block timing).
+in at most 350 cycles in total from cycle 1,964 after the sub-band 0 marker that follows a block's
+last sample (cycle 0, at the top's pins) up to that block's pair with ``so_last``. No readout starts
+later than cycle 1,964 unless its block waited for weights, and both figures are derived in
+Reacher-MUD specification, Partition processing. Earlier cycles with ``so_ready`` low do not
+count.
 
 A partition never sends samples of a later block as symbols. Two cases end a block early, and each
 still ends with one pair with ``so_last`` high:
@@ -280,6 +282,12 @@ still ends with one pair with ``so_last`` high:
   partition sends one pair with ``so_data`` zero and ``so_last`` high in place of the rest, counts
   it in ``OVERRUNS`` and sets ``STATUS.overrun``. The block then has fewer than 128 pairs, and it
   still counts as one block.
+
+However long ``so_ready`` stays low, every block whose readout the refill overtakes ends this way,
+with one closing pair and one count in ``OVERRUNS``. A long stall overtakes several blocks in a row.
+The partition owes their closing pairs and sends them in block order, ahead of the next block's
+pairs. Its count of owed pairs saturates at 65,535, which covers a stall of over 65,000 block
+periods (1.3 s).
 
 AXI4-Lite
 ---------
@@ -296,16 +304,18 @@ by side. A write is taken when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both h
 no further write until the host has taken the response. A read works the same way with
 ``s_axi_arready``. There is no ``AWPROT`` or ``ARPROT``.
 
-The response comes at least one ``clk_reg`` cycle after the address is taken. A register in the
-register domain answers in the next ``clk_reg`` cycle, and a core-domain register or window answers
-within 16 ``clk_reg`` cycles. The response codes are OKAY (``2'b00``) and SLVERR (``2'b10``).
+``s_axi_bvalid`` or ``s_axi_rvalid`` rises at the earliest at the ``clk_reg`` edge after the one
+that takes the address. It rises at that edge for a register of the register domain or an unmapped
+address, and within 11 ``clk_reg`` edges for the core domain, including the wait behind a
+core-domain access of the other channel. The response codes are OKAY (``2'b00``) and SLVERR
+(``2'b10``).
 
 An access to the core domain ends with SLVERR, and a read of it returns zero, while either crossing
 block is raised (see Resets at the ports). For a core reset the block covers the time that the core
 is in reset plus two ``clk`` cycles on each side. The block of a register reset counts too, which
 matters at its start and end and for a pulse too short to reset the register domain. Every other
-access ends with OKAY, including accesses to unmapped addresses, which read as zero and ignore
-writes.
+access ends with OKAY, during a crossing block too. This includes accesses to unmapped addresses,
+which read as zero and ignore writes.
 
 A write changes a register only when all four bits of ``s_axi_wstrb`` are set. Otherwise it is
 ignored and answered OKAY, unless it is a core-domain access during a crossing block, which ends
@@ -380,7 +390,8 @@ one of the core domain.
      - ``PLAN[i]``
      - C
      - RW
-     - Plan entry i, i from 0 to 255 (see Plan entries). Not reset.
+     - Plan entry i, i from 0 to 255 (see Plan entries). Reads back all 32 bits as written. Not
+       reset.
    * - 0x800 + 0x40p + 4a
      - ``PART[p][a]``
      - C
@@ -392,14 +403,19 @@ Every other address is unmapped.
 Writing 1 to ARM arms the scheduler and the weight engine. The scheduler restarts its fetch at entry
 0, and ``PLAN_PTR`` and ``SETS`` restart from zero. ARM while already armed has no effect. Writing 1
 to DISARM disarms both and does not clear ``PLAN_PTR`` or ``SETS``. Entries that have already
-fired still start their bursts at the next marker, and the engine still sends their weights in full
-(zero words in place of a set that is not whole). A set is cut when the engine has not taken its
-last entry by the time the DISARM takes effect (see Where requests meet). A cut set that is passing
-through is completed with zero words for the words not yet sent, and a set that has already been
-received in full passes through unchanged. Nothing else fires after the write. Both sides drop
-their queues of other entries, and the engine drops their sets, together with a set that is partly
-received. ``ce_ready`` stays low until the next ARM, and the source must then restart on a set
-boundary. A write with both bits set disarms.
+fired still start their bursts at the next marker, and the engine still sends their weights in full.
+Nothing else fires after the write, and both sides drop their queues of other entries.
+
+A DISARM cuts a set whose last entry the engine has not taken by the time the DISARM takes effect
+(see Where requests meet) if the engine has begun the set or its entry has fired. These are the set
+whose entries the engine is taking, a set whose first entry the engine holds, and the set of each
+fired entry that the engine has not begun. ``SETS[15:8]`` counts each cut set once, at the DISARM.
+The engine sends zero words in place of a cut set whose entry has fired, and it completes a cut set
+that is passing through with zero words for the words not yet sent. The set of an entry that has not
+fired, of which the engine has taken no entry, is dropped without a count. A set that was received
+in full before the DISARM is still sent, or passes through unchanged, if its entry has fired, and is
+discarded otherwise. ``ce_ready`` stays low until the next ARM, and the source must then restart on
+a set boundary. A write with both bits set disarms.
 
 Software writes ARM no sooner than three block periods (6,912 cycles) after DISARM. The wait covers
 the next marker and the sending of every set still owed to a fired entry, which Reacher-MUD
@@ -413,9 +429,9 @@ cycle as the clearing write leaves the bit set. plan_error is set when a fetched
 stale_skip when an entry is skipped as stale, and ce_framing_error at a framing error of an estimate
 set. Bit 4 (wgt_addr_error) reads as zero, because the engine never sends a weight word with an
 address from 768 to 1023. Bit 8 + p (zero_weights) is set when the engine sends zero words to
-partition p in place of all or part of a set. That happens after a framing error of a set whose
-entry fired, for a set that was cut or missing at a DISARM, and for a set cut during a pass-through.
-The burst of partition p that takes those words has invalid weights.
+partition p in place of all or part of a set, which happens when an entry for p fires and its set is
+not whole because of a framing error or a DISARM. The burst of partition p that takes those words
+has invalid weights.
 
 ``COUNTER`` holds the sample counter described under Plan entries. ``PLAN_PTR[7:0]`` is the index of
 the next entry to be fetched, and ``PLAN_PTR[15:8]`` counts entries that fired, were skipped as stale
@@ -493,8 +509,9 @@ halves are read separately, so software reads them while no block ends or reads 
 ``STATUS.active`` is set at the partition's first burst start after a core reset. A block counts in
 ``WAITS`` once, however often it waited. ``BLOCKS`` counts every block whose processing finished,
 including blocks whose readout was cut, so ``BLOCKS`` plus ``DROPS`` equals the number of pairs with
-``so_last`` high for that sub-band (modulo 256, while ``DROPS`` has not saturated). The partition
-takes ``AMPL`` when a block's processing starts, so one block always uses one amplitude.
+``so_last`` high for that sub-band, however long ``so_ready`` stays low (see Soft-symbol output),
+modulo 256 while ``DROPS`` has not saturated. The partition takes ``AMPL`` when a block's
+processing starts, so one block always uses one amplitude.
 
 Plan entries
 ------------
@@ -544,9 +561,9 @@ and a boundary must lie less than 2^23 samples (32,768 blocks) ahead of the coun
 first marker the next block is block 0, so an entry with boundary zero fires on the first marker.
 
 An entry whose bits 7:0 or bits 31:27 are not zero is rejected when it is fetched. It never fires,
-and it sets ``STATUS.plan_error``, but its end bit is still obeyed. Entries with one boundary all
-fire at the same marker, whatever their number. Two entries for one partition on one boundary give
-one burst start.
+and it sets ``STATUS.plan_error``, but its end bit is still obeyed. Up to eight entries with one
+boundary fire at the same marker, within the engine's limit described below. Two entries for one
+partition on one boundary give one burst start.
 
 Software writes an entry before the fetch index in ``PLAN_PTR`` reaches it. A write to an entry that
 has already been fetched takes effect on the next pass of the ring.
@@ -558,15 +575,16 @@ plan, software either writes DISARM or leaves an entry with a boundary far in th
 head of the queue. The scenarios of the reference model end every plan with an entry at block
 0x4000 for this reason.
 
-The weight engine keeps every fetched entry, rejected ones included, until the entry is resolved
-and its set is finished, and the entries leave it in fetch order. A set is finished when it has been
+The weight engine keeps every fetched entry, rejected ones included, until the entry is resolved and
+its set is finished, and the entries leave it in fetch order. A set is finished when it has been
 discarded, or when the last weight word of its burst has been sent. That happens after the burst
 start, and before the burst's first block has been processed if the partition counts no wait in
-``WAITS``. The engine holds eight entries, so if we number the entries in fetch order since the
-ARM, entry n is fetched only after entry n - 8 and every entry before it have left. While the engine
-is full the scheduler holds the next entry, already read from the plan memory, and the fetch index in
-``PLAN_PTR`` stands one past it. Every entry in the engine owes the source one set, so the limit
-also paces a pass through stale or rejected entries to the arrival of their sets.
+``WAITS``. The engine holds eight entries, so if we number the entries in fetch order since the ARM,
+entry n is fetched only after entry n - 8 and every entry before it have left. While the engine is
+full the scheduler holds the next entry, already read from the plan memory, and the fetch index in
+``PLAN_PTR`` stands one past it. While the queue of four is full the scheduler reads no entry ahead,
+and ``PLAN_PTR[7:0]`` names the next entry to be read. Every entry in the engine owes the source one
+set, so the limit also paces a pass through stale or rejected entries to the arrival of their sets.
 
 For an entry that is not rejected, let b be the block of the latest burst that takes its weights
 from an entry eight or more places before it. The entry is then resolved as follows:
@@ -616,7 +634,7 @@ Where requests meet
    * - ARM sooner than three block periods after DISARM
      - Outside the contract. The partitions concerned may take a surplus set, and only a core reset
        brings them back.
-   * - Several plan entries on one boundary
+   * - Up to eight plan entries on one boundary
      - All fire at the same marker, and each partition named gets ``burst_start`` in the same cycle.
    * - Two entries for one partition on one boundary
      - One burst start. Both count as fired, the first supplies the weights, and the set of the
@@ -770,7 +788,9 @@ registered next to its pin.
 
 The sample inputs follow the rules of the top's sample streams, three cycles later. ``burst_start``
 is high in the same cycle as ``smp_valid`` and ``smp_block`` of the first sample of the burst's
-first block.
+first block. A partition built with ``CMUL_COUNT`` 2 needs its samples at least 10, 10, 10 and 11
+cycles apart in turn from each block's first sample instead, 10.25 cycles on average, so that its
+block period is at least 2,624 cycles (Reacher-MUD specification, Partition processing).
 
 The symbol link carries the pairs of one sub-band in the order and framing of the top's soft-symbol
 output. It is a plain handshake at the partition's pins: a pair moves in each cycle in which
@@ -779,11 +799,17 @@ with ``sym_valid`` high for one cycle, and shows the same pair again two cycles 
 ``sym_ready`` was low. The collector may raise ``sym_ready`` in any cycle, whatever ``sym_valid``
 does, and takes every pair that moves.
 
-``reg_write`` is high for one cycle, with ``reg_addr`` and ``reg_wdata`` valid in the same cycle.
-``reg_rdata`` shows the register named by ``reg_addr`` no more than four cycles after ``reg_addr``
-changes at the pin, and holds it while ``reg_addr`` stays unchanged. The top never reads and writes
-a partition register in the same cycle. ``scan_out`` is tied to zero until the chains are stitched
-in layout.
+The stall allowance of the soft-symbol output applies to ``sym_ready``, counted from the marker at
+the partition's pins. ``sym_ready`` may be low in at most 350 cycles in total from cycle 1,961 after
+the marker that follows a block's last sample up to that block's pair with ``sym_last``. With
+``CMUL_COUNT`` 2 and the spacing above the allowance is 60 cycles from cycle 2,573.
+
+``reg_write`` is high for one cycle, with ``reg_addr`` and ``reg_wdata`` valid in the same cycle. A
+``reg_write`` in the first cycle with ``rst_n`` high takes effect. ``reg_rdata`` shows the register
+named by ``reg_addr`` no more than four cycles after ``reg_addr`` changes at the pin, and then
+follows that register's value, at most four cycles behind, while ``reg_addr`` stays unchanged. The
+top never reads and writes a partition register in the same cycle. ``scan_out`` is tied to zero
+until the chains are stitched in layout.
 
 Weight ports
 ------------

@@ -131,9 +131,10 @@ drain the pipeline, the radix-2 stage of a 128-point transform takes the same, a
 
 A block with a weight load therefore leaves 346 cycles of its 2,304-cycle period. With four
 multipliers the weightings shrink, and a block takes 1,664 cycles, or 1,874 with a load. With two,
-each butterfly takes one and a half cycles, a block takes 2,388 cycles even without a load, and the
-supported sub-band rate falls to 11.2 Msample/s (10.25 cycles a sample), which lets a block with a
-load finish 40 cycles before its refill.
+each butterfly takes one and a half cycles, and the cycle model gives a block 2,388 cycles even
+without a load and 2,601 with one. The cycle model then needs 10.25 cycles a sample (11.2
+Msample/s), which lets a block with a load (2,570 cycles) finish at least 40 cycles before its
+refill.
 
 The table below sets the cycle model's figures beside those measured on the RTL, which are read
 from the ``CYCLES`` registers (Reacher-MUD interface, Partition registers). A block without a weight
@@ -164,27 +165,60 @@ two pairs in one, where the cycle model counts one stolen cycle a sample.
      - 4
      - 1,606 (up to 1,685)
      - at most 1,928
+   * - Cycle model
+     - 2
+     - 2,388
+     - 2,601
+   * - Partition unit bench, all scenarios, nine cycles a sample (run record Partition with
+       CMUL_COUNT 2)
+     - 2
+     - 2,118
+     - at most 2,285, and a block with 256 weight groups runs past its period
+   * - The same, samples 10, 10, 10 and 11 cycles apart in turn (block period 2,624 cycles)
+     - 2
+     - 2,147
+     - at most 2,294
    * - Top-level testbench, ``test=workload``, figure ``block_cycles``
      - 3
      -
      - 1,817
 
 The unit bench's largest blocks come from its scenario ``engine``, in which 256 weight groups (a
-whole set and the B of the next) are written during one block, where the cycle model counts one
-load of 192. The workload run's ``block_cycles`` is the largest time that a partition spent on one
-block over the whole run, weight loads included.
+whole set and the B of the next) are written during one block, where the cycle model counts one load
+of 192. With two multipliers at nine cycles a sample that block is dropped, and a block with a
+weight load leaves as few as 19 cycles of its period, far less than the stall allowance below. A
+partition with ``CMUL_COUNT`` 2 therefore takes its samples 10, 10, 10 and 11 cycles apart
+(Reacher-MUD interface, Partition ports), and at that spacing it passes every scenario of its unit
+bench. The workload run's ``block_cycles`` is the largest time that a partition spent on one block
+over the whole run, weight loads included.
 
 The second IFFT leaves the symbols in the block buffer in natural order, the two users interleaved.
 The refill of that buffer by the block after next destroys one pair every 18 cycles, and the readout
 uses the cycles stolen for the refill's samples and every cycle outside the butterfly phases, so
 once under way it pulls ahead of the refill. The refill can only overtake the readout at its start,
 when ``so_ready`` has held the readout back since the end of processing, which sets the stall
-allowance in Reacher-MUD interface, Soft-symbol output. The pairs pass through a four-pair output
-queue to the collector. The partition compares its readout pointer with the refill pointer, and a
-block that would be overtaken is cut and closed. A block whose processing is still running when its
-buffer's refill starts is dropped and replaced by one closing pair, so that every block leaves a
-trace at the output. A block in a slot without a burst is processed with the weights that the
-partition has.
+allowance in Reacher-MUD interface, Soft-symbol output.
+
+The ports do not show when processing ends, so the interface counts the allowance from the latest
+start of a readout. A sample reaches the partition three cycles after the top's pins, and the
+partition counts a block's processing time from three cycles after the marker at its own pins. A
+block with a weight load takes at most 1,958 cycles in the cycle model, so its readout starts no
+later than cycle 1,964 after the top's sub-band 0 marker that follows the block's last sample (cycle
+1,961 at the partition's pins). The RTL's blocks end earlier (table above), and a readout that
+starts earlier only gains time. From that cycle the cycle model leaves the readout 346 cycles before
+the refill, and with an output queue of one pair it allows a stall of 354 cycles (Datapath
+arithmetic, Block timing), which the interface rounds down to 350. For ``CMUL_COUNT`` 2 at 10.25
+cycles a sample the same steps give cycle 2,573 at the partition's pins (3 + 2,570) and 62 cycles,
+rounded down to 60 (run record Partition with CMUL_COUNT 2).
+
+The pairs pass through a four-pair output queue to the collector. The partition compares its readout
+pointer with the refill pointer, and a block that would be overtaken is cut and closed. A block
+whose processing is still running when its buffer's refill starts is dropped and replaced by one
+closing pair. A cut or dropped block leaves the readout's job queue as soon as its reads are back
+and becomes an owed closing pair. Owed pairs go out in block order, ahead of the next block's reads,
+and their count saturates at 65,535, so that every block leaves a trace at the output however long
+``so_ready`` stalls up to that count. A block in a slot without a burst is processed with the
+weights that the partition has.
 
 Partition memory
 ----------------
@@ -337,10 +371,9 @@ When armed, the scheduler fetches entries in index order into a queue of four. T
 boundary is compared with the start of the next block, so a match is found up to a whole block
 period before the marker that it fires on, and the 24-bit subtraction stays off the single-cycle
 path to the partition. An entry that matches marks its partition, and the next sub-band 0 marker
-fires every marked partition. Because entries are resolved
-one a cycle and the match lasts a whole block, any number of entries with one boundary fire on the
-same marker. An entry whose boundary has passed is skipped, and an entry with a plan error is
-rejected when fetched.
+fires every marked partition. Because entries are resolved one a cycle and the match lasts a whole
+block, up to eight entries with one boundary, the weight engine's limit, fire on the same marker. An
+entry whose boundary has passed is skipped, and an entry with a plan error is rejected when fetched.
 
 The scheduler takes sub-band 0's markers from the distributor's pin registers. The marker moves
 the marks into a first ``burst_start`` register in ``mud_sched``. A second register for each
@@ -679,18 +712,17 @@ Registers
 ---------
 
 The AXI4-Lite slave in ``mud_regs`` runs on ``clk_reg`` and holds ``ID`` and ``NOISE0`` to
-``NOISE3``. Every other address is a window onto the core domain, which a bridge serves one access
-at a time. The bridge's core side, on ``clk``, makes the ARM and DISARM pulses, holds the sticky
-bits of ``STATUS``, reads the counts of the scheduler and the engine, reaches the plan memory
+``NOISE3``. Every other defined address is a window onto the core domain, which a bridge serves one
+access at a time. The bridge's core side, on ``clk``, makes the ARM and DISARM pulses, holds the
+sticky bits of ``STATUS``, reads the counts of the scheduler and the engine, reaches the plan memory
 through the scheduler, and reaches the partitions through their register ports (a 4-bit address,
 8-bit data and a write strobe for each). A partition read loads the answer from ``reg_rdata`` six
 cycles after the bridge sets ``reg_addr``. The partition gets four of them (Reacher-MUD interface,
 Partition ports), and the wire into the bridge's input register and the answer register take one
-each. The bridge also holds the engine's copies of the noise variances.
-Both domains run from the same clock, so the request and the answer are timed as synchronous paths
-and need no synchronizer. The AXI inputs are registered on ``clk`` in the middle of each
-``clk_reg`` period, which gives the slave at each ``clk_reg`` edge the values that the host has
-held since the edge before.
+each. The bridge also holds the engine's copies of the noise variances. Both domains run from the
+same clock, so the request and the answer are timed as synchronous paths and need no synchronizer.
+The AXI inputs are registered on ``clk`` in the middle of each ``clk_reg`` period, which gives the
+slave at each ``clk_reg`` edge the values that the host has held since the edge before.
 
 Clocks
 ------
@@ -1185,12 +1217,14 @@ sizes, not targets.
      - 9,000 cells at four cycles a bin pair
      - about 30,000 cells at six cycles a bin pair
 
-A partition with ``CMUL_COUNT`` = 2 would come nearer the plan's 17,000 cells, but in the cycle
-model it takes 2,388 cycles for a block even without a weight load, more than the 2,304-cycle
-period (see Partition processing), so the default stays at three. The engine's estimate did not
-hold because a bin pair needs 56 products of up to 18 by 18 bits (Datapath arithmetic, Weight
-engine). At four cycles a pair that would take fourteen multipliers, and the engine as built uses
-ten over six cycles.
+A partition with ``CMUL_COUNT`` = 2 would come nearer the plan's 17,000 cells, but at nine cycles a
+sample the RTL takes 2,118 cycles for a block without a weight load and up to 2,285 with one (2,388
+and 2,601 in the cycle model). That leaves the readout less than the 350-cycle stall allowance, and
+a block during which 256 weight groups are written runs past its period and is dropped (see
+Partition processing), so the default stays at three. The engine's estimate did not hold because a
+bin pair needs 56 products of up to 18 by 18 bits (Datapath arithmetic, Weight engine). At four
+cycles a pair that would take fourteen multipliers, and the engine as built uses ten over six
+cycles.
 
 Partition floorplan
 -------------------

@@ -614,3 +614,5 @@ Records
   signoff`` runs ``release-7`` and ``release-8``, flat timing after the chain heads' update, power by kind and
   unit over the window and the whole run, gates and clones, worst paths, cells, outlines, the ECO
   and the release bars
+* ``cmul_count_2.rst``: the partition's unit bench built with two multipliers, block processing
+  times at three sample spacings and the stall allowance that the cycle model gives them
