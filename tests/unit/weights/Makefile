@@ -9,7 +9,8 @@ BENCH    := $(BUILD)/obj/Vtb_mud_weights
 SOURCES  := $(ROOT)/tests/unit/weights/tb_mud_weights.sv $(wildcard $(ROOT)/rtl/mud_weights*.v) $(ROOT)/rtl/mud_sram_est.v $(ROOT)/rtl/mud_clock_gate.v
 
 # Runs, each a name and its plusargs
-RUNS := groups groups-ideal groups-seed2 frame frame-ideal ports w1 hazards reset gate-drain gate-clear gate-reset
+RUNS := groups groups-ideal groups-seed2 frame frame-ideal ports w1 hazards reset disarm-held gate-drain gate-clear \
+        gate-reset
 groups_ARGS       := +test=groups
 groups-ideal_ARGS := +test=groups +ideal
 groups-seed2_ARGS := +test=groups
@@ -20,6 +21,7 @@ ports_ARGS        := +test=ports
 w1_ARGS           := +test=w1
 hazards_ARGS      := +test=hazards
 reset_ARGS        := +test=reset
+disarm-held_ARGS  := +test=disarm_held
 gate-drain_ARGS   := +test=gate_drain
 gate-clear_ARGS   := +test=gate_clear
 gate-reset_ARGS   := +test=gate_reset

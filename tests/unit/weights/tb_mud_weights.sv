@@ -126,6 +126,7 @@ module tb_mud_weights;
   int entry_length [MAX_ENTRIES];
   int entry_arm [MAX_ENTRIES];
   bit entry_release [MAX_ENTRIES];
+  bit entry_chained [MAX_ENTRIES];
   longint release_at [MAX_ENTRIES];
   bit entry_void [MAX_ENTRIES];
 
@@ -195,6 +196,7 @@ module tb_mud_weights;
     end
     entry_arm[e] = armed ? arm_count - 1 : arm_count;
     entry_release[e] = offer_now;
+    entry_chained[e] = 1'b0;
     release_at[e] = 0;
     entry_void[e] = 1'b0;
     fetched[e] = 1'b0;
@@ -327,10 +329,11 @@ module tb_mud_weights;
 
   // Source of estimate sets, in fetch order, with random gaps and planned stalls. Stimulus is
   // driven and the ready signals sampled at the falling edge, so a transfer happens at the rising
-  // edge that follows. A disarm or a core reset ends the arm's offer.
-  task automatic offer(input logic [63:0] data, input logic last, output bit accepted);
+  // edge that follows. A disarm or a core reset ends the arm's offer. A chained set's first entry
+  // follows the last entry of the set before it in the next cycle, without a gap.
+  task automatic offer(input logic [63:0] data, input logic last, output bit accepted, input bit at_once = 1'b0);
     @(negedge clk);
-    while ($urandom_range(0, 99) < GAP_PERCENT) begin
+    while (!at_once && $urandom_range(0, 99) < GAP_PERCENT) begin
       ce_valid = 1'b0;
       @(negedge clk);
     end
@@ -341,7 +344,7 @@ module tb_mud_weights;
     accepted = armed && rst_n;
   endtask
 
-  task automatic send_set(int e);
+  task automatic send_set(int e, output bit chain);
     bit accepted = 1'b1;
     bit last;
     for (int i = 0; i < entry_length[e]; i++) begin
@@ -351,13 +354,19 @@ module tb_mud_weights;
         repeat (stall_plan[512 * e + i]) @(negedge clk);
       end
       last = i == entry_length[e] - 1 && entry_frame[e] != CUT;
-      offer(set_memory[256 * entry_set[e] + (i % 256)], last, accepted);
+      offer(set_memory[256 * entry_set[e] + (i % 256)], last, accepted, i == 0 && entry_chained[e]);
       if (!accepted) break;
       if (i == 0) first_take[e] = cycle;
       last_take[e] = cycle;
       taken[e]++;
       if (i == 255 && last) whole[e] = 1'b1;
       if ((last && i < 255) || (i == 255 && !last)) cut_cycle[e] = cycle;
+    end
+    chain = accepted && entry_frame[e] != CUT && e + 1 < entry_count && entry_chained[e + 1] && !entry_void[e + 1] &&
+            entry_arm[e + 1] == entry_arm[e] && entry_release[e + 1] && cycle >= release_at[e + 1];
+    if (chain) begin
+      offered[e] = 1'b1;
+      return;
     end
     @(negedge clk);
     ce_valid = 1'b0;
@@ -378,15 +387,17 @@ module tb_mud_weights;
 
   initial begin : source
     int e;
+    bit chain = 1'b0;
     forever begin
-      @(negedge clk);
+      if (!chain) @(negedge clk);
+      chain = 1'b0;
       if (source_next < entry_count) begin
         e = source_next;
         if (entry_void[e] || arm_over(entry_arm[e])) begin
           offered[e] = 1'b1;
           source_next++;
         end else if (armed && entry_arm[e] == arm_count - 1 && entry_release[e] && cycle >= release_at[e]) begin
-          send_set(e);
+          send_set(e, chain);
           source_next++;
         end
       end
@@ -478,8 +489,14 @@ module tb_mud_weights;
     $display("cycle %0d: arm %0d", cycle, arm_count - 1);
   endtask
 
+  // A fired entry whose set had not begun at the disarm gets a zero set, cut at the disarm
+  function automatic bit unbegun_at_disarm(int e);
+    return delivers(e) && resolved[e] && taken[e] == 0;
+  endfunction
+
   // Disarm, then check the counts of the arm that ends. A set is taken whole when its ce_last
-  // came on entry 255, and discarded when any of it came and it does not supply a burst.
+  // came on entry 255. It is discarded when any of it came and it does not supply a burst, and
+  // when its entry fired and none of it came, as it is then replaced by zero words.
   task automatic disarm();
     int a;
     int accepted_count = 0;
@@ -491,13 +508,15 @@ module tb_mud_weights;
     a = arm_count - 1;
     $display("cycle %0d: disarm", cycle);
     for (int e = 0; e < entry_count; e++) begin
-      if (entry_arm[e] == a && taken[e] > 0 && !whole[e] && cut_cycle[e] < 0) cut_cycle[e] = cycle;
+      if (entry_arm[e] == a && (taken[e] > 0 || unbegun_at_disarm(e)) && !whole[e] && cut_cycle[e] < 0) begin
+        cut_cycle[e] = cycle;
+      end
     end
     settle(8);
     for (int e = 0; e < entry_count; e++) begin
       if (entry_arm[e] != a || entry_void[e]) continue;
       if (whole[e]) accepted_count++;
-      if (taken[e] > 0 && !(delivers(e) && whole[e])) discarded_count++;
+      if ((taken[e] > 0 && !(delivers(e) && whole[e])) || unbegun_at_disarm(e)) discarded_count++;
     end
     check(int'(sets_accepted) == accepted_count,
           $sformatf("arm %0d: sets accepted %0d, expected %0d", a, sets_accepted, accepted_count));
@@ -938,10 +957,16 @@ module tb_mud_weights;
                                      4, 4, 4, 4,  5, 5, 5, 5, 5,  6, 6, 6,  7, 7, 7};
     int group_arm [GROUP_ENTRIES] = '{0, 0, 0, 0,  0, 0, 0, 0, 0, 0,  0, 0, 0, 0,  0, 0, 0,
                                       0, 0, 0, 0,  1, 1, 1, 1, 1,  1, 1, 1,  2, 2, 2};
-    // Counts at each disarm, unchanged from the first release because a set that passes through
-    // is counted like one that loads into a half
+    // Counts at each disarm, worked out by hand from the tables, which hold whether a set passes
+    // through or loads into a half. Arm 0 takes 16 sets whole and discards 8: the sets of the
+    // rejected, stale and duplicate entries 4, 5, 7 and 10, the framing errors of entries 8 and 11,
+    // the set of entry 18 cut after 100 entries, and the set of entry 19, which fired but had not
+    // begun at the disarm. Arm 1 takes 6 whole and discards the framing error of entry 23 and the
+    // stale entry 24's set. The held-off set of entry 28 never began and its entry never fired, so
+    // it is dropped without a count. Arm 2 takes entry 30's set whole and discards it with the
+    // sets of entries 29 and 31.
     int expect_accepted [3] = '{16, 6, 1};
-    int expect_discarded [3] = '{7, 2, 3};
+    int expect_discarded [3] = '{8, 2, 3};
     int first;
     int last;
     int e;
@@ -988,7 +1013,7 @@ module tb_mud_weights;
         $display("cycle %0d: disarm during a convert, %0d entries of a set received", cycle, taken[first + 1]);
         disarm();
         check(int'(sets_accepted) == expect_accepted[0] && int'(sets_discarded) == expect_discarded[0],
-              "counts of the first arm differ from the first release");
+              "counts of the first arm differ from the hand count");
         fork
           begin
             settle($urandom_range(200, 2304));
@@ -1007,7 +1032,7 @@ module tb_mud_weights;
         $display("cycle %0d: disarm with both sets converted", cycle);
         disarm();
         check(int'(sets_accepted) == expect_accepted[1] && int'(sets_discarded) == expect_discarded[1],
-              "counts of the second arm differ from the first release");
+              "counts of the second arm differ from the hand count");
         settle($urandom_range(200, 2304));
         burst(fired);
       end else if (g == DROP_DISARM) begin
@@ -1017,7 +1042,7 @@ module tb_mud_weights;
         $display("cycle %0d: disarm with a whole set and a cut set of unresolved entries", cycle);
         disarm();
         check(int'(sets_accepted) == expect_accepted[2] && int'(sets_discarded) == expect_discarded[2],
-              "counts of the third arm differ from the first release");
+              "counts of the third arm differ from the hand count");
       end else begin
         settle($urandom_range(200, 2304));
         burst(fired);
@@ -1407,6 +1432,62 @@ module tb_mud_weights;
     disarm();
   endtask
 
+  // A set whose first entry is held at a disarm, while both halves hold whole sets: its first
+  // entry comes in the cycle after the last entry of the set before, and finds no free half. With
+  // every entry fired, the held set and the unbegun set behind it are both replaced by zero sets
+  // and counted at the disarm. With only the first entry fired, the whole set of the second, the
+  // held set and the unbegun set behind it are all dropped, and the unbegun one is not counted.
+  wire first_entry_held = u_dut.u_sets.hold_valid;
+
+  task automatic run_disarm_held();
+    int a;
+    int b;
+    int c;
+    int d;
+    int f;
+    int g;
+    int h;
+    int k;
+
+    step = "disarm held: entries fired";
+    arm();
+    a = add(0, 1, FIRE);
+    b = add(1, 4, FIRE);
+    c = add(2, 6, FIRE);
+    d = add(3, 7, FIRE);
+    entry_chained[c] = 1'b1;
+    wait_taken(b, 256);
+    settle(20);
+    resolve_range(a, d);
+    wait_b(a, $urandom_range(1, 256));
+    check(first_entry_held && taken[c] == 1 && taken[d] == 0, "first entry of the third set not held at the disarm");
+    $display("cycle %0d: disarm with a fired set held after its first entry and a fired set not begun", cycle);
+    disarm();
+    check(int'(sets_accepted) == 2 && int'(sets_discarded) == 2, "counts with fired sets held and not begun");
+    settle($urandom_range(100, 1000));
+    burst(4'b1111);
+    wait_all_delivered();
+
+    step = "disarm held: entries unresolved";
+    arm();
+    f = add(0, 8, FIRE);
+    g = add(1, 2, DROP);
+    h = add(2, 5, DROP);
+    k = add(3, 3, DROP);
+    entry_chained[h] = 1'b1;
+    wait_taken(g, 256);
+    settle(20);
+    resolve(f);
+    wait_b(f, $urandom_range(1, 256));
+    check(first_entry_held && taken[h] == 1 && taken[k] == 0, "first entry of the third set not held at the disarm");
+    $display("cycle %0d: disarm with an unresolved set held after its first entry", cycle);
+    disarm();
+    check(int'(sets_accepted) == 2 && int'(sets_discarded) == 2, "counts with an unresolved set held");
+    settle($urandom_range(100, 1000));
+    burst(4'b0001);
+    wait_all_delivered();
+  endtask
+
   // Clock gate scenarios. Each one checks that the case it is named for really happened, counting
   // closed windows and the gate's value in the cycles that matter.
   task automatic expect_closed(string what);
@@ -1584,6 +1665,7 @@ module tb_mud_weights;
       "w1": run_w1();
       "hazards": run_hazards();
       "reset": run_reset();
+      "disarm_held": run_disarm_held();
       "gate_drain": run_gate_drain();
       "gate_clear": run_gate_clear();
       "gate_reset": run_gate_reset();
