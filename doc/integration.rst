@@ -1,11 +1,11 @@
 Reacher-MUD integration notes
 =============================
 
-Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 4,010.64 by 2,005.32 um, which holds
-four copies of the hardened partition ``mud_part`` (1,917.12 by 786.24 um) and two SRAMs of its own.
-Release 1.3 made both smaller than release 1.2's 4,056.00 by 2,028.00 um, with the same pins in the
-same order on the same edge; their positions follow the new outline, so the chip's floorplan must
-take the new LEF view.
+Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 4,040.88 by 2,020.44 um, which holds
+four copies of the hardened partition ``mud_part`` (1,917.12 by 793.80 um) and two SRAMs of its own.
+Release 1.3.1 makes both larger than release 1.3's 4,010.64 by 2,005.32 um, with the same pins in
+the same order on the same edge; their positions follow the new outline, so the chip's floorplan
+must take the new LEF view.
 It sits between the channelizer and the burst decoder, which abut its south edge, and every signal
 pin is on that edge. The macro uses every routing layer up to TopMetal2, so no chip-level wire may
 cross it. Its supply comes in on its TopMetal2 stripes. The ports are specified in Reacher-MUD

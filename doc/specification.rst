@@ -1236,24 +1236,23 @@ target is 52%.
 The partition's SRAM (``RM_IHPSG13_2P_512x32_c2_bm_bist``) is 685.49 by 219.77 um. Two lie along the
 north edge in R0 and two along the south edge in MX, flush with the west and east edges, so all four
 pin rows (Metal2, on the SRAM's south edge in R0) face a central band. The outline follows from the
-derivative's synthesis (release 1.3):
+synthesis of release 1.3.1:
 
-* Synthesis gives 29,394 cells, with the partition's inferred gates. After the swap to scan
-  flip-flops and the buffers of the floorplan step, placement starts with 33,005 cells and
-  467,678 um2.
+* Synthesis gives 29,911 cells, with the partition's inferred gates. After the swap to scan
+  flip-flops and the buffers of the floorplan step, placement starts with 33,522 cells and
+  474,611 um2.
 * The width stays 1,917.12 um, set by the four SRAMs and their gap. The core stops 0.96 um short of
   the die at the west and east and one row short at the south and north, so that no rail or stripe
   of the grid reaches the edge and becomes a supply pin there. The SRAMs stay flush with the die.
-* A row of core (1,915.20 by 3.78 um) is 7,239.5 um2. Release 1.2's outline of 211 rows (797.58 um)
-  leaves 921,640 um2 beside the SRAMs' 591,407 um2, on which the derivative would start at 50.7%.
-  Each row taken out raises the figure by about 0.4 point: 51.1% at 210 rows, 51.6% at 209 and
-  52.0% at 208. The outline is therefore 1,917.12 by 786.24 um (208 rows), and the cells take
-  51.97% of the 899,921 um2 beside the SRAMs. A netlist that moves the figure by more than half a
-  point needs a new height (the floorplan check fails first).
-* The three rows come out of the band between the north and south SRAM rows, not out of the gap
+* A row of core (1,915.20 by 3.78 um) is 7,239.5 um2. Each row changes the figure by about 0.4
+  point: the cells would take 52.74% of the 899,921 um2 beside the SRAMs at 208 rows (release
+  1.3's outline), 52.32% at 209 and 51.90% at 210. The outline is therefore 1,917.12 by 793.80 um
+  (210 rows), and the cells take 51.90% of the 914,400 um2 beside the SRAMs. A netlist that moves
+  the figure by more than half a point needs a new height (the floorplan check fails first).
+* Rows are added to or taken from the band between the north and south SRAM rows, not the gap
   between the two SRAMs of a row. The band carries the four-bank read into the crossbar and
   multipliers, and only the partition's height sets the top's outline. The central band between
-  the pin rows is 786.24 - 2 x 219.77 = 346.70 um high (358.04 um in release 1.2).
+  the pin rows is 793.80 - 2 x 219.77 = 354.26 um high.
 * The gap between the two SRAMs of a row is 546.14 um, which stays inside the 600 um
   TopMetal1-free band (see Top floorplan), so that the top's wires drop straight onto the pins.
 
@@ -1294,24 +1293,24 @@ next to its pin.
 Top floorplan
 -------------
 
-The top is a 2:1 rectangle of 4,010.64 by 2,005.32 um (release 1.2: 4,056.00 by 2,028.00 um).
+The top is a 2:1 rectangle of 4,040.88 by 2,020.44 um (release 1.3: 4,010.64 by 2,005.32 um).
 Partitions 0 and 1 form the south row and
 partitions 2 and 3 the north row, all in R0, flush with the core's north edge and centred on it from
 west to east. The sizes follow from the partition's outline and the top's own logic:
 
 * The core is inset from the die edge by about 20 um on every side for the power ring, rounded to
-  the placement grid, so x runs from 20.16 to 3,990.24 um and y from 18.90 to 1,984.50 um.
-* The row channel is 37.80 um (ten rows), so the south row starts at y = 1,984.50 - 2 x 786.24 -
+  the placement grid, so x runs from 20.16 to 4,020.48 um and y from 18.90 to 1,999.62 um.
+* The row channel is 37.80 um (ten rows), so the south row starts at y = 1,999.62 - 2 x 793.80 -
   37.80 = 374.22 um.
 * The strip below the south row is 355.32 um (94 rows) of core. The top's own logic comes to about
   38,000 cells after synthesis (the weight engine about 30,000 of them) and 43,300 placed, and the
   strip holds them at 60% of its rows, which leaves room for the repeaters of the long wires.
-* The height is therefore 2,005.32 um, and a 2:1 outline makes the die 4,010.64 um wide. Each row
-  cut from the partitions takes 7.56 um from the top's height and 15.12 um from its width. The
-  strip keeps its 374.22 um, since it is set from the top's own logic and not from the partitions.
+* The height is therefore 2,020.44 um, and a 2:1 outline makes the die 4,040.88 um wide. Each row
+  of the partitions adds 7.56 um to the top's height and 15.12 um to its width. The strip keeps its
+  374.22 um, since it is set from the top's own logic and not from the partitions.
 * Two partitions side by side and the 39.84 um column channel take 2 x 1,917.12 + 39.84 =
-  3,874.08 um of the core's 3,970.08 um, so the columns start at x = 68.16 um and 2,025.12 um, with
-  48 um to spare at either end. Both channels stay within the 40 um limit and hold no cells.
+  3,874.08 um of the core's 4,000.32 um, so the columns start at x = 83.04 um and 2,040.00 um, with
+  about 63 um to spare at either end. Both channels stay within the 40 um limit and hold no cells.
 
 West to east, the strip holds the sub-band registers and the distributor, the weight engine, the
 estimate SRAM (784.48 by 191.34 um), the collector, and then the registers, the scheduler and the

@@ -3,11 +3,10 @@
 # Outline
 # The SRAMs lie flush with the die's edges. The core stops a little short of them, so that no
 # rail or stripe of the grid reaches the edge and becomes a supply pin there.
-# Release 1.3 takes three rows (11.34 um) out of the band between the north and south banks, so
-# that the derivative's cells fill 52% of the core at the start of placement again (release 1.2:
-# 1917.12 by 797.58 um).
-export DIE_AREA = 0 0 1917.12 786.24
-export CORE_AREA = 0.96 3.78 1916.16 782.46
+# The band between the north and south banks sets the height, so that the cells fill 52% of the
+# core at the start of placement (210 rows; release 1.3: 208 rows, 1917.12 by 786.24 um).
+export DIE_AREA = 0 0 1917.12 793.80
+export CORE_AREA = 0.96 3.78 1916.16 790.02
 
 # Macros and pins
 export FOOTPRINT_TCL = $(PART_DIR)/floorplan.tcl

@@ -1,15 +1,15 @@
 # Floorplan settings of reacher_mud
 
 # Outline
-# A 2:1 die around the partitions (1917.12 by 786.24 um), which sit flush with the core's north
+# A 2:1 die around the partitions (1917.12 by 793.80 um), which sit flush with the core's north
 # edge, 39.84 um apart across the column channel and 37.80 um (ten rows) apart across the row
 # channel. The strip of the top's own logic and SRAMs below the south row is 374.22 um high, 94
 # rows of it inside the core. The die's width follows from that height, so the two columns are
-# centred with about 48 um to spare on either side. Release 1.3's partitions are three rows
-# shorter than release 1.2's, which takes 22.68 um off the die's height and 45.36 um off its width
-# (release 1.2: 4056 by 2028 um); the core's east edge stays on the 0.48 um site grid.
-export DIE_AREA = 0 0 4010.64 2005.32
-export CORE_AREA = 20.16 18.90 3990.24 1984.50
+# centred with about 63 um to spare on either side. Each row of the partitions adds 7.56 um to
+# the die's height and 15.12 um to its width (release 1.3: 4010.64 by 2005.32 um); the core's
+# east edge stays on the 0.48 um site grid.
+export DIE_AREA = 0 0 4040.88 2020.44
+export CORE_AREA = 20.16 18.90 4020.48 1999.62
 
 # Partitions, SRAMs and pins
 export FOOTPRINT_TCL = $(TOP_DIR)/floorplan.tcl
