@@ -41,6 +41,10 @@ module mud_part_tb;
   //            for three block periods to just under five, so that the refill overtakes
   //            several readouts in a row, each of which must still close with its zero
   //            pair, and the blocks processed after it must come out whole
+  //   paced    sym_ready lets the pairs of blocks 5 and 7 go only as fast as the next
+  //            block but one refills their buffers. Block 5 is read out whole while block
+  //            6 finishes behind it, and block 7 is held two groups short, so the refill's
+  //            last sample group cuts it just before block 8 is dropped as in drop.
   // The last three use every allowance and check that no word and no group write
   // waits longer than its own hold-off needs.
   // Each scenario also clears a register in the cycle of one of its events, which
@@ -166,11 +170,13 @@ module mud_part_tb;
     return b == 0 || (b < BLOCKS && set_of(b) != set_of(b - 1));
   endfunction
 
-  // The dropped block of the drop scenario closes with one zero pair
+  // The dropped block of the drop and paced scenarios closes with one zero pair
   int drop_block = -1;
+  bit dropping;
 
   // Sample stream with block markers and burst starts
   int marker_block = -1;
+  int samples_in = 0;
   int finishes = 0;
   always @(posedge clk) begin
     if (u_dut.finished)
@@ -229,6 +235,7 @@ module mud_part_tb;
         burst_start <= n == 0 && starts_burst(b);
         if (n == 0)
           marker_block <= b;
+        samples_in <= n + 1;
         @(negedge clk);
         smp_valid <= 1'b0;
         smp_block <= 1'b0;
@@ -294,7 +301,7 @@ module mud_part_tb;
           a = next_b++;
         if (j == 0 && burst_blocks[i] == RESTART_BLOCK)
           restart_from = word_addr.size();
-        if (scenario == "drop" && i == burst_sets.size() - 1 && a == 0)
+        if (dropping && i == burst_sets.size() - 1 && a == 0)
           word_from.push_back(BLOCKS + 1);
         else if ((scenario == "load" || late_set(i)) && j == 0)
           word_from.push_back(burst_blocks[i]);
@@ -355,6 +362,26 @@ module mud_part_tb;
     end
   end
 
+  // Pacing of the paced scenario. Block b's buffer is refilled by block b + 2, and
+  // the pairs of b may go at one pair for every two of its samples at the pins. The
+  // readout reads up to two groups ahead of the pairs taken, since the output queue
+  // holds four pairs, so it stays ahead of the refill. Block 7 stops six pairs short,
+  // so its reads stop at group 63, which the refill's last group then overtakes.
+  localparam int PACED_WHOLE = 5;
+  localparam int PACED_CUT = 7;
+
+  function automatic int paced_pairs();
+    int pairs;
+    if (marker_block < block_out + 2)
+      return 0;
+    if (marker_block > block_out + 2)
+      return PAIRS;
+    pairs = samples_in / 2;
+    if (block_out == PACED_CUT && pairs > PAIRS - 6)
+      pairs = PAIRS - 6;
+    return pairs;
+  endfunction
+
   // Symbol port backpressure. The outage covers the rising edges outage_first to
   // outage_last, and at a falling edge cycle already names the next rising edge.
   localparam int OUTAGE_BLOCK = 1;
@@ -372,6 +399,8 @@ module mud_part_tb;
     end
     if (scenario == "outage" && cycle >= outage_first && cycle <= outage_last) begin
       sym_ready <= 1'b0;
+    end else if (scenario == "paced" && (block_out == PACED_WHOLE || block_out == PACED_CUT)) begin
+      sym_ready <= sym_valid && pair_in_block < paced_pairs();
     end else if (scenario == "overrun" && !long_stall_done && u_dut.finished && u_dut.block_buffer == 1'b0 && marker_block == 3) begin
       stall_left <= 900;
       long_stall_done <= 1;
@@ -422,8 +451,9 @@ module mud_part_tb;
       bit closing;
       bit cut;
       logic [47:0] want;
-      cut = (scenario == "overrun" || scenario == "outage") && sym_last && pair_in_block != PAIRS - 1;
-      closing = (scenario == "drop" && block_out == drop_block) || cut;
+      cut = (scenario == "overrun" || scenario == "outage" || scenario == "paced") && sym_last
+          && pair_in_block != PAIRS - 1 && block_out != drop_block;
+      closing = block_out == drop_block || cut;
       want = closing ? 48'd0 : expect_pairs[PAIRS * block_out + pair_in_block][47:0];
       if (sym_data !== want)
         fail($sformatf("block %0d pair %0d: got %h, expected %h", block_out, pair_in_block, sym_data, want));
@@ -853,6 +883,33 @@ module mud_part_tb;
       fail($sformatf("the outage left %0d blocks that must be cut and %0d that must be whole, expected two of each", overtaken, later));
   endtask
 
+  // Corners of the paced scenario: a block that finishes while the readout before it
+  // still holds the head of the job queue, and a drop in the sample groups right after
+  // the refill's last group cut the readout ahead of it
+  int     second_jobs = 0;
+  longint last_group_cut = -1;
+  longint drop_cycle = -1;
+  always @(posedge clk) begin
+    if (u_dut.u_out.finished && u_dut.u_out.job_valid[0] && !u_dut.u_out.pop_job)
+      second_jobs <= second_jobs + 1;
+    if (u_dut.u_out.cut_head && u_dut.u_out.refill_group == 6'd63)
+      last_group_cut <= cycle;
+    if (u_dut.drop)
+      drop_cycle <= cycle;
+  end
+
+  task automatic paced_check();
+    $display("paced: %0d blocks finished behind a readout, readout cut by the last sample group %0d cycles before the drop",
+             second_jobs, drop_cycle - last_group_cut);
+    if (ending[PACED_WHOLE] != ENDED_WHOLE || ending[PACED_CUT] != ENDED_CUT || ending[drop_block] != ENDED_DROPPED)
+      fail($sformatf("blocks %0d, %0d and %0d ended %0d, %0d and %0d, expected whole, cut and dropped", PACED_WHOLE,
+                     PACED_CUT, drop_block, ending[PACED_WHOLE], ending[PACED_CUT], ending[drop_block]));
+    if (second_jobs == 0)
+      fail("no block finished while the readout before it was under way");
+    if (last_group_cut < 0 || drop_cycle < last_group_cut || drop_cycle - last_group_cut > 16)
+      fail("the drop did not follow a cut by the refill's last sample group within 16 cycles");
+  endtask
+
   // Clearing writes in the cycle of an event. The write reaches the registers one
   // cycle after the pin, and so does each event after the state watched here: the
   // last block's finish (CYCLES_HI), the drop (DROPS) and the overrun (STATUS bit 0).
@@ -862,7 +919,7 @@ module mud_part_tb;
     if (clear_sent) begin
       reg_write <= 1'b0;
       clear_sent <= 1'b0;
-    end else if (scenario == "drop" && u_dut.u_smp.begins && u_dut.fill_valid && u_dut.busy) begin
+    end else if (dropping && u_dut.u_smp.begins && u_dut.fill_valid && u_dut.busy) begin
       reg_addr <= 4'd4;
       reg_write <= 1'b1;
       clear_sent <= 1'b1;
@@ -871,7 +928,7 @@ module mud_part_tb;
       reg_wdata <= 8'h01;
       reg_write <= 1'b1;
       clear_sent <= 1'b1;
-    end else if (scenario != "drop" && scenario != "overrun" && marker_block == BLOCKS
+    end else if (!dropping && scenario != "overrun" && marker_block == BLOCKS
         && u_dut.u_seq.pass_end && u_dut.pass == 5'd18) begin
       reg_addr <= 4'd3;
       reg_write <= 1'b1;
@@ -925,7 +982,8 @@ module mud_part_tb;
     $readmemh(path, blocks);
     load("expect.hex", path);
     $readmemh(path, expect_pairs);
-    if (scenario == "drop")
+    dropping = scenario == "drop" || scenario == "paced";
+    if (dropping)
       drop_block = BLOCKS - 1;
     engine_order = scenario == "late" || scenario == "early" || scenario == "engine";
     all_allowances = scenario == "load" || engine_order;
@@ -959,14 +1017,14 @@ module mud_part_tb;
       $display("largest block with all 192 weight groups written during it: %0d cycles", full_load_cycles);
     if (coincidences != 1)
       fail($sformatf("%0d clearing writes met their event, expected 1", coincidences));
-    if (scenario != "drop" && scenario != "overrun" && cycles_max != largest_since_clear)
+    if (!dropping && scenario != "overrun" && cycles_max != largest_since_clear)
       fail($sformatf("CYCLES %0d after a clear in the last block's finish, expected %0d", cycles_max, largest_since_clear));
     if (scenario == "load" && longest_run < 512)
       fail("the weight port never took 512 words on consecutive cycles");
     if (scenario == "load" && (full_load_cycles == 0 || full_load_cycles > 2304))
       fail("no block of at most 2,304 cycles with all 192 weight groups written during it");
     reg_read_word(4'd4, drops);
-    if (drops != (scenario == "drop" ? 1 : 0))
+    if (drops != (dropping ? 1 : 0))
       fail($sformatf("DROPS %0d", drops));
     reg_read_word(4'd6, overruns);
     if (int'(overruns) != (cut_closings > 255 ? 255 : cut_closings))
@@ -975,12 +1033,14 @@ module mud_part_tb;
     $display("BLOCKS %0d, DROPS %0d, OVERRUNS %0d, %0d pairs with sym_last", blocks_done, drops, overruns, last_pairs);
     if (8'(blocks_done + drops) != 8'(last_pairs))
       fail($sformatf("BLOCKS %0d plus DROPS %0d against %0d pairs with sym_last", blocks_done, drops, last_pairs));
-    if (status[0] != (cut_closings != 0) || status[1] != (scenario == "drop") || !status[3])
+    if (status[0] != (cut_closings != 0) || status[1] != dropping || !status[3])
       fail($sformatf("STATUS %b", status));
     if (scenario == "overrun" && closings != 1)
       fail($sformatf("%0d closing pairs", closings));
     if (scenario == "outage")
       outage_check();
+    if (scenario == "paced")
+      paced_check();
     reg_write_word(4'd3, 8'd0);
     reg_read_word(4'd2, value);
     if (value != 0)
@@ -1000,7 +1060,7 @@ module mud_part_tb;
       fail("a clock gate never stopped its clock");
     if (scenario == "drain" && (markers_first_closed == 0 || markers_soon == 0 || markers_closed == 0))
       fail("the drain scenario missed a marker position");
-    if (scenario == "drop" && drops_closed == 0)
+    if (dropping && drops_closed == 0)
       fail("no drop while the datapath gate was closed");
     if (scenario == "clear" && gap_clears < BLOCKS - 1)
       fail($sformatf("%0d clears while the datapath gate was closed", gap_clears));
