@@ -270,7 +270,9 @@ in at most 350 cycles in total from cycle 1,964 after the sub-band 0 marker that
 last sample (cycle 0, at the top's pins) up to that block's pair with ``so_last``. No readout starts
 later than cycle 1,964 unless its block waited for weights, and both figures are derived in
 Reacher-MUD specification, Partition processing. Earlier cycles with ``so_ready`` low do not
-count.
+count. The allowance of a block holds when ``so_ready`` kept the allowance of the block before it
+on that sub-band. After a stall that broke it, the partition first sends what it still holds of
+the earlier blocks, so the block read next may be cut as well.
 
 A partition never sends samples of a later block as symbols. Two cases end a block early, and each
 still ends with one pair with ``so_last`` high:
