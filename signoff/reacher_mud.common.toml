@@ -39,6 +39,36 @@ files = [
 timescale = "1ns/1ps"
 plusargs = ["+cut=disarm +cut_entry=150", "+cut=early_last +cut_entry=100", "+cut=early_last +cut_entry=0", "+cut=no_last"]
 
+# A so_ready stall of two to five block periods in the ordinary frame, with the partition counters
+# held to the pairs with so_last and every block to a pass without the stall
+[[extra_bench]]
+top = "symbol_outage_tb"
+files = [
+  "tb/mud_tb_pkg.sv",
+  "tb/mud_tb_axi_master.sv",
+  "tb/mud_tb_estimate_source.sv",
+  "tb/mud_tb_sample_source.sv",
+  "tests/symbol_outage/outage_symbol_sink.sv",
+  "tests/symbol_outage/symbol_outage_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+stall_cycles=5005 +stall_offset=1950", "+stall_cycles=4643 +stall_offset=1980", "+seed=3", "+seed=5", "+stall_cycles=11500 +stall_offset=2000", "+stall_cycles=7274 +stall_offset=1950"]
+
+# A DISARM in block 3 while the sets of two fired entries have not begun, at one entry every three
+# cycles and at one a cycle, with SETS, STATUS and the zero words that follow
+[[extra_bench]]
+top = "disarm_unbegun_tb"
+files = [
+  "tb/mud_tb_pkg.sv",
+  "tb/mud_tb_axi_master.sv",
+  "tb/mud_tb_estimate_source.sv",
+  "tb/mud_tb_sample_source.sv",
+  "tb/mud_tb_symbol_sink.sv",
+  "tests/disarm_unbegun/disarm_unbegun_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+entry_spacing=3", "+entry_spacing=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/reacher_mud.func.sdc"]
