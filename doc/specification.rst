@@ -909,10 +909,10 @@ them too.
        coarse gate where they are in the pair pipeline), 836 of the collector, 346 of the register
        domain (behind the divider's gate) and 139 of the scheduler.
    * - partition
-     - 117 inferred gates
-     - 888
+     - 119 inferred gates
+     - 904
      - the load enable of each group, as at the top. They take 520 registers of the weight store
-       (``u_wgt``), 196 of ``u_out``, 105 of the sample groups (``u_smp``), 44 of the register
+       (``u_wgt``), 212 of ``u_out`` (the owed count's 16 among them), 105 of the sample groups (``u_smp``), 44 of the register
        port, 17 of the sequencer and 6 of the partition's top module. None of them sits behind a
        coarse gate.
    * - partition
@@ -977,10 +977,11 @@ inferred gates' test enables to ``scan_en`` when it swaps in the scan flip-flops
 Release 1.2 kept the partition's registers with a load enable (mainly the weight store in
 ``u_wgt``) on multiplexers, because removing the multiplexers would have brought the partition's
 starting utilization to about 50.3% in its outline, outside the 52% target. Release 1.3 gates them
-and cuts the outline to suit (see Partition floorplan). Synthesis makes 117 gates for 888
-registers, and no gated register keeps its multiplexer. The 104 registers whose enable groups
+and cuts the outline to suit (see Partition floorplan). Synthesis makes 119 gates for 904
+registers (117 for 888 before the readout's owed count of release 1.3.1), and no gated register
+keeps its multiplexer. The 104 registers whose enable groups
 have fewer than eight members keep their multiplexers, because the gates' lower bound is eight
-registers, as at the top. The partition's 2,954 registers are then clocked as follows.
+registers, as at the top. The partition's 2,970 registers are then clocked as follows.
 
 .. list-table::
    :header-rows: 1
@@ -996,7 +997,7 @@ registers, as at the top. The partition's 2,954 registers are then clocked as fo
      - 256
      - none, the gate stops them
    * - behind an inferred gate
-     - 888
+     - 904
      - the gate, in place of the multiplexer
    * - free clock, enable multiplexer kept
      - 104
@@ -1018,7 +1019,7 @@ clusters each stretch's sinks by location and builds its leaves from ``sg13g2_bu
 ``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 1.1 ns ahead
 of the top's registers. That is about the latency of the partition's own tree as its timing views
 give it at the slow corner, since its gates add a stage to the gated branch: 1.29 ns in release
-1.2 and 1.265 ns in release 1.3. The weight engine's gate feeds registers
+1.2, 1.265 ns in release 1.3 and 0.948 ns in release 1.3.1. The weight engine's gate feeds registers
 over 2.4 mm of the strip, so it is placed in the middle of them and tapped from the root, ahead of
 the whole trunk, and its output gets a tree of its own. The divider's gate is tapped from the
 trunk's centre and the SRAMs ahead of their stretch's leaves. Each stretch's inferred gates have a
