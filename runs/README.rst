@@ -571,6 +571,51 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - as above
      - DRC 0
      - -
+   * - signoff-1
+     - both
+     - make signoff, main checkout, first layout of 7082beb, stopped
+     - 7082beb
+     - +0.617 / +0.304 (partition / top)
+     - 0
+     - +0.106 / -
+     - -
+     - partition 52.74% at the floorplan check
+   * - partial-1
+     - mud_part
+     - sign-off, frozen / ECO, main checkout, 210 rows
+     - 81bd99c
+     - +0.428 / +0.278
+     - 0
+     - +0.115 / +0.093
+     - DRC 0
+     - die 1.522 mm2
+   * - release-9
+     - mud_part
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 8836f96
+     - +0.428 / +0.278
+     - 0
+     - +0.115 / +0.093
+     - DRC 0
+     - die 1.522 mm2
+   * - release-9
+     - reacher_mud
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 8836f96
+     - +0.517 / +0.571
+     - 0
+     - +0.078 / +0.076
+     - DRC 0
+     - die 8.164 mm2
+   * - release-9
+     - both, flat
+     - own flat timing, frozen / ECO
+     - 8836f96
+     - +0.355 / +0.195
+     - 0
+     - +0.082 / -0.000 (miss)
+     - -
+     - -
 
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
@@ -614,5 +659,8 @@ Records
   signoff`` runs ``release-7`` and ``release-8``, flat timing after the chain heads' update, power by kind and
   unit over the window and the whole run, gates and clones, worst paths, cells, outlines, the ECO
   and the release bars
+* ``release_1_3_1.rst``: the readout and set-count mends of release 1.3.1, their tests, the taller
+  partition, the clean ``make signoff`` run ``release-9``, figures against release 1.3 and what is
+  still open
 * ``cmul_count_2.rst``: the partition's unit bench built with two multipliers, block processing
   times at three sample spacings and the stall allowance that the cycle model gives them
