@@ -653,6 +653,9 @@ Where requests meet
        group is still written before its places are refilled, so no sample is lost.
    * - Weighting reaching a bin pair whose new weights are not written
      - The weighting waits, and the block counts in ``WAITS``.
+   * - A block's last pass ending in the cycle of the marker that refills its buffer
+     - The block is dropped. It sends its closing pair alone and counts in ``DROPS``, not in
+       ``BLOCKS``.
    * - Several partitions with a pair ready
      - Round robin, one pair each in turn.
    * - Core reset during a core-domain access

@@ -214,7 +214,7 @@ rounded down to 60 (run record Partition with CMUL_COUNT 2).
 The pairs pass through a four-pair output queue to the collector. The partition compares its readout
 pointer with the refill pointer, and a block that would be overtaken is cut and closed. A block
 whose processing is still running when its buffer's refill starts is dropped and replaced by one
-closing pair. A cut or dropped block leaves the readout's job queue as soon as its reads are back
+closing pair, and so is a block whose last pass ends in that cycle. A cut or dropped block leaves the readout's job queue as soon as its reads are back
 and becomes an owed closing pair. Owed pairs go out in block order, ahead of the next block's reads,
 and their count saturates at 65,535, so that every block leaves a trace at the output however long
 ``so_ready`` stalls up to that count. A block in a slot without a burst is processed with the

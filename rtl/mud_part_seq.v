@@ -257,9 +257,11 @@ module mud_part_seq #(
         pass_issued <= 1'b0;
         op <= 7'd0;
         write_op <= 7'd0;
+        // A drop in the same cycle wins, since start has already handed
+        // block_buffer to the next block
         if (pass == 5'd18) begin
           busy <= 1'b0;
-          done <= 1'b1;
+          done <= !drop;
         end else begin
           pass <= pass + 5'd1;
         end
