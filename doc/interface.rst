@@ -411,7 +411,9 @@ Nothing else fires after the write, and both sides drop their queues of other en
 A DISARM cuts a set whose last entry the engine has not taken by the time the DISARM takes effect
 (see Where requests meet) if the engine has begun the set or its entry has fired. These are the set
 whose entries the engine is taking, a set whose first entry the engine holds, and the set of each
-fired entry that the engine has not begun. ``SETS[15:8]`` counts each cut set once, at the DISARM.
+fired entry that the engine has not begun, other than the second of two entries for one partition on
+one boundary, whose set is treated as that of an entry that has not fired. ``SETS[15:8]`` counts each
+cut set once, at the DISARM.
 The engine sends zero words in place of a cut set whose entry has fired, and it completes a cut set
 that is passing through with zero words for the words not yet sent. The set of an entry that has not
 fired, of which the engine has taken no entry, is dropped without a count. A set that was received
