@@ -142,12 +142,14 @@ $(1)_report = rm -f $$(2)/report.txt; \
 	done; done; \
 	grep -h "Round report" $$(2)/report.txt
 
-# One round: $$(1) input database, $$(2) folder of the extraction it reads, $$(3) output folder
+# One round: $$(1) input database, $$(2) folder of the extraction it reads, $$(3) output folder,
+# $$(4) a test mode for a round that mends hold alone
 $(1)_round = ECO_DB_IN=$$(1) ECO_DB_OUT=$$(3)/round.odb ECO_DEF_OUT=$$(3)/round.def \
 	ECO_NETLIST_OUT=$$(3)/round.v ECO_SUMMARY=$$(3)/summary.txt \
 	ECO_LIBS_slow="$$(call $(1)_libs,slow)" ECO_LIBS_fast="$$(call $(1)_libs,fast)" \
 	ECO_SPEF_slow=$$(2)/slow.spef ECO_SPEF_fast=$$(2)/fast.spef \
-	ECO_SDC=constraints/$$($(1)_design).func.sdc SCAN_EN_FREE=1 ECO_SETRC=$$($(1)_setrc) \
+	ECO_SDC=constraints/$$($(1)_design).$$(or $$(4),func).sdc SCAN_EN_FREE=1 ECO_HOLD_ONLY=$$(if $$(4),1,0) \
+	ECO_SETRC=$$($(1)_setrc) \
 	ECO_ROUTE_SETUP=$$($(1)_route) MIN_ROUTING_LAYER=$$(word 1,$$($(1)_layers)) \
 	MAX_ROUTING_LAYER=$$(word 2,$$($(1)_layers)) ECO_DONT_USE="$$(ECO_DONT_USE)" \
 	ECO_BANNED="$$($(1)_banned)" ECO_REPLACEMENTS="$$(ECO_REPLACEMENTS)" \
@@ -196,11 +198,34 @@ $$($(1)_dir)/round2/report.txt: $$($(1)_dir)/round1/report.txt
 		cp $$(<D)/round.odb $$(<D)/round.def $$(<D)/*.spef $$(<D)/report.txt $$(@D); \
 	fi
 
+# Hold rounds of the test modes: $$(1) folder of the round before, $$(2) output folder, $$(3) mode
+# The rounds above time the functional mode, where an output launched on clk_reg counts its budget
+# from the mean arrival on clk_reg. In shift and capture every register runs on clk, whose mean
+# arrival comes later, so such an output has less hold there. The rounds time in the router, which
+# reads a budget's reference register at its late arrival in a hold check, as flat timing does, so
+# they mend what flat timing would miss. A round whose mode already meets the hold margin passes the
+# layout through, with the extraction and report of the round before.
+$(1)_hold_round = $$(call $(1)_round,$$(1)/round.odb,$$(1),$$(2),$$(3)); \
+	if grep -q "passed through" $$(2)/summary.txt; then \
+		cp $$(1)/*.spef $$(1)/report.txt $$(2); \
+	else \
+		$$(call $(1)_extract,$$(2)/round.def,$$(2)); \
+		$$(call $(1)_report,$$(2)/round.def,$$(2),libs); \
+	fi
+
+$$($(1)_dir)/shift/report.txt: $$($(1)_dir)/round2/report.txt constraints/$$($(1)_design).shift.sdc
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call $(1)_hold_round,$$(<D),$$(@D),shift)
+
+$$($(1)_dir)/capture/report.txt: $$($(1)_dir)/shift/report.txt constraints/$$($(1)_design).capture.sdc
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$$(call $(1)_hold_round,$$(<D),$$(@D),capture)
+
 # Final DEF, netlist and GDS from the flow's last steps, as a stage of its own variant
 $$($(1)_results)/6_final.odb $$($(1)_results)/6_final.def $$($(1)_results)/6_final.v &: \
-		$$($(1)_dir)/round2/report.txt
+		$$($(1)_dir)/capture/report.txt
 	mkdir -p $$($(1)_results)
-	cp $$($(1)_dir)/round2/round.odb $$($(1)_results)/6_1_fill.odb
+	cp $$($(1)_dir)/capture/round.odb $$($(1)_results)/6_1_fill.odb
 	cp $$($(1)_fill_sdc) $$($(1)_results)/6_1_fill.sdc
 	$$($(1)_orfs) do-6_report
 

@@ -82,6 +82,27 @@ proc count_masters {block masters} {
     return $counts
 }
 
+# Database, DEF and netlist of the round
+proc write_outputs {} {
+    set output_db [setting ECO_DB_OUT]
+    file mkdir [file dirname $output_db]
+    write_db $output_db
+    if {[info exists ::env(ECO_DEF_OUT)] && $::env(ECO_DEF_OUT) ne ""} {
+        write_def $::env(ECO_DEF_OUT)
+    }
+    if {[info exists ::env(ECO_NETLIST_OUT)] && $::env(ECO_NETLIST_OUT) ne ""} {
+        set spacers {}
+        foreach library [[ord::get_db] getLibs] {
+            foreach master [$library getMasters] {
+                if {[$master getType] eq "CORE_SPACER"} {
+                    lappend spacers [$master getName]
+                }
+            }
+        }
+        write_verilog -remove_cells $spacers $::env(ECO_NETLIST_OUT)
+    }
+}
+
 set corners {slow fast}
 set threads [setting ECO_THREADS 4]
 set_thread_count $threads
@@ -116,6 +137,28 @@ if {[info exists ::env(ECO_SETRC)] && $::env(ECO_SETRC) ne ""} {
 
 set start_timing [timing_line]
 puts "ECO round: before, $start_timing"
+
+# Hold rounds of the test modes
+# A round on a test mode's constraints mends hold alone, and it passes a layout through unchanged
+# where hold already meets the margin at both corners.
+set hold_only [setting ECO_HOLD_ONLY 0]
+set hold_margin [setting ECO_HOLD_MARGIN]
+if {$hold_only} {
+    set worst_hold [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack $corner min}]]
+    if {$worst_hold >= $hold_margin} {
+        write_outputs
+        set lines [list "ECO round: $input -> [setting ECO_DB_OUT], passed through" \
+            "ECO round: hold [format %.3f $worst_hold] ns meets the margin of $hold_margin ns, changed 0 cells" \
+            "ECO round: timing, $start_timing"]
+        puts [join $lines \n]
+        if {[info exists ::env(ECO_SUMMARY)] && $::env(ECO_SUMMARY) ne ""} {
+            set channel [open $::env(ECO_SUMMARY) w]
+            puts $channel [join $lines \n]
+            close $channel
+        }
+        exit 0
+    }
+}
 set start_nets [net_state $block]
 set start_time [clock seconds]
 
@@ -201,9 +244,11 @@ puts "ECO round: after the swap, [timing_line]"
 # Repair
 set cap_margin [setting ECO_CAP_MARGIN 0]
 set slew_margin [setting ECO_SLEW_MARGIN 0]
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] -skip_pin_swap -skip_gate_cloning
+if {!$hold_only} {
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+    repair_timing -setup -setup_margin [setting ECO_SETUP_MARGIN] -skip_pin_swap -skip_gate_cloning
+}
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
 set repaired_timing [timing_line]
 puts "ECO round: after repair, $repaired_timing"
 
@@ -295,23 +340,7 @@ global_connect
 check_placement
 
 # Outputs
-set output_db [setting ECO_DB_OUT]
-file mkdir [file dirname $output_db]
-write_db $output_db
-if {[info exists ::env(ECO_DEF_OUT)] && $::env(ECO_DEF_OUT) ne ""} {
-    write_def $::env(ECO_DEF_OUT)
-}
-if {[info exists ::env(ECO_NETLIST_OUT)] && $::env(ECO_NETLIST_OUT) ne ""} {
-    set spacers {}
-    foreach library [[ord::get_db] getLibs] {
-        foreach master [$library getMasters] {
-            if {[$master getType] eq "CORE_SPACER"} {
-                lappend spacers [$master getName]
-            }
-        }
-    }
-    write_verilog -remove_cells $spacers $::env(ECO_NETLIST_OUT)
-}
+write_outputs
 
 # Summary
 # Fill cells are left out, since every round lays them anew.
@@ -343,7 +372,7 @@ dict for {name before} $start_instances {
     }
 }
 set summary {}
-lappend summary "ECO round: $input -> $output_db, [expr {[clock seconds] - $start_time}] s"
+lappend summary "ECO round: $input -> [setting ECO_DB_OUT], [expr {[clock seconds] - $start_time}] s"
 foreach kind {added removed resized moved} {
     set masters [expr {[dict exists $changes $kind] ? [dict get $changes $kind] : {}}]
     set counts [dict create]
