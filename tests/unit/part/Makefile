@@ -14,7 +14,7 @@ LIBRARY  := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-RUNS ?= normal overrun drop mixed stall reset load late early engine drain clear quiet outage paced
+RUNS ?= normal overrun drop mixed stall reset load late early engine drain clear quiet outage paced deadline
 
 # Extra plusargs for every run, such as +gaps=10,10,10,11
 PLUSARGS ?=

@@ -12,6 +12,8 @@ module mud_part_tb;
   localparam int SPACING = CMUL_COUNT == 2 ? 11 : 9;
   localparam int PAIRS = 128;
   localparam int RESTART_BLOCK = 7;
+  // In deadline a burst starts every third block, each on vector blocks 0 to 2
+  localparam int DEADLINE_SPAN = 3;
 
   // Scenario, chosen with +scenario=NAME
   //   normal   sym_ready held low in short random runs, every pair checked
@@ -45,8 +47,13 @@ module mud_part_tb;
   //            block but one refills their buffers. Block 5 is read out whole while block
   //            6 finishes behind it, and block 7 is held two groups short, so the refill's
   //            last sample group cuts it just before block 8 is dropped as in drop.
-  // The last three use every allowance and check that no word and no group write
-  // waits longer than its own hold-off needs.
+  //   deadline a burst every third block, sym_ready high. The W words of each burst but
+  //            the first come later by one cycle a burst, counted from the marker that
+  //            starts the processing of its first block, until that block is dropped.
+  //            Then the marker that drops it comes later by one cycle a burst until the
+  //            block finishes, so that one last pass ends in the cycle of its drop.
+  // Late, early and engine use every allowance and check that no word and no group
+  // write waits longer than its own hold-off needs.
   // Each scenario also clears a register in the cycle of one of its events, which
   // must keep the event.
   string scenario;
@@ -162,12 +169,21 @@ module mud_part_tb;
       $display("ERROR cycle %0d: %s", cycle, what);
   endfunction
 
+  // Blocks of the run and the vector block that each one sends
+  int run_blocks = BLOCKS;
+
+  function automatic int vector_of(int b);
+    return scenario == "deadline" ? b % DEADLINE_SPAN : b;
+  endfunction
+
   function automatic int set_of(int b);
-    return b < BLOCKS ? int'(blocks[b][15:8]) : int'(blocks[BLOCKS - 1][15:8]);
+    return int'(blocks[vector_of(b < run_blocks ? b : run_blocks - 1)][15:8]);
   endfunction
 
   function automatic bit starts_burst(int b);
-    return b == 0 || (b < BLOCKS && set_of(b) != set_of(b - 1));
+    if (scenario == "deadline")
+      return b < run_blocks && b % DEADLINE_SPAN == 0;
+    return b == 0 || (b < run_blocks && set_of(b) != set_of(b - 1));
   endfunction
 
   // The dropped block of the drop and paced scenarios closes with one zero pair
@@ -203,10 +219,10 @@ module mud_part_tb;
   initial begin : samples_drive
     @(posedge rst_n);
     repeat (20) @(posedge clk);
-    for (int b = 0; b < BLOCKS + PAD_BLOCKS; b++) begin
+    for (int b = 0; b < run_blocks + PAD_BLOCKS; b++) begin
       for (int n = 0; n < 256; n++) begin
         logic [23:0] word;
-        word = b < BLOCKS ? samples[256 * b + n] : 24'd0;
+        word = b < run_blocks ? samples[256 * vector_of(b) + n] : 24'd0;
         if (n == 0 && drain_fast(b - 1)) begin
           if (finishes < b - 1)
             @(negedge clk iff u_dut.pass == 5'd18 && u_dut.u_seq.pass_issued && u_dut.u_seq.valid_pipe[7:1] == 7'b1000000);
@@ -241,6 +257,8 @@ module mud_part_tb;
         smp_block <= 1'b0;
         burst_start <= 1'b0;
         repeat ((drain_fast(b) ? 6 : gap[n % 4]) - 2) @(negedge clk);
+        if (scenario == "deadline" && n == 255 && delayed_block(b - 1))
+          repeat (burst_late[(b - 1) / DEADLINE_SPAN]) @(negedge clk);
       end
     end
   end
@@ -253,6 +271,7 @@ module mud_part_tb;
   int word_addr [$];
   int word_data [$];
   int word_from [$];
+  int word_delay [$];
   int restart_from = -1;
   logic [1:0] allowance = 2'b00;
   bit engine_order;
@@ -270,7 +289,7 @@ module mud_part_tb;
     int burst_sets [$];
     int burst_blocks [$];
     @(posedge rst_n);
-    for (int b = 0; b < BLOCKS; b++) begin
+    for (int b = 0; b < run_blocks; b++) begin
       if (starts_burst(b)) begin
         burst_sets.push_back(set_of(b));
         burst_blocks.push_back(b);
@@ -302,15 +321,25 @@ module mud_part_tb;
         if (j == 0 && burst_blocks[i] == RESTART_BLOCK)
           restart_from = word_addr.size();
         if (dropping && i == burst_sets.size() - 1 && a == 0)
-          word_from.push_back(BLOCKS + 1);
+          word_from.push_back(run_blocks + 1);
         else if ((scenario == "load" || late_set(i)) && j == 0)
           word_from.push_back(burst_blocks[i]);
         else if (early_set(i) && j == 0)
           word_from.push_back(burst_blocks[i] - 1);
         else if (early_set(i) && j == 256)
           word_from.push_back(burst_blocks[i]);
+        else if (scenario == "deadline" && i > 0 && j == 0)
+          word_from.push_back(burst_blocks[i] - 1);
+        else if (scenario == "deadline" && i > 0 && j == 256)
+          word_from.push_back(burst_blocks[i] + 1);
         else
           word_from.push_back(-1);
+        if (scenario == "deadline" && i > 0 && j == 0)
+          word_delay.push_back(10);
+        else if (scenario == "deadline" && i > 0 && j == 256)
+          word_delay.push_back(-1);
+        else
+          word_delay.push_back(0);
         word_addr.push_back(a);
         word_data.push_back(int'(weights[768 * burst_sets[i] + a]));
       end
@@ -325,7 +354,7 @@ module mud_part_tb;
       wgt_valid <= 1'b0;
       words_sent <= restart_from;
     end else if (allowance[1] && words_sent < word_addr.size() && (all_allowances || $urandom_range(0, 9) != 0)
-        && marker_block >= word_from[words_sent]) begin
+        && marker_block >= word_from[words_sent] && delay_passed(words_sent)) begin
       wgt_valid <= 1'b1;
       wgt_addr <= 10'(word_addr[words_sent]);
       wgt_data <= word_data[words_sent];
@@ -355,10 +384,10 @@ module mud_part_tb;
 
   initial begin : amplitude_drive
     @(posedge rst_n);
-    for (int b = 0; b < BLOCKS; b++) begin
+    for (int b = 0; b < run_blocks; b++) begin
       wait (marker_block == b);
       repeat (40) @(posedge clk);
-      reg_write_word(4'd0, blocks[b][7:0]);
+      reg_write_word(4'd0, blocks[vector_of(b)][7:0]);
     end
   end
 
@@ -401,6 +430,8 @@ module mud_part_tb;
       sym_ready <= 1'b0;
     end else if (scenario == "paced" && (block_out == PACED_WHOLE || block_out == PACED_CUT)) begin
       sym_ready <= sym_valid && pair_in_block < paced_pairs();
+    end else if (scenario == "deadline") begin
+      sym_ready <= 1'b1;
     end else if (scenario == "overrun" && !long_stall_done && u_dut.finished && u_dut.block_buffer == 1'b0 && marker_block == 3) begin
       stall_left <= 900;
       long_stall_done <= 1;
@@ -434,6 +465,7 @@ module mud_part_tb;
   int ending [0:BLOCKS - 1] = '{default: 0};
   int outage_block = -1;
   int outage_pairs = 0;
+  int outcome [$];
 
   always @(posedge clk) begin
     if (!rst_n && released) begin
@@ -447,14 +479,18 @@ module mud_part_tb;
     end
     if (sym_valid && sym_ready && sym_last)
       last_pairs++;
-    if (sym_valid && sym_ready && block_out < BLOCKS) begin
+    if (sym_valid && sym_ready && block_out < run_blocks) begin
       bit closing;
       bit cut;
       logic [47:0] want;
       cut = (scenario == "overrun" || scenario == "outage" || scenario == "paced") && sym_last
           && pair_in_block != PAIRS - 1 && block_out != drop_block;
       closing = block_out == drop_block || cut;
-      want = closing ? 48'd0 : expect_pairs[PAIRS * block_out + pair_in_block][47:0];
+      if (scenario == "deadline" && block_out >= outcome.size())
+        fail($sformatf("block %0d pair %0d sent before the block finished or was dropped", block_out, pair_in_block));
+      else if (scenario == "deadline")
+        closing = outcome[block_out] == ENDED_DROPPED;
+      want = closing ? 48'd0 : expect_pairs[PAIRS * vector_of(block_out) + pair_in_block][47:0];
       if (sym_data !== want)
         fail($sformatf("block %0d pair %0d: got %h, expected %h", block_out, pair_in_block, sym_data, want));
       if (sym_last !== (closing || pair_in_block == PAIRS - 1))
@@ -465,11 +501,132 @@ module mud_part_tb;
           closings++;
         if (cut)
           cut_closings++;
-        ending[block_out] = cut ? ENDED_CUT : (closing ? ENDED_DROPPED : ENDED_WHOLE);
+        if (block_out < BLOCKS)
+          ending[block_out] = cut ? ENDED_CUT : (closing ? ENDED_DROPPED : ENDED_WHOLE);
         block_out++;
         pair_in_block = 0;
       end else begin
         pair_in_block++;
+      end
+    end
+  end
+
+  // Outcomes of the deadline scenario. Block b is dropped at the marker of block b + 2,
+  // or finishes in the cycle after its last pass ends, at that marker at the latest. It
+  // must do exactly one of the two, and the output check expects what it did.
+  int window_block = -1;
+  int ended_block = -1;
+  int edge_hits = 0;
+  int edge_finishes = 0;
+  string edge_points = "";
+  string finish_points = "";
+
+  function automatic string ending_name(int kind);
+    return kind == ENDED_DROPPED ? "dropped" : "finished";
+  endfunction
+
+  function automatic bit block_outcome(int b, int kind);
+    if (b < 0) begin
+      fail("a block finished without ending its last pass");
+      return 1'b0;
+    end
+    if (b < outcome.size()) begin
+      fail($sformatf("block %0d %s and then %s", b, ending_name(outcome[b]), ending_name(kind)));
+      return 1'b0;
+    end
+    if (b > outcome.size()) begin
+      fail($sformatf("block %0d ended ahead of block %0d", b, outcome.size()));
+      return 1'b0;
+    end
+    outcome.push_back(kind);
+    return 1'b1;
+  endfunction
+
+  // Steps of the deadline scenario, one per delayed block. The W delay starts at zero
+  // and grows by one cycle until a block is dropped. The processing time does not follow
+  // the delay cycle by cycle, because stolen cycles move whole operations, and with a
+  // sample every nine cycles it jumps over the cycle after the marker. So from the first
+  // drop on we hold the delay and make the marker that drops the block one cycle later
+  // each time, until the block finishes.
+  localparam int DEADLINE_LATE = 64;
+  int deadline_bursts;
+  int burst_delay [int];
+  int burst_late [int];
+  int first_drop = -1;
+
+  function automatic bit delayed_block(int b);
+    return b >= DEADLINE_SPAN && b < run_blocks && b % DEADLINE_SPAN == 0;
+  endfunction
+
+  function automatic string deadline_point(int b);
+    return $sformatf(" %0d+%0d", burst_delay[b / DEADLINE_SPAN], burst_late[b / DEADLINE_SPAN]);
+  endfunction
+
+  function automatic void deadline_report(int b, bit dropped);
+    $display("deadline: block %0d, W words %0d cycles after the marker of block %0d, marker of block %0d %0d cycles late, %s",
+             b, burst_delay[b / DEADLINE_SPAN], b + 1, b + 2, burst_late[b / DEADLINE_SPAN],
+             dropped ? $sformatf("dropped in pass %0d", u_dut.pass) : $sformatf("finished in %0d cycles", u_dut.cycles));
+  endfunction
+
+  task automatic deadline_step(int b, bit dropped);
+    int i;
+    bit last;
+    i = b / DEADLINE_SPAN;
+    last = first_drop >= 0 && !dropped;
+    burst_delay[i + 1] = burst_delay[i] + (first_drop < 0 && !dropped ? 1 : 0);
+    burst_late[i + 1] = first_drop < 0 && !dropped ? 0 : burst_late[i] + 1;
+    if (first_drop < 0 && dropped)
+      first_drop = burst_delay[i];
+    if (first_drop < 0 && burst_delay[i + 1] > block_period / 2) begin
+      fail("no block dropped with its W words up to half a block period late");
+      last = 1'b1;
+    end
+    if (first_drop >= 0 && burst_late[i + 1] > DEADLINE_LATE) begin
+      fail($sformatf("block %0d still dropped with its marker %0d cycles late", b, DEADLINE_LATE));
+      last = 1'b1;
+    end
+
+    // Last delayed block, then the rest of its burst
+    if (last) begin
+      deadline_bursts = i;
+      run_blocks = DEADLINE_SPAN * (i + 1);
+      while (word_addr.size() > 768 * (i + 1)) begin
+        void'(word_addr.pop_back());
+        void'(word_data.pop_back());
+        void'(word_from.pop_back());
+        void'(word_delay.pop_back());
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (scenario == "deadline" && rst_n) begin
+      int finish_block;
+      finish_block = ended_block;
+      ended_block = u_dut.u_seq.pass_end && u_dut.pass == 5'd18 ? window_block : -1;
+      if (u_dut.u_seq.pass_end && u_dut.pass == 5'd18 && u_dut.drop) begin
+        edge_hits++;
+        edge_points = {edge_points, deadline_point(window_block)};
+      end
+      if (u_dut.finished && u_dut.marker) begin
+        edge_finishes++;
+        finish_points = {finish_points, deadline_point(finish_block)};
+      end
+
+      // The delayed blocks set the next steps
+      if (u_dut.finished && block_outcome(finish_block, ENDED_WHOLE) && delayed_block(finish_block)) begin
+        deadline_report(finish_block, 1'b0);
+        deadline_step(finish_block, 1'b0);
+      end
+      if (u_dut.drop && block_outcome(window_block, ENDED_DROPPED) && delayed_block(window_block)) begin
+        deadline_report(window_block, 1'b1);
+        deadline_step(window_block, 1'b1);
+      end
+
+      if (u_dut.marker) begin
+        if (window_block >= 0 && outcome.size() <= window_block)
+          fail($sformatf("block %0d neither finished nor was dropped", window_block));
+        window_block++;
       end
     end
   end
@@ -594,7 +751,7 @@ module mud_part_tb;
   always @(posedge clk) begin
     if (u_dut.marker && first_marker < 0)
       first_marker <= cycle;
-    if (u_dut.finished && finishes == BLOCKS - 1)
+    if (u_dut.finished && finishes == run_blocks - 1)
       last_finish <= cycle;
   end
 
@@ -691,7 +848,7 @@ module mud_part_tb;
   localparam longint W_SLACK = 4;
   localparam longint B_SLACK = 16;
   localparam longint SEND_SLACK = 8;
-  longint marker_seen [0:BLOCKS + PAD_BLOCKS - 1];
+  longint marker_seen [$];
   longint burst_seen [$];
   longint sent_at [$];
   bit     sent_w [$];
@@ -716,6 +873,16 @@ module mud_part_tb;
     return from < 0 ? 0 : marker_seen[from];
   endfunction
 
+  // A delayed word also waits out its delay after the marker at the pins. A delay of -1
+  // is that of the word's burst in the deadline scenario, chosen while the run goes.
+  function automatic bit delay_passed(int i);
+    int delay;
+    if (word_delay[i] < 0 && !burst_delay.exists(i / 768))
+      return 1'b0;
+    delay = word_delay[i] < 0 ? burst_delay[i / 768] : word_delay[i];
+    return delay == 0 || (marker_count > word_from[i] && cycle >= marker_seen[word_from[i]] + delay);
+  endfunction
+
   // Group of pairs that one group of first-weighting operations reads
   function automatic int pair_group(int pair);
     return CMUL_COUNT == 3 ? pair / 4 : (CMUL_COUNT == 2 ? pair / 8 : pair / 2);
@@ -723,7 +890,7 @@ module mud_part_tb;
 
   always @(posedge clk) begin
     if (smp_valid && smp_block) begin
-      marker_seen[marker_count] = cycle;
+      marker_seen.push_back(cycle);
       marker_count++;
     end
 
@@ -910,6 +1077,39 @@ module mud_part_tb;
       fail("the drop did not follow a cut by the refill's last sample group within 16 cycles");
   endtask
 
+  // Ends of the deadline scenario. The steps must reach the cycle in which the last
+  // pass ends together with the drop, and the cycle before it, and each block must end
+  // with exactly one pair with sym_last.
+  task automatic deadline_check();
+    logic [7:0] waits;
+    int whole;
+    whole = 0;
+    for (int b = 0; b < run_blocks && b < outcome.size(); b++) begin
+      if (outcome[b] == ENDED_WHOLE)
+        whole++;
+    end
+    $display("deadline: %0d delayed blocks, first drop with the W words %0d cycles late, then its marker up to %0d late",
+             deadline_bursts, first_drop, burst_late[deadline_bursts]);
+    $display("deadline: %0d blocks whole, %0d dropped", whole, closings);
+    $display("deadline: W delay+marker late where the last pass ended with the drop%s, finished in the marker's cycle%s",
+             edge_points, finish_points);
+    if (first_drop <= 0)
+      fail("no delayed block finished before the first drop");
+    if (edge_hits == 0)
+      fail("the steps never made the last pass end in the cycle of its drop");
+    if (edge_finishes == 0)
+      fail("no delayed block finished in the cycle of the marker after it");
+    if (outcome.size() < run_blocks)
+      fail($sformatf("%0d of %0d blocks finished or dropped", outcome.size(), run_blocks));
+    if (last_pairs != run_blocks)
+      fail($sformatf("%0d pairs with sym_last for %0d blocks", last_pairs, run_blocks));
+    if (whole + closings != run_blocks)
+      fail($sformatf("%0d blocks whole and %0d dropped, expected %0d in all", whole, closings, run_blocks));
+    reg_read_word(4'd5, waits);
+    if (int'(waits) != (deadline_bursts > 255 ? 255 : deadline_bursts))
+      fail($sformatf("WAITS %0d after %0d delayed sets", waits, deadline_bursts));
+  endtask
+
   // Clearing writes in the cycle of an event. The write reaches the registers one
   // cycle after the pin, and so does each event after the state watched here: the
   // last block's finish (CYCLES_HI), the drop (DROPS) and the overrun (STATUS bit 0).
@@ -928,7 +1128,7 @@ module mud_part_tb;
       reg_wdata <= 8'h01;
       reg_write <= 1'b1;
       clear_sent <= 1'b1;
-    end else if (!dropping && scenario != "overrun" && marker_block == BLOCKS
+    end else if (!dropping && scenario != "overrun" && marker_block == run_blocks
         && u_dut.u_seq.pass_end && u_dut.pass == 5'd18) begin
       reg_addr <= 4'd3;
       reg_write <= 1'b1;
@@ -968,6 +1168,13 @@ module mud_part_tb;
     if ($value$plusargs("gaps=%s", gaps) && $sscanf(gaps, "%d,%d,%d,%d", gap[0], gap[1], gap[2], gap[3]) != 4)
       $fatal(1, "cannot read +gaps=%s", gaps);
     block_period = 64 * (gap[0] + gap[1] + gap[2] + gap[3]);
+    // Room for both sweeps of deadline, and the last step cuts the run
+    if (scenario == "deadline") begin
+      deadline_bursts = block_period / 2 + DEADLINE_LATE + 2;
+      run_blocks = DEADLINE_SPAN * (deadline_bursts + 1);
+      burst_delay[1] = 0;
+      burst_late[1] = 0;
+    end
     if (scenario == "outage") begin
       outage_offset = $urandom_range(1500, 2500);
       outage_length = $urandom_range(3 * block_period, 5 * block_period - 1);
@@ -984,18 +1191,18 @@ module mud_part_tb;
     $readmemh(path, expect_pairs);
     dropping = scenario == "drop" || scenario == "paced";
     if (dropping)
-      drop_block = BLOCKS - 1;
+      drop_block = run_blocks - 1;
     engine_order = scenario == "late" || scenario == "early" || scenario == "engine";
-    all_allowances = scenario == "load" || engine_order;
+    all_allowances = scenario == "load" || engine_order || scenario == "deadline";
     $display("scenario %s, CMUL_COUNT %0d, sample gaps %0d %0d %0d %0d, block period %0d cycles",
              scenario, CMUL_COUNT, gap[0], gap[1], gap[2], gap[3], block_period);
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
-    wait (block_out == BLOCKS || cycle > longint'(BLOCKS + PAD_BLOCKS + 2) * block_period);
+    wait (block_out == run_blocks || cycle > longint'(run_blocks + PAD_BLOCKS + 2) * block_period);
     repeat (10) @(posedge clk);
     final_checks = 1'b1;
-    if (block_out != BLOCKS)
-      fail($sformatf("only %0d of %0d blocks received", block_out, BLOCKS));
+    if (block_out != run_blocks)
+      fail($sformatf("only %0d of %0d blocks received", block_out, run_blocks));
 
     // Registers
     reg_read_word(4'd1, status);
@@ -1024,7 +1231,7 @@ module mud_part_tb;
     if (scenario == "load" && (full_load_cycles == 0 || full_load_cycles > 2304))
       fail("no block of at most 2,304 cycles with all 192 weight groups written during it");
     reg_read_word(4'd4, drops);
-    if (drops != (dropping ? 1 : 0))
+    if (drops != (scenario == "deadline" ? closings : (dropping ? 1 : 0)))
       fail($sformatf("DROPS %0d", drops));
     reg_read_word(4'd6, overruns);
     if (int'(overruns) != (cut_closings > 255 ? 255 : cut_closings))
@@ -1033,7 +1240,7 @@ module mud_part_tb;
     $display("BLOCKS %0d, DROPS %0d, OVERRUNS %0d, %0d pairs with sym_last", blocks_done, drops, overruns, last_pairs);
     if (8'(blocks_done + drops) != 8'(last_pairs))
       fail($sformatf("BLOCKS %0d plus DROPS %0d against %0d pairs with sym_last", blocks_done, drops, last_pairs));
-    if (status[0] != (cut_closings != 0) || status[1] != dropping || !status[3])
+    if (status[0] != (cut_closings != 0) || status[1] != (dropping || closings > cut_closings) || !status[3])
       fail($sformatf("STATUS %b", status));
     if (scenario == "overrun" && closings != 1)
       fail($sformatf("%0d closing pairs", closings));
@@ -1041,12 +1248,14 @@ module mud_part_tb;
       outage_check();
     if (scenario == "paced")
       paced_check();
+    if (scenario == "deadline")
+      deadline_check();
     reg_write_word(4'd3, 8'd0);
     reg_read_word(4'd2, value);
     if (value != 0)
       fail("CYCLES_LO not cleared");
     reg_read_word(4'd0, value);
-    if (value != blocks[BLOCKS - 1][7:0])
+    if (value != blocks[vector_of(run_blocks - 1)][7:0])
       fail($sformatf("AMPL %h", value));
 
     // Clock gates
