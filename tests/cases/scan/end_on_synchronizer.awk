@@ -12,6 +12,7 @@ function swap(old, new,    at) {
 /^ [a-z0-9_]+ / {
     at_flop = index($2, "\\" flop "$_") == 1
     at_buffer = $2 == "scan_out_buffer_" chain
+    at_hold = $2 ~ /^hold[0-9]+$/
 }
 
 FNR == NR {
@@ -27,7 +28,9 @@ FNR == 1 && (flop_q == "" || flop_scd == "" || chain_end == "") {
 }
 at_flop && connection("SCD") == flop_scd { swap(".SCD" flop_scd, ".SCD" chain_end) }
 at_buffer && connection("A") == chain_end { swap(".A" chain_end, ".A" flop_q) }
+# The next link takes the flop's Q directly or through a hold buffer of the shift round
 !at_flop && connection("SCD") == flop_q { swap(".SCD" flop_q, ".SCD" flop_scd) }
+at_hold && connection("A") == flop_q { swap(".A" flop_q, ".A" flop_scd) }
 { print }
 END {
     if (edits != 3) {
