@@ -3,9 +3,9 @@ Reacher-MUD integration notes
 
 Reacher-MUD is delivered as one hard macro, ``reacher_mud``, 4,040.88 by 2,020.44 um, which holds
 four copies of the hardened partition ``mud_part`` (1,917.12 by 793.80 um) and two SRAMs of its own.
-Release 1.3.1 makes both larger than release 1.3's 4,010.64 by 2,005.32 um, with the same pins in
+Release 1.3.1 made both larger than release 1.3's 4,010.64 by 2,005.32 um, with the same pins in
 the same order on the same edge; their positions follow the new outline, so the chip's floorplan
-must take the new LEF view.
+must take the new LEF view. Release 1.3.2 keeps that outline and those pin positions.
 It sits between the channelizer and the burst decoder, which abut its south edge, and every signal
 pin is on that edge. The macro uses every routing layer up to TopMetal2, so no chip-level wire may
 cross it. Its supply comes in on its TopMetal2 stripes. The ports are specified in Reacher-MUD
@@ -134,9 +134,9 @@ replaced by their measured clock arrivals, so both ways count from the same numb
 fails when a view promises more than 0.03 ns of slack beyond the layout's in any group, corner or
 check. That bound keeps most of the 0.05 ns hold uncertainty for the chip's own errors.
 
-The layouts of run ``release-9`` (release 1.3.1) gave the differences below (view minus flat,
+The layouts of run ``release-10`` (release 1.3.2) gave the differences below (view minus flat,
 worst over the three corners and both folders, positive where the view is optimistic).
-``runs/release_1_3_1.rst`` gives the run, and each folder's ``timing_model_check.txt`` the lines.
+``runs/release_1_3_2.rst`` gives the run, and each folder's ``timing_model_check.txt`` the lines.
 
 .. list-table::
    :header-rows: 1
@@ -152,24 +152,24 @@ worst over the three corners and both folders, positive where the view is optimi
      - -0.002 to +0.000
    * - ``reacher_mud``
      - ``ce_*``
+     - -0.003 to +0.002
      - -0.002 to +0.001
-     - -0.002 to +0.002
    * - ``reacher_mud``
      - ``so_*``
      - -0.002 to +0.001
-     - -0.001 to +0.001
+     - -0.002 to +0.002
    * - ``reacher_mud``
      - ``s_axi_*``, ``s_axi_phase``
      - -0.003 to +0.001
-     - -0.001 to +0.002
+     - -0.002 to +0.002
    * - ``reacher_mud``
      - ``scan_in``, ``scan_out``, shift
-     - -0.008 to +0.003
-     - -0.004 to +0.001
+     - -0.005 to +0.005
+     - -0.007 to +0.002
    * - ``mud_part``
      - every group, func and shift
-     - -0.067 to +0.006
-     - -0.006 to +0.005
+     - -0.106 to +0.008
+     - -0.009 to +0.008
 
 Most of the difference comes from the boundary nets. A view holds each one as the pin's lumped
 capacitance, so the driver outside sees no wire resistance, and a long net reads slower at its
@@ -178,7 +178,7 @@ pin than it is. The top's input port buffers therefore stand beside their pins, 
 but ``clk`` loads at most 0.013 pF in the frozen views and 0.015 pF in the ECO's (``clk``
 0.021 pF in both, release 1.3.1). In release 1.2 eleven (``sb3_*`` bits and ``test_mode``) loaded 0.05 to
 0.12 pF, where a later repair had moved their port buffers. The partition keeps its
-long input nets, on which its views are pessimistic by up to 0.07 ns. In release 1.1 the top's
+long input nets, on which its views are pessimistic by up to 0.11 ns. In release 1.1 the top's
 port buffers stood next to their loads, up to 1.7 mm from the pins, and the view of the scan
 inputs' hold was up to 0.040 ns optimistic.
 
@@ -285,6 +285,11 @@ far-apart gates clock their registers within 0.08 ns of the free registers, and 
 front of early gates and 82 on early branches balance them. The macro's 578 gates clock their
 registers between 0.16 ns before and 0.26 ns after the free registers' mean of 2.158 ns, and the
 tree and gates take 8.58 mW of the macro's own power over the sustained window.
+
+Release 1.3.2 (run ``release-10``) keeps the scheme and the outline. The partition's tree adds
+1.172 ns at the slow corner in its views. In the macro, 17 copies of far-apart gates serve 20
+gates, so the macro has 580 gates, and the tree and gates take 7.91 mW of the macro's own power
+over the sustained window (8.06 mW after the ECO).
 
 Port budgets
 ------------
@@ -439,14 +444,14 @@ Power and IR drop
 The specification limits static IR drop to 3% of each rail in all. Because the drops of the levels
 add, it shares the limit as 2.0% inside a partition and 1.0% in the top, with ideal sources at the
 macro's TopMetal2 supply pins. Summed over both levels at the typical corner (1.2 V) with the power
-of the sustained window, the ECO's layouts drop 0.128% on ``VDD`` and 0.132% on ``VSS`` (run ``release-9``), the partition
+of the sustained window, the ECO's layouts drop 0.120% on ``VDD`` and 0.137% on ``VSS`` (run ``release-10``), the partition
 alone about 0.12%. The chip may therefore take up to 2.86% (about 34.3 mV) of each rail between its bumps and
 the macro's supply pins and stay within 3% in all.
 
 Over the testbench's sustained window (68,199 to 213,476 ns of the workload run) the ECO macro draws
-183.9 mW, of which 39.89 mW in each partition, at the typical corner on the sign-off command's
-figure (178.74 and 38.74 mW frozen, run ``release-9``). Over the whole run, lead-in and tail
-included, it draws 115.2 mW (ECO) and 111.8 mW (frozen). Releases up to 1.2 gave only the
+185.0 mW, of which 40.32 mW in each partition, at the typical corner on the sign-off command's
+figure (179.62 and 39.11 mW frozen, run ``release-10``). Over the whole run, lead-in and tail
+included, it draws 115.7 mW (ECO) and 112.2 mW (frozen). Releases up to 1.2 gave only the
 whole-run figure. The command prices the SRAMs as if their enables were independent. From their
 access counts each partition's banks take about 21.5 mW over the window in place of 12.9 mW, so
 a supply budget should allow about 220 mW for the macro in sustained operation.

@@ -1019,7 +1019,7 @@ clusters each stretch's sinks by location and builds its leaves from ``sg13g2_bu
 ``_8`` only. The partitions' clock pins are driven from the centre of the trunk, about 1.1 ns ahead
 of the top's registers. That is about the latency of the partition's own tree as its timing views
 give it at the slow corner, since its gates add a stage to the gated branch: 1.29 ns in release
-1.2, 1.265 ns in release 1.3 and 0.948 ns in release 1.3.1. The weight engine's gate feeds registers
+1.2, 1.265 ns in release 1.3, 0.948 ns in release 1.3.1 and 1.172 ns in release 1.3.2. The weight engine's gate feeds registers
 over 2.4 mm of the strip, so it is placed in the middle of them and tapped from the root, ahead of
 the whole trunk, and its output gets a tree of its own. The divider's gate is tapped from the
 trunk's centre and the SRAMs ahead of their stretch's leaves. Each stretch's inferred gates have a
@@ -1250,6 +1250,7 @@ synthesis of release 1.3.1:
   1.3's outline), 52.32% at 209 and 51.90% at 210. The outline is therefore 1,917.12 by 793.80 um
   (210 rows), and the cells take 51.90% of the 914,400 um2 beside the SRAMs. A netlist that moves
   the figure by more than half a point needs a new height (the floorplan check fails first).
+  Release 1.3.2's netlist (29,784 cells) starts placement at 51.68% on the same outline.
 * Rows are added to or taken from the band between the north and south SRAM rows, not the gap
   between the two SRAMs of a row. The band carries the four-bank read into the crossbar and
   multipliers, and only the partition's height sets the top's outline. The central band between
@@ -1357,7 +1358,10 @@ macros, pins and grid, and changes fewer than 5% of each level's instances besid
 Each buffer or inverter of drive 1 becomes its drive-2 twin in place, 0.48 um wider. A delay cell
 becomes a chain of ``sg13g2_buf_2`` with about its delay at the fast corner, where hold is closed:
 two for ``dlygate4sd1``, three for ``sd2`` and six for ``sd3``. Repair then runs on the updated
-parasitics. The frozen design leaves room for this in two ways. Its setup slack at the slow corner
+parasitics with the functional constraints, and hold alone is mended again with the shift and then
+the capture constraints. The test modes need their own round because every register runs on
+``clk`` there, so an output launched on ``clk_reg`` counts its hold from the later mean arrival of
+``clk``. The top's closing round before sign-off ends the same way. The frozen design leaves room for this in two ways. Its setup slack at the slow corner
 is kept near 3% of the period (0.26 ns), which the 12% of wire capacitance eats into, and its
 standard-cell density stays well below 70% after repair. Density here is the figure that the
 partition floorplan starts at 52%, cell area over the core less the SRAMs. The partition ends
