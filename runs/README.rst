@@ -616,6 +616,33 @@ cells and macros. ``runs/signoff.csv`` holds the figures that the sign-off comma
      - +0.082 / -0.000 (miss)
      - -
      - -
+   * - release-10
+     - mud_part
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 8b86b41
+     - +0.623 / +0.391
+     - 0
+     - +0.111 / +0.098
+     - DRC 0
+     - die 1.522 mm2
+   * - release-10
+     - reacher_mud
+     - sign-off, SIGNOFF PASS, frozen / ECO
+     - 8b86b41
+     - +0.372 / +0.526
+     - 0
+     - +0.094 / +0.101
+     - DRC 0
+     - die 8.164 mm2
+   * - release-10
+     - both, flat
+     - own flat timing, frozen / ECO
+     - 8b86b41
+     - +0.330 / +0.320
+     - 0
+     - +0.088 / +0.096
+     - -
+     - -
 
 The ``release-2`` configurations are open on the frame margin of ``test=four_on_one`` alone
 (``runs/release_1_0_1.rst``). The hold figure of ``top-3`` is the fast corner's; its setup TNS is the sum over the two missing
@@ -664,3 +691,6 @@ Records
   still open
 * ``cmul_count_2.rst``: the partition's unit bench built with two multipliers, block processing
   times at three sample spacings and the stall allowance that the cycle model gives them
+* ``release_1_3_2.rst``: the sequencer's drop in the cycle of a block's end and the test that steps
+  across it, the hold rounds in the test modes that mend flat hold of the ECO layouts, the clean
+  ``make signoff`` run ``release-10``, figures against release 1.3.1 and what is still open
